@@ -472,9 +472,9 @@ stay low for at least 4 rising edges of ``clk``, with ``clk`` running.
 
 * From the cycle in which ``rst_n`` falls, both ``in_X_ready`` are low, so
   no transfer is accepted while reset is on its way to the logic.
-* The core logic is reset on the second rising edge of ``clk`` after
-  ``rst_n`` falls, and stays in reset until the second rising edge after
-  ``rst_n`` rises.
+* The core logic is reset at the third rising edge of ``clk`` after
+  ``rst_n`` falls, and works normally again from the fifth rising edge
+  after ``rst_n`` rises.
 * A context or packet accepted before reset may leave, in part or in
   full, before the core logic enters reset, and is otherwise lost. No
   output is driven while the core logic is in reset, and none for a
@@ -483,8 +483,9 @@ stay low for at least 4 rising edges of ``clk``, with ``clk`` running.
   register, the error register, the credit counters, the arbiter's
   priority and the memory BIST engine. It leaves the SRAM contents and the
   TAP alone.
-* ``in_X_ready`` can rise from the fourth rising edge of ``clk`` after
-  ``rst_n`` rises, once the thread has credits.
+* Credits are counted from the fifth rising edge of ``clk`` after
+  ``rst_n`` rises, and credits returned before it are lost. ``in_X_ready``
+  can rise after that edge, once the thread has a credit.
 
 ``trst_n`` resets the TAP controller to Test-Logic-Reset, the instruction
 register to IDCODE and the BIST run bit to 0, at once and without

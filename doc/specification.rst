@@ -141,3 +141,107 @@ The one-cycle arbitration path starts at the two request mask registers
 bit, selects the issuing threads and drives the grants to the slice
 request registers in the north band, across the width of the block. It is
 the block's critical path by design.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Clock
+     - Period
+     - Reaches
+   * - ``clk``
+     - 680 ps (``func``, ``mbist``), 5 ns (``shift``)
+     - every core register and SRAM, and in ``test_mode`` the TAP data
+       registers
+   * - ``tck``
+     - 20 ns, asynchronous to ``clk``
+     - the TAP controller, instruction register, run bit and TDO flop, and
+       outside ``test_mode`` the TAP data registers
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Mode
+     - Held
+     - Timed
+   * - ``func``
+     - ``test_mode`` 0, ``scan_en`` 0
+     - the function at 680 ps and the TAP at 20 ns; crossings bounded
+   * - ``mbist``
+     - ``test_mode`` 0, ``scan_en`` 0, BIST select 1
+     - the BIST operation pipeline and collars at 680 ps
+   * - ``shift``
+     - ``test_mode`` 1, ``scan_en`` free
+     - shift and capture at 5 ns, with the TAP data registers on ``clk``
+
+Mode ``shift`` leaves ``scan_en`` free, so that it times the capture paths
+between the core tree and the TAP data-register branch as well as the
+chains.
+
+The clock crossings are the BIST start synchronizer (run bit into
+``clk``), the done synchronizer (into the TAP data-register clock), the
+status capture, which is qualified by the synchronized done, and the core
+reset synchronizer. Each crossing path has a maximum delay of one ``clk``
+period and no hold check.
+
+Clock structure
+---------------
+
+``clk`` enters at the southwest corner. A trunk on M6 and M7 runs from the
+pin to the centre of the die and feeds an H-tree over the macro columns.
+The clock gates sit at one depth, directly below the taps of that tree,
+and the registers and macro clock pins below each tap are balanced by the
+tree builder with every gated net listed. Insertion delay is at most 380
+ps and skew at most 60 ps at every corner.
+
+.. list-table:: Clock budget
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Part
+     - Insertion
+     - Skew
+   * - trunk, pin to die centre
+     - 150 ps
+     - 
+   * - H-tree to the taps
+     - 120 ps
+     - 15 ps
+   * - below the taps
+     - 80 ps
+     - 45 ps
+   * - total
+     - 350 ps (limit 380)
+     - 60 ps
+
+``tck`` has a small tree of its own at the east end.
+
+Resets
+------
+
+``rst_n`` passes through two flops with asynchronous clear, whose output
+gates both ``ready`` outputs, and then through two plain flops, whose
+output is the synchronous core reset. The core reset therefore asserts and
+releases on a clock edge and is timed as an ordinary path in every mode.
+In ``test_mode`` the asynchronous clear is held off and scan controls the
+core reset through the two plain flops. ``trst_n`` clears the TAP
+controller, the instruction register and the run bit directly. The
+minimum lengths and the behaviour at the ports are given in the interface
+page.
+
+Scan
+----
+
+Every flop is a scan flop (ASAP7 ``SDFH``, which has no asynchronous
+reset) except the four flops with asynchronous clear named above, the TAP
+instruction register and the falling-edge TDO flop. The layout flow swaps
+the flops after the floorplan and stitches 24 chains in placement order
+after the first global placement. The chain lengths differ by at most one
+flop. A ``DLLx1`` lockup latch sits wherever a chain passes between the
+core tree and the TAP data-register branch, which is a domain of its own
+in function and sits late in the tree in ``shift``. The clock gates open
+when ``test_mode`` is 1.

@@ -1,0 +1,145 @@
+Design review
+=============
+
+The plan was read against the requirements by reviewers who had no part in
+it, working concrete cases through it. Each fault below was shown with a
+failing case, and the plan was changed as the table says. A second reading
+of the plan gave the cases S1 to S5. The last column names the bench run
+(``+test=NAME``) or the flow run that covers the case, and says where the
+cover is still missing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - 
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Piece writes load staging, a slice write follows, and the next
+       word's pieces replace staging before the slice write reaches its
+       SRAM about 10 cycles later.
+     - high
+     - Configuration packets are serialized: ``in_ing_ready`` stays low
+       from acceptance until the reply has left.
+     - ``config``: back-to-back writes and reads of every memory kind, and
+       no second packet accepted while one is in flight
+   * - R2
+     - A map write takes effect after contexts behind it have formed their
+       masks, and an egress context formed before the write would be
+       resolved with the new table order.
+     - high
+     - The map is written at the request-mask stage, and each requested
+       slice carries its table number to resolution.
+     - ``map``: same-thread contexts right after the write, egress
+       contexts across it under conflict
+   * - R3
+     - An egress context held by an arbitration loss reads the egress
+       table in the cycle that a configuration access was given.
+     - medium
+     - The packet lowers ``in_egr_ready`` and waits until no egress context
+       is between the input register and the table word register.
+     - ``config``: egress table accesses while egress runs at full rate
+       and loses arbitration
+   * - R4
+     - Full-width bases and the next-table ID need 66 bits before any
+       shift field.
+     - medium
+     - A 64-bit layout with aligned bases (units of 16, 16 and 4) and 3, 2
+       and 2 bit shifts.
+     - ``config``: pointers at the largest bases and shifts, with
+       truncation
+   * - R5
+     - The kit's SRAM models OR a write into the old word and drive X
+       after a cycle without a read, so March C- fails at address 0.
+     - medium
+     - Every simulation uses the project's own models, and the RTL
+       captures read data in the cycle after the read.
+     - ``bist`` on RTL and on the final netlist; ``config``: rewrite to
+       fewer ones
+   * - R6
+     - ``rst_n`` falls just after an edge with ``ready`` high and a
+       context is lost; the BIST run bit powers up at 1 with ``tck``
+       stopped and the links stay not ready.
+     - high
+     - The reset synchronizer asserts at once and gates both ``ready``;
+       the run bit has an asynchronous clear from ``trst_n`` and is
+       cleared in Test-Logic-Reset.
+     - ``reset``: every phase of a transfer on both links; ``trst``:
+       power-up with ``tck`` stopped
+   * - R7
+     - TAP data-register flops on ``tck`` sit on scan chains that shift at
+       200 MHz on ``clk``.
+     - high
+     - In ``test_mode`` a clock mux clocks the TAP data registers from
+       ``clk``, with lockup latches at the branch crossings.
+     - scan shift simulation through all 24 chains on the final netlist;
+       mode ``shift`` in sign-off (not run yet)
+   * - R8
+     - Columns with outside halos take 284 um in a 265 um core.
+     - medium
+     - A 30.72 um pitch with the halos inside the strips, and table SRAMs
+       mirrored about a shared channel.
+     - floorplan check in CI on the placed design
+   * - R9
+     - Sign-off adds the macro figure to the Liberty's own 4.1 mW, so the
+       macros count 108 mW in place of 34.4; the bump model halved each
+       rail's bumps.
+     - high
+     - Power and IR read a build-time copy of the macro Liberty without
+       power groups; each rail's bumps on a 50 um grid as 16 um pads.
+     - IR on the first placement with the workload's activity (not run
+       yet), then sign-off's ir
+   * - R10
+     - An own trunk with listed clock nets leaves gated branches
+       unbalanced (84 ps of skew with 72 gates).
+     - medium
+     - Clock gates at one depth below the tree's taps, every gated net
+       listed, 15 ps across the taps and 45 ps below.
+     - skew and insertion script on the first tree (not run yet)
+   * - S1
+     - Without back-pressure on the outputs, a stage that issues two
+       contexts a cycle into a stage that takes one under conflict
+       overflows any buffer between them.
+     - high
+     - A credit input per thread on the south edge; a transfer on the
+       input link needs a credit.
+     - ``random``: credits withheld at random; ``reset``: credits after
+       reset
+   * - S2
+     - A configuration packet has no field that names a stage, so all 80
+       identical blocks execute it, and a reply is decoded again by the
+       next stage.
+     - high
+     - Hop count in ``next_table[7:3]``: executed at 0, otherwise
+       decremented; executed packets leave with opcode 0 and pass
+       unchanged.
+     - ``config``: forwarded, executed and completed packets
+   * - S3
+     - The asynchronously asserted reset reaches thousands of synchronous
+       resets untimed, so a write enable and its address can leave reset
+       on different edges and an SRAM word is written.
+     - high
+     - The asynchronous output only gates ``ready``; two more flops give
+       the core reset, which asserts on a clock edge and is timed as an
+       ordinary path.
+     - ``reset``; the reset net is timed in every mode
+   * - S4
+     - Capture between the core tree and the TAP data-register branch is
+       timed in no mode: ``func`` and ``mbist`` treat it as asynchronous
+       and ``shift`` disables the D path.
+     - medium
+     - Mode ``shift`` holds ``test_mode`` at 1 and leaves ``scan_en``
+       free, so shift and capture paths between the branches are both
+       timed on ``clk``.
+     - sign-off mode ``shift`` (not run yet)
+   * - S5
+     - A two-flop synchronizer on the release of ``trst_n`` hides the
+       first two ``tck`` edges, so the TAP ends in Run-Test/Idle while the
+       other TAPs on ``tms`` are in Shift-IR.
+     - medium
+     - ``trst_n`` clears the controller and the instruction register
+       directly, and ``tms`` must be 1 at the first edge after release.
+     - ``trst``: release with ``tms`` 1, then 0, 1, 1, 0, 0 into Shift-IR
