@@ -1,0 +1,73 @@
+PNR = laypnr -exit -no_splash -threads $(PNR_THREADS)
+SIM = poppy sim
+
+GATESYN_LIBS = $(foreach lib,$(LIBERTY_FILES),--lib $(lib))
+
+# synthesis
+$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FUNC) constraints/interface.sdc tools/synth.tcl $(SYNTH_DIR)/settings.txt
+	rm -rf $(SYNTH_DIR)/stages
+	SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=$(SDC_FUNC) SYNTH_THREADS=$(SYNTH_THREADS) SLICES=$(SLICES) \
+	    gatesyn tools/synth.tcl $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
+	@cat $(SYNTH_DIR)/summary.txt
+
+# each mode timed on the netlist with ideal clocks
+SYNTH_TIMING = $(foreach mode,func shift mbist,$(SYNTH_DIR)/timing_$(mode).txt)
+synth-timing: $(SYNTH_TIMING)
+$(SYNTH_DIR)/timing_%.txt: $(SYNTH_NETLIST) constraints/%.sdc constraints/interface.sdc constraints/timing.tcl
+	MODE=$* NETLIST=$(SYNTH_NETLIST) $(PNR) constraints/timing.tcl > $@ 2>&1 || { tail -n 20 $@; exit 1; }
+	@grep -h -A1 "^worst slack\|^mode" $@
+
+# equivalence against the RTL
+# eqcheck refuses inputs in its own folder and paths through a link, so it
+# runs in the real folder with its inputs in in/
+EQCHECK_THREADS ?= 4
+EQCHECK_WALL ?= 1800
+EQ_SYNTH = $(BUILD)/eqcheck/synth
+EQ_ROUTE = $(BUILD)/eqcheck/route
+
+eqcheck: $(EQ_SYNTH)/passed
+eqcheck-route: $(EQ_ROUTE)/passed
+
+define eqcheck_job
+	libs=$$(printf "'%s', " $(LIBERTY_FILES)); \
+	sed -e "s|@LIBERTY@|$${libs%, }|" \
+	    -e "s|@THREADS@|$(EQCHECK_THREADS)|" -e "s|@WALL@|$(EQCHECK_WALL)|" \
+	    tools/eqcheck/job.yaml.in > $(1)/job.yaml
+	cd "$$(realpath $(1))" && start=$$(date +%s) \
+	    && { eqcheck --config job.yaml > run.log 2>&1 || { tail -n 20 run.log; exit 1; }; } \
+	    && echo "eqcheck $(1): $$(grep -o 'Verdict: [A-Z]*' run.log), $$(( $$(date +%s) - start )) s" | tee result.txt
+	touch $(1)/passed
+endef
+
+$(EQ_SYNTH)/passed: $(SYNTH_NETLIST) tools/eqcheck/job.yaml.in
+	rm -rf $(EQ_SYNTH)
+	mkdir -p $(EQ_SYNTH)/in
+	gatesyn ref --top $(DESIGN) $(GATESYN_LIBS) -G SLICES=$(SLICES) -o $(EQ_SYNTH)/in/ref.v \
+	    --findings $(EQ_SYNTH)/in/ref.findings $(RTL_FILES) > $(EQ_SYNTH)/ref.log 2>&1 \
+	    || { tail -n 20 $(EQ_SYNTH)/ref.log; exit 1; }
+	cp $(SYNTH_NETLIST) $(EQ_SYNTH)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_SYNTH)/in/stages
+	$(call eqcheck_job,$(EQ_SYNTH))
+
+# the layout adds scan, so scan_en is held at 0 and scan_out, which the RTL
+# ties low, is compared in neither design
+$(EQ_ROUTE)/passed: $(ROUTE_NETLIST) $(SYNTH_NETLIST) tools/eqcheck/job.yaml.in tools/eqcheck/remove_port.tcl
+	rm -rf $(EQ_ROUTE)
+	mkdir -p $(EQ_ROUTE)/in
+	gatesyn ref --top $(DESIGN) $(GATESYN_LIBS) -G SLICES=$(SLICES) --remove-port scan_out -o $(EQ_ROUTE)/in/ref.v \
+	    --findings $(EQ_ROUTE)/in/ref.findings $(RTL_FILES) > $(EQ_ROUTE)/ref.log 2>&1 \
+	    || { tail -n 20 $(EQ_ROUTE)/ref.log; exit 1; }
+	tclsh tools/eqcheck/remove_port.tcl scan_out $(ROUTE_NETLIST) $(EQ_ROUTE)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_ROUTE)/in/stages
+	$(call eqcheck_job,$(EQ_ROUTE))
+
+# RTL simulation of the bench; the kit's models stand in for the cells that
+# the RTL instantiates
+TEST ?= workload
+SEED ?= 1
+CELL_MODELS = $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 SEQ_RVT_TT_220101, \
+    -v $(PLATFORM)/verilog/stdcell/asap7sc7p5t_$(group).v)
+sim:
+	$(SIM) $(CELL_MODELS) $(BENCH_FILES) $(RTL_FILES) --top halley_tb --seed $(SEED) +test=$(TEST)
