@@ -1,0 +1,45 @@
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/scan.tcl
+
+# a first placement gives the scan order
+set density 0.60
+global_placement -density $density -skip_io
+scan_stitch $reports/scan_chains.tsv
+scan_enable_tree
+
+# every port that switches gets a buffer of its own, also those that the
+# constraints hold by case analysis, which buffer_ports passes over
+buffer_ports -inputs -outputs
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk tck}} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    regsub -all {[][]} [$bterm getName] _ stem
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [$net getName] \
+      -buffer_name port_buffer_$stem -net_name port_net_$stem
+  }
+}
+
+# timing-driven placement from the first one
+global_placement -timing_driven -incremental -density $density
+estimate_parasitics -placement
+repair_design
+detailed_placement
+repair_timing -setup -setup_margin 0
+detailed_placement
+check_placement -verbose
+
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded > $reports/place_setup.txt
+write_verilog $::env(FLOW_OUT_NETLIST)
+write_stage place
