@@ -4,7 +4,7 @@ Interface
 Halley-NTR is the table predication and next-table resolution unit of one
 match-action stage. This page gives what is seen at its ports and through
 its configuration registers, in enough detail to verify the block from it.
-Bus widths are given for ``SLICES`` = 16. A per-slice bus is packed with
+Bus widths are given for ``SLICES`` = 20. A per-slice bus is packed with
 slice 0 in the low bits, so slice ``s`` of ``slice_req_table`` is
 ``slice_req_table[4*s+3:4*s]``.
 
@@ -240,7 +240,9 @@ A context of thread ``X`` with next-table ID ``N`` and predication vector
    the thread.
 
 A context leaves in cycle ``n + 10``, counted from the cycle ``n`` of its
-slice requests. A context with no requested slice issues at once and also
+slice requests. Without contention a context accepted in cycle ``a`` has
+its requests on the pins in cycle ``a + 5`` and leaves in cycle
+``a + 15``. A context with no requested slice issues at once and also
 leaves 10 cycles after its issue cycle, with ``hit`` low and next-table
 ``D``. Without contention, a context offered every cycle on each thread
 leaves at the same rate, two contexts a cycle.
@@ -424,8 +426,10 @@ Bits for slices at or above ``SLICES`` read 0. ``rst_n`` clears the
 register.
 
 While a packet is in the block, ``in_ing_ready`` stays low, so the staging
-register and every configuration access have one user at a time. A packet
-takes about 16 cycles from acceptance to reply.
+register and every configuration access have one user at a time. A reply
+leaves 15 cycles after its packet was accepted, and one cycle later for
+each arbitration that an action SRAM access loses, so packets pass at
+most one every 16 cycles.
 
 Meeting cases
 -------------
@@ -502,8 +506,10 @@ Test access port
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. The block
 has no device pins, so EXTEST and SAMPLE/PRELOAD select the bypass
-register. ``tdo`` changes on the falling edge of ``tck``. The instruction
-register captures ``0001``.
+register. ``tdo`` changes on the falling edge of ``tck`` and keeps its last
+value while ``tdo_en`` is low. The instruction register captures ``0001``.
+The instruction register and the run bit take their new values at the
+rising edge of ``tck`` that leaves Update-IR or Update-DR.
 
 .. list-table:: Instructions
    :header-rows: 1
@@ -532,7 +538,7 @@ register captures ``0001``.
    * - 1001
      - MBIST_STATUS
      - BIST status
-     - ``1 + 9*(SLICES+2)``, 163; read only
+     - ``1 + 9*(SLICES+2)``, 199; read only
    * - 1111, others
      - BYPASS
      - bypass
@@ -554,7 +560,7 @@ Memory BIST
 
 Setting the run bit starts memory BIST. The engine lowers both
 ``in_X_ready``, waits until every accepted context and packet has left,
-and then tests all 18 SRAMs at once at the ``clk`` rate. It runs March C-
+and then tests all ``SLICES + 2`` SRAMs (22) at once at the ``clk`` rate. It runs March C-
 over seven data backgrounds in turn::
 
     {up or down (w0); up (r0, w1); up (r1, w0); down (r0, w1); down (r1, w0); up or down (r0)}
@@ -582,12 +588,15 @@ where 0 is the background ``B`` and 1 is its complement, with
    * - 6
      - ``0x00000000FFFFFFFF``
 
-Up is address 0 to 255. For each macro the engine keeps a fail bit and the
-address of the first read that failed. When all backgrounds are done, the
+Up is address 0 to 255, and the first and last elements also run up. The
+32-bit macros run the seven backgrounds in step with the 64-bit ones, so
+their background 6 repeats background 0 inverted. For each macro the
+engine keeps a fail bit and the address of the first read that failed. When all backgrounds are done, the
 engine reports done and keeps the links not ready. The SRAM contents are
 then undefined. Clearing the run bit returns the engine to idle, and the
-links are free again within 8 cycles of ``clk``. A run takes about 18,000
-cycles of ``clk``. Setting the run bit again starts a new run with clear
+links are free again within 8 cycles of ``clk``. A run takes 17,920
+operations, one a cycle, and done follows 17,930 cycles after the
+synchronized run bit is first seen. Setting the run bit again starts a new run with clear
 status. If ``rst_n`` resets the engine while the run bit is 1, a new run
 starts after reset.
 

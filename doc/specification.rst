@@ -19,7 +19,7 @@ Parameters
      - Value
      - Meaning
    * - ``SLICES``
-     - 16
+     - 20
      - match slices, 10 to 20 accepted; set from the first synthesis
    * - ``MATCH_LATENCY``
      - 4
@@ -121,7 +121,8 @@ the output is fixed.
      - SRAM read data
    * - R3
      - pointers and hit vectors
-     - three shift-and-add pointers, one-hot table of each hit
+     - three shift-and-add pointers, and for each hit a thermometer of the
+       tables at or above its own
    * - R4
      - resolution
      - lowest hit table and slice per thread, next-table select

@@ -1,0 +1,99 @@
+DESIGN = halley
+SLICES ?= 20
+BUILD = build/$(DESIGN)
+
+export FLOW_HOME ?= /opt/orfs/flow
+PLATFORM = $(FLOW_HOME)/platforms/asap7
+
+SYNTH_THREADS ?= 4
+PNR_THREADS ?= 4
+
+# sources
+RTL_FILES = $(wildcard rtl/*.v)
+SDC_FUNC = constraints/func.sdc
+SDC_SHIFT = constraints/shift.sdc
+SDC_MBIST = constraints/mbist.sdc
+SDC_FILES = $(SDC_FUNC) $(SDC_SHIFT) $(SDC_MBIST) constraints/interface.sdc
+BENCH_FILES = model/halley_model_pkg.sv tb/halley_bench_pkg.sv tb/halley_tb.sv $(wildcard tb/models/*.v)
+
+# kit views at the slow corner
+# LVT comes first, since the first library gives the units, the flops and
+# the clock buffers. The SRAM views come last because they count in ns.
+VT_FLAVOURS = LVT RVT SLVT
+SLOW_LIBS = $(foreach vt,$(VT_FLAVOURS), \
+    $(PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+    $(PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(PLATFORM)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(PLATFORM)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(PLATFORM)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+MACROS = fakeram_256x64 fakeram7_256x32
+MACRO_LIBS = $(foreach macro,$(MACROS),$(PLATFORM)/lib/NLDM/$(macro).lib)
+LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach macro,$(MACROS),$(PLATFORM)/lef/$(macro).lef)
+
+export LIBERTY_FILES = $(strip $(SLOW_LIBS) $(MACRO_LIBS))
+export LEF_FILES = $(strip $(LEFS))
+
+# the netlist holds all three flavours, and the layout reads them all
+export FLOW_FLAVOURS = L R SL
+
+# stage databases
+SYNTH_DIR = $(BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).v
+STAGES = floorplan place cts route final
+stage_def = $(BUILD)/$(1)/$(DESIGN).def
+ROUTE_NETLIST = $(BUILD)/route/$(DESIGN).v
+FINAL_DEF = $(call stage_def,final)
+FINAL_GDS = $(BUILD)/final/$(DESIGN).gds
+
+# SRAM views for power and IR, without the power groups that sign-off
+# would count on top of its own macro figures
+KIT_LIBS = $(foreach macro,$(MACROS),build/kit/$(macro).lib)
+
+.DELETE_ON_ERROR:
+.PHONY: all synth synth-timing equiv equiv-route sim $(STAGES) signoff early ci clean force
+
+all: final
+
+include tools/tools.mk
+include flow/stages.mk
+
+synth: $(SYNTH_NETLIST)
+floorplan: $(call stage_def,floorplan)
+place: $(call stage_def,place)
+cts: $(call stage_def,cts)
+route: $(call stage_def,route)
+final: $(FINAL_DEF) $(FINAL_GDS)
+
+# settings that the netlist depends on, rewritten only when they change
+$(SYNTH_DIR)/settings.txt: force
+	@mkdir -p $(@D)
+	@echo "SLICES=$(SLICES) VT_FLAVOURS=$(VT_FLAVOURS)" | cmp -s - $@ || echo "SLICES=$(SLICES) VT_FLAVOURS=$(VT_FLAVOURS)" > $@
+
+build/kit/%.lib: $(PLATFORM)/lib/NLDM/%.lib scripts/macro_liberty.py
+	@mkdir -p $(@D)
+	python3 scripts/macro_liberty.py $< $@
+
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(KIT_LIBS)
+	signoff run signoff/$(DESIGN).toml
+
+# constraints and taps before routing, on the placed design or the netlist
+EARLY_INPUT ?= $(SYNTH_NETLIST)
+early: $(EARLY_INPUT) $(KIT_LIBS)
+	signoff run signoff/$(DESIGN).toml --early $(EARLY_INPUT)
+
+ci: $(KIT_LIBS)
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	$(MAKE) route
+	$(MAKE) equiv-route
+	$(MAKE) early EARLY_INPUT=$(call stage_def,place)
+	$(MAKE) check-floorplan
+
+clean:
+	rm -rf $(BUILD)
+
+# bump feed points for IR, from the routed grid
+signoff/bumps.toml: $(FINAL_DEF) scripts/bumps.tcl
+	BUMPS_DEF=$(FINAL_DEF) BUMPS_OUT=$@ openroad -exit -no_splash scripts/bumps.tcl
+bumps: signoff/bumps.toml
