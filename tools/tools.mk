@@ -27,8 +27,8 @@ EQCHECK_WALL ?= 1800
 EQ_SYNTH = $(BUILD)/eqcheck/synth
 EQ_ROUTE = $(BUILD)/eqcheck/route
 
-eqcheck: $(EQ_SYNTH)/passed
-eqcheck-route: $(EQ_ROUTE)/passed
+equiv: $(EQ_SYNTH)/passed
+equiv-route: $(EQ_ROUTE)/passed
 
 define eqcheck_job
 	libs=$$(printf "'%s', " $(LIBERTY_FILES)); \
