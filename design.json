@@ -20,24 +20,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.68, "target_ns": 0.68},
-    {"port": "tck", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 0.68,
+      "target_ns": 0.68
+    },
+    {
+      "port": "tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "trst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "trst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "halley_tb",
-    "files": ["model/halley_model_pkg.sv", "tb/halley_bench_pkg.sv", "tb/halley_tb.sv"],
+    "files": [
+      "model/halley_model_pkg.sv",
+      "tb/halley_bench_pkg.sv",
+      "tb/halley_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=conflict",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=packet",
+      "+test=map",
+      "+test=reset",
+      "+test=trst",
+      "+test=tap",
+      "+test=bist",
+      "+test=bist_faults"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/halley_model_pkg.sv",
-  "macros": ["fakeram_256x64", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_throughput", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,6 +1,6 @@
 package halley_model_pkg;
 
-  localparam int SLICES = 16;
+  localparam int SLICES = 20;
   localparam int MATCH_LATENCY = 4;
   localparam int RESULT_STAGES = 6;
   localparam int ISSUE_TO_OUTPUT = MATCH_LATENCY + RESULT_STAGES;
