@@ -423,7 +423,8 @@ address gives status 2.
      - egress credit overflow
 
 Bits for slices at or above ``SLICES`` read 0. ``rst_n`` clears the
-register.
+register. An error that is set in the cycle in which a write clears its
+bit stays set.
 
 While a packet is in the block, ``in_ing_ready`` stays low, so the staging
 register and every configuration access have one user at a time. A reply
