@@ -75,14 +75,15 @@ cover is still missing.
      - high
      - In ``test_mode`` a clock mux clocks the TAP data registers from
        ``clk``, with lockup latches at the branch crossings.
-     - scan shift simulation through all 24 chains on the final netlist;
-       mode ``shift`` in sign-off (not run yet)
+     - scan shift simulation through all 24 chains on the final netlist
+       (not written yet); mode ``shift`` in sign-off, closed in pass 1
    * - R8
      - Columns with outside halos take 284 um in a 265 um core.
      - medium
      - A 30.72 um pitch with the halos inside the strips, and table SRAMs
        mirrored about a shared channel.
-     - floorplan check in CI on the placed design
+     - floorplan check in CI on the placed design, with the column
+       layout for 20 slices in mirrored pairs
    * - R9
      - Sign-off adds the macro figure to the Liberty's own 4.1 mW, so the
        macros count 108 mW in place of 34.4; the bump model halved each
@@ -90,15 +91,16 @@ cover is still missing.
      - high
      - Power and IR read a build-time copy of the macro Liberty without
        power groups; each rail's bumps on a 50 um grid as 16 um pads.
-     - IR on the first placement with the workload's activity (not run
-       yet), then sign-off's ir
+     - sign-off's power and ir with the workload's activity, 1.55 % in
+       pass 1
    * - R10
      - An own trunk with listed clock nets leaves gated branches
        unbalanced (84 ps of skew with 72 gates).
      - medium
      - Clock gates at one depth below the tree's taps, every gated net
        listed, 15 ps across the taps and 45 ps below.
-     - skew and insertion script on the first tree (not run yet)
+     - sign-off's clocks, 34.6 ps of skew in pass 1 with the stock tree;
+       the own script tap by tap is not run yet
    * - S1
      - Without back-pressure on the outputs, a stage that issues two
        contexts a cycle into a stage that takes one under conflict
@@ -134,7 +136,8 @@ cover is still missing.
      - Mode ``shift`` holds ``test_mode`` at 1 and leaves ``scan_en``
        free, so shift and capture paths between the branches are both
        timed on ``clk``.
-     - sign-off mode ``shift`` (not run yet)
+     - sign-off mode ``shift``, +186.9 ps setup and +4.1 ps hold in
+       pass 1
    * - S5
      - A two-flop synchronizer on the release of ``trst_n`` hides the
        first two ``tck`` edges, so the TAP ends in Run-Test/Idle while the
