@@ -181,7 +181,8 @@ module halley_tap #(
   wire shift_window = shift_ir | shift_dr | (state == EXIT1_IR) | (state == EXIT1_DR);
 
   always @(negedge tck) begin
-    tdo_bit <= shift_ir ? ir_shift[0] : dr_out;
+    if (shift_ir | shift_dr)
+      tdo_bit <= shift_ir ? ir_shift[0] : dr_out;
     shifting <= shift_ir | shift_dr;
   end
 
