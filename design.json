@@ -58,7 +58,7 @@
       "+test=conflict",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=packet",
+      "+test=config",
       "+test=map",
       "+test=reset",
       "+test=trst",

@@ -223,7 +223,9 @@ A context of thread ``X`` with next-table ID ``N`` and predication vector
 4. The requested slices are arbitrated (see Arbitration). When the context
    issues, every requested slice gets ``slice_req_valid`` high, with
    ``slice_req_thread`` set to the thread and ``slice_req_table`` to the
-   slice's logical table, all in one cycle ``n``.
+   slice's logical table, all in one cycle ``n``. In a cycle in which a
+   slice's ``slice_req_valid`` is low, its ``slice_req_thread`` and
+   ``slice_req_table`` are 0.
 5. Each requested slice must return its result in cycle ``n + 4``
    (``MATCH_LATENCY``). A missing result is taken as a miss and sets the
    slice's missing-result error bit. A result in a cycle in which the
@@ -426,7 +428,8 @@ Bits for slices at or above ``SLICES`` read 0. ``rst_n`` clears the
 register. An error that is set in the cycle in which a write clears its
 bit stays set.
 
-While a packet is in the block, ``in_ing_ready`` stays low, so the staging
+While a packet is in the block, ``in_ing_ready`` stays low, from the
+cycle after its acceptance to the cycle of its reply, so the staging
 register and every configuration access have one user at a time. A reply
 leaves 15 cycles after its packet was accepted, and one cycle later for
 each arbitration that an action SRAM access loses, so packets pass at
@@ -549,7 +552,7 @@ The run bit is also cleared by ``trst_n`` and in Test-Logic-Reset. The
 status register captures the status while the engine reports done, and
 all zeros otherwise. Bit 0, which is shifted out first, is the done bit.
 Bits ``1+9*m`` and ``9*m+9:9*m+2`` are the fail bit and the first failing
-address of macro ``m``, where macro 0 is the ingress table SRAM, macro 1
+address of macro ``m`` (0 for a macro that passed), where macro 0 is the ingress table SRAM, macro 1
 the egress table SRAM and macro ``2+s`` the action SRAM of slice ``s``.
 
 The IDCODE holds version 1, part number ``0x4854`` and a manufacturer
@@ -595,7 +598,8 @@ their background 6 repeats background 0 inverted. For each macro the
 engine keeps a fail bit and the address of the first read that failed. When all backgrounds are done, the
 engine reports done and keeps the links not ready. The SRAM contents are
 then undefined. Clearing the run bit returns the engine to idle, and the
-links are free again within 8 cycles of ``clk``. A run takes 17,920
+links are free again within 8 cycles of ``clk``, counted from the rising
+edge of ``tck`` that leaves Update-DR. A run takes 17,920
 operations, one a cycle, and done follows 17,930 cycles after the
 synchronized run bit is first seen. Setting the run bit again starts a new run with clear
 status. If ``rst_n`` resets the engine while the run bit is 1, a new run

@@ -281,7 +281,7 @@ package halley_model_pkg;
                           map[thread], pred);
     endfunction
 
-    // conflict rule with rotating priority; a context with no slice never conflicts
+    // priority rotates only on a conflict
     function void arbitrate(bit valid0, logic [SLICES-1:0] mask0,
                             bit valid1, logic [SLICES-1:0] mask1,
                             output bit issue0, output bit issue1);
@@ -327,8 +327,8 @@ package halley_model_pkg;
       action_known[slice][word] = known;
     endfunction
 
-    // executes a packet at its acceptance; an action write is returned for the caller to
-    // apply when the packet passes the slice, because contexts are ordered against it there
+    // A packet executes at acceptance, except an action write, which the caller applies when
+    // the packet passes the slice, because contexts are ordered against it there.
     function config_result_t execute(logic [15:0] tag, logic [7:0] next_table, logic [15:0] pred);
       config_result_t result;
       logic [2:0] opcode;
