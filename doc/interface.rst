@@ -14,7 +14,9 @@ Clocks and cycles
 Every port but the test ports is sampled and driven on the rising edge of
 ``clk``. Cycle ``n`` is the clock period that ends with rising edge ``n``.
 A value "on the pins in cycle ``n``" is driven after edge ``n-1`` and
-sampled at edge ``n``. Outputs come straight from registers.
+sampled at edge ``n``. Outputs come straight from registers. In a cycle
+in which an output's valid bit (``out_X_valid``, ``out_ptr_valid[s]`` or
+``slice_req_valid[s]``) is low, the fields that go with it are 0.
 
 Ports
 -----
@@ -223,9 +225,7 @@ A context of thread ``X`` with next-table ID ``N`` and predication vector
 4. The requested slices are arbitrated (see Arbitration). When the context
    issues, every requested slice gets ``slice_req_valid`` high, with
    ``slice_req_thread`` set to the thread and ``slice_req_table`` to the
-   slice's logical table, all in one cycle ``n``. In a cycle in which a
-   slice's ``slice_req_valid`` is low, its ``slice_req_thread`` and
-   ``slice_req_table`` are 0.
+   slice's logical table, all in one cycle ``n``.
 5. Each requested slice must return its result in cycle ``n + 4``
    (``MATCH_LATENCY``). A missing result is taken as a miss and sets the
    slice's missing-result error bit. A result in a cycle in which the
