@@ -53,13 +53,13 @@ $(EQ_SYNTH)/passed: $(SYNTH_NETLIST) tools/eqcheck/job.yaml.in
 
 # the layout adds scan, so scan_en is held at 0 and scan_out, which the RTL
 # ties low, is compared in neither design
-$(EQ_ROUTE)/passed: $(ROUTE_NETLIST) $(SYNTH_NETLIST) tools/eqcheck/job.yaml.in tools/eqcheck/remove_port.tcl
+$(EQ_ROUTE)/passed: $(ECO_NETLIST) $(SYNTH_NETLIST) tools/eqcheck/job.yaml.in tools/eqcheck/remove_port.tcl
 	rm -rf $(EQ_ROUTE)
 	mkdir -p $(EQ_ROUTE)/in
 	gatesyn ref --top $(DESIGN) $(GATESYN_LIBS) -G SLICES=$(SLICES) --remove-port scan_out -o $(EQ_ROUTE)/in/ref.v \
 	    --findings $(EQ_ROUTE)/in/ref.findings $(RTL_FILES) > $(EQ_ROUTE)/ref.log 2>&1 \
 	    || { tail -n 20 $(EQ_ROUTE)/ref.log; exit 1; }
-	tclsh tools/eqcheck/remove_port.tcl scan_out $(ROUTE_NETLIST) $(EQ_ROUTE)/in/netlist.v
+	tclsh tools/eqcheck/remove_port.tcl scan_out $(ECO_NETLIST) $(EQ_ROUTE)/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(EQ_ROUTE)/in/stages
 	$(call eqcheck_job,$(EQ_ROUTE))
 
@@ -70,4 +70,4 @@ SEED ?= 1
 CELL_MODELS = $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 SEQ_RVT_TT_220101, \
     -v $(PLATFORM)/verilog/stdcell/asap7sc7p5t_$(group).v)
 sim:
-	$(SIM) $(CELL_MODELS) $(BENCH_FILES) $(RTL_FILES) --top halley_tb --seed $(SEED) +test=$(TEST)
+	$(SIM) $(CELL_MODELS) $(BENCH_FILES) $(RTL_FILES) --top halley_tb --seed $(SEED) +test=$(TEST) +seed=$(SEED)
