@@ -41,9 +41,10 @@ export FLOW_FLAVOURS = L R SL
 # stage databases
 SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).v
-STAGES = floorplan place cts route final
+STAGES = floorplan place cts route eco final
 stage_def = $(BUILD)/$(1)/$(DESIGN).def
 ROUTE_NETLIST = $(BUILD)/route/$(DESIGN).v
+ECO_NETLIST = $(BUILD)/eco/$(DESIGN).v
 FINAL_DEF = $(call stage_def,final)
 FINAL_GDS = $(BUILD)/final/$(DESIGN).gds
 
@@ -51,8 +52,13 @@ FINAL_GDS = $(BUILD)/final/$(DESIGN).gds
 # would count on top of its own macro figures
 KIT_LIBS = $(foreach macro,$(MACROS),build/kit/$(macro).lib)
 
+# The project's own checks on the final layout and netlist: the landing
+# gate in each mode, the clock tree, the floorplan and scan targets, and
+# the scan, reset and BIST simulations of the final netlist.
+OWN_CHECKS = flow-check check-clock check-floorplan scan-sim reset-sim bist-netlist
+
 .DELETE_ON_ERROR:
-.PHONY: all synth synth-timing equiv equiv-route sim $(STAGES) signoff early ci clean force
+.PHONY: all synth synth-timing equiv equiv-route sim $(STAGES) signoff early ci clean force $(OWN_CHECKS)
 
 all: final
 
@@ -75,8 +81,13 @@ build/kit/%.lib: $(PLATFORM)/lib/NLDM/%.lib scripts/macro_liberty.py
 	@mkdir -p $(@D)
 	python3 scripts/macro_liberty.py $< $@
 
+# make signoff runs every own check and the sign-off command, and fails
+# where any of them fails
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(KIT_LIBS)
-	signoff run signoff/$(DESIGN).toml
+	@status=0; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; exit $$status
 
 # constraints and taps before routing, on the placed design or the netlist
 EARLY_INPUT ?= $(SYNTH_NETLIST)
@@ -84,8 +95,8 @@ early: $(EARLY_INPUT) $(KIT_LIBS)
 	signoff run signoff/$(DESIGN).toml --early $(EARLY_INPUT)
 
 ci: $(KIT_LIBS)
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
-	$(MAKE) route
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
+	$(MAKE) flow-check
 	$(MAKE) equiv-route
 	$(MAKE) early EARLY_INPUT=$(call stage_def,place)
 	$(MAKE) check-floorplan

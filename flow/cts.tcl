@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/clock.tcl
 
 set block [ord::get_db_block]
 
@@ -13,66 +14,69 @@ foreach inst [$block getInsts] {
   }
 }
 
-clock_tree_synthesis \
-  -root_buf BUFx12_ASAP7_75t_SL \
-  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
-  -sink_clustering_size 24 \
-  -sink_clustering_max_diameter 50 \
-  -max_skew 45
+# trunk from the pin to the die centre, an H-tree of four levels down to
+# 16 taps, each over a region of about 67 x 33 um, and the clock gates
+# under the taps
+set levels 4
+set clock_net [[$block findBTerm clk] getNet]
+set taps [clock_trunk_and_taps $block $clock_net $levels]
+set test_clock [clock_pin_buffer $block tck]
+set gated [clock_gates_to_taps $block $clock_net $taps]
+clock_sinks_to_taps $block $clock_net $taps
 
-# each SRAM gets a buffer of its own, a twin of the nearest leaf buffer of
-# the free-running register tree, on that buffer's input net. Loading the
-# leaf itself slowed it by some 60 ps and broke hold at its flops.
-proc free_leaves {block root} {
-  set leaves {}
-  foreach inst [$block getInsts] {
-    if {![regexp {^SDFH|^DFF} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set net [[$inst findITerm CLK] getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
-      continue
-    }
-    # a leaf of the free tree leads back to the root without a clock gate
-    set upper [[$driver getFirstInput] getNet]
-    set free 1
-    for {set depth 0} {$depth < 32 && $upper ne $root} {incr depth} {
-      set source ""
-      foreach iterm [$upper getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set source [$iterm getInst]
-        }
-      }
-      if {$source eq "" || ![regexp {^BUF|^INV} [[$source getMaster] getName]]} {
-        set free 0
-        break
-      }
-      set upper [[$source getFirstInput] getNet]
-    }
-    if {$free && $upper eq $root} {
-      dict set leaves [$driver getName] $driver
-    }
+# The gated nets get their trees first. tck comes next, with its buffers
+# closer together because its tree runs from the east edge to the mux at
+# the die centre. The TAP data-register branch below the mux spans the
+# die too, but closer buffers made it 60 ps later than the core registers
+# in mode shift, so it keeps the default spacing and takes stronger
+# buffers, without which its upper nets reached 71 ps of slew. The tap
+# trees come last and count the delay through each gate and its tree, so
+# the gates land higher in the tap trees than the free registers.
+set gated_nets {}
+foreach net $gated {
+  lappend gated_nets [$net getName]
+}
+set branch_nets {}
+foreach inst [$block getInsts] {
+  if {[string match $clock_mux_pattern [$inst getName]]} {
+    lappend branch_nets [[[$inst findITerm Y] getNet] getName]
   }
-  return [dict values $leaves]
+}
+set tap_nets {}
+foreach tap $taps {
+  lappend tap_nets [dict get $tap net]
+}
+set buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set strong_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+foreach {nets distance buffer_list} [list $gated_nets 0 $buffers [list [$test_clock getName]] 40 $buffers \
+    $branch_nets 0 $strong_buffers $tap_nets 0 $buffers] {
+  set options {}
+  if {$distance > 0} {
+    set options [list -distance_between_buffers $distance]
+  }
+  clock_tree_synthesis \
+    -clk_nets $nets \
+    -buf_list $buffer_list \
+    -sink_clustering_size 24 \
+    -sink_clustering_max_diameter 50 \
+    -max_skew 30 \
+    {*}$options
 }
 
+clock_align_test_branch $block shift_slow
+
+# Each SRAM gets a buffer of its own on the input net of the nearest leaf
+# buffer of the free-running register tree, so that it sits at the depth
+# of that leaf. Loading the leaf itself slowed it by some 60 ps and broke
+# hold at its flops. The buffer is a strong one because the SRAM clock pin
+# takes 25 fF, some fifty flops' worth.
+set leaves [clock_free_leaves $block $clock_net]
+if {[llength $leaves] == 0} {
+  error "no free leaf of the clock tree for the SRAMs"
+}
+set sram_clock_master BUFx16f_ASAP7_75t_SL
 set index 0
 foreach {inst net} $sram_clocks {
-  if {$index == 0} {
-    set leaves [free_leaves $block $net]
-    if {[llength $leaves] == 0} {
-      error "no free leaf of the clock tree for [$inst getName]"
-    }
-  }
   set pin [$inst findITerm clk]
   set box [$pin getBBox]
   set x [$box xMin]
@@ -87,7 +91,7 @@ foreach {inst net} $sram_clocks {
       set best_distance $distance
     }
   }
-  set buffer [odb::dbInst_create $block [$best getMaster] sram_clock_buffer_$index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_master] sram_clock_buffer_$index]
   set output [odb::dbNet_create $block sram_clock_$index]
   $output setSigType CLOCK
   [$buffer findITerm A] connect [[$best getFirstInput] getNet]
@@ -97,7 +101,7 @@ foreach {inst net} $sram_clocks {
   set offset [expr {[$inst getOrient] eq "MY" ? 2000 : -2500}]
   $buffer setLocation [expr {$x + $offset}] $y
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s clocked by %s, a twin of %s %.1f um away" [$inst getName] \
+  puts [format "cts: %s clocked by %s beside the leaf %s, %.1f um away" [$inst getName] \
     [$buffer getName] [$best getName] [expr {$best_distance / 1000.0}]]
   incr index
 }

@@ -10,11 +10,25 @@ report_worst_slack -max
 report_worst_slack -min
 
 global_route -start_incremental
+# Every mode holds test_mode by case analysis, and the timer then sees no
+# slew on its nets, which reach the select of every clock gate and of the
+# TAP clock mux. The case is lifted while the design is repaired.
+set test_mode_values {func 0 shift 1 mbist 0}
+foreach mode [get_modes] {
+  set_mode [get_name $mode]
+  unset_case_analysis [get_ports test_mode]
+}
 repair_design
+foreach mode [get_modes] {
+  set_mode [get_name $mode]
+  set_case_analysis [dict get $test_mode_values [get_name $mode]] [get_ports test_mode]
+}
+set_mode func
 repair_timing -setup -setup_margin 0
-# extracted routes read hold up to 8 ps worse than these estimates at the
-# west input registers, so the margin is wider than in the tree stage
-repair_timing -hold -hold_margin 10
+# Extracted routes read hold up to 8 ps worse than these estimates at the
+# west input registers, and sign-off read the BIST done synchronizer 10 ps
+# worse in mode shift, so the margin is wider than in the tree stage.
+repair_timing -hold -hold_margin 15
 detailed_placement
 global_route -end_incremental
 

@@ -7,8 +7,10 @@ read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeram7_256x32.lef
 read_def $::env(FLOW_IN)
 
-# cells, macros and signal wires, without the supply mesh
+# cells, macros and pins at 0.25 um a pixel, without the supply mesh or
+# instance names. A stage before detailed routing shows no signal wires.
 save_image -resolution 0.25 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Names false} \
   $::env(FLOW_PICTURE)

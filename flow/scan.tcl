@@ -370,17 +370,23 @@ proc scan_stitch {report} {
       foreach unit $region {
         dict lappend by_domain [dict get $domains [lindex $unit 0]] $unit
       }
-      # the core branch first, so that a chain crosses at most once
-      set keys [lsort [dict keys $by_domain]]
-      set core [lsearch -exact $keys port:clk]
-      if {$core > 0} {
-        set keys [linsert [lreplace $keys $core $core] 0 port:clk]
+      # Other branches go in the middle of the core branch, so that both
+      # ends of every chain are core flops. A chain that ended on a TAP
+      # data register would drive scan_out from tck in functional mode.
+      set core {}
+      if {[dict exists $by_domain port:clk]} {
+        set core [scan_serpentine [dict get $by_domain port:clk] $positions $band]
+        dict unset by_domain port:clk
       }
+      set half [expr {[llength $core] / 2}]
+      set ordered [lrange $core 0 [expr {$half - 1}]]
+      foreach key [lsort [dict keys $by_domain]] {
+        lappend ordered {*}[scan_serpentine [dict get $by_domain $key] $positions $band]
+      }
+      lappend ordered {*}[lrange $core $half end]
       set members {}
-      foreach key $keys {
-        foreach unit [scan_serpentine [dict get $by_domain $key] $positions $band] {
-          lappend members {*}$unit
-        }
+      foreach unit $ordered {
+        lappend members {*}$unit
       }
       lappend chains $members
     }

@@ -26,12 +26,15 @@ foreach {corner kit_corner} {slow SS fast FF} {
   foreach flavour $flavours {
     set vt [dict get $flavour_names $flavour]
     foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
-      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_$release
+      set file $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_$release
+      read_liberty -corner $corner $file
+      lappend corner_libraries($corner) $file
     }
   }
   # the fakeram views have one corner only, and the SDC derates them
   foreach macro $macro_masters {
     read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+    lappend corner_libraries($corner) $platform/lib/NLDM/$macro.lib
   }
 }
 
@@ -46,16 +49,35 @@ if {[info exists ::env(FLOW_IN)] && $::env(FLOW_IN) ne ""} {
 if {[info exists ::env(FLOW_CLOCK_TREE_BUILT)] && $::env(FLOW_CLOCK_TREE_BUILT)} {
   set ::clock_tree_built 1
 }
-# the layout leaves scan_en free, so that the shift paths behind it are
-# repaired too. Reports of a mode keep its constraints as written.
-proc read_constraints {} {
-  read_sdc $::env(FLOW_SDC)
-  if {![info exists ::env(FLOW_MODE_REPORT)]} {
-    unset_case_analysis [get_ports scan_en]
-  }
+# The layout times modes func and shift together, each with its own
+# constraints as sign-off reads them, so that the scan_en and capture paths
+# of mode shift get their repair at 5 ns. Reports of one mode read that
+# mode alone.
+proc read_mode {mode file} {
+  with_output_to_variable messages [list read_sdc -mode $mode $file]
+  puts -nonewline $messages
+  append ::constraint_messages $messages
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_mode $mode
     set_propagated_clock [all_clocks]
   }
+}
+
+proc read_constraints {} {
+  set ::constraint_messages ""
+  set main [file rootname [file tail $::env(FLOW_SDC)]]
+  if {[info exists ::env(FLOW_MODE_REPORT)]} {
+    read_mode $main $::env(FLOW_SDC)
+    return
+  }
+  read_mode $main $::env(FLOW_SDC)
+  read_mode shift [file join [file dirname $::env(FLOW_SDC)] shift.sdc]
+  if {[llength [get_scenes -modes shift]] == 0} {
+    foreach corner {slow fast} {
+      define_scene shift_$corner -mode shift -liberty $::corner_libraries($corner)
+    }
+  }
+  set_mode $main
 }
 read_constraints
 
@@ -80,13 +102,19 @@ if {[info exists ::env(FLOW_IN)] && $::env(FLOW_IN) ne ""} {
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
 
 # extracted parasitics reach the timer through a SPEF file, once for each
-# corner, so that both corners see the same wires.
+# scene, so that every corner and mode sees the same wires.
 proc load_extraction {name} {
+  # the cuts take the resistances of the wire estimates above, as they do
+  # in sign-off's extraction, in place of the technology LEF's
+  foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [[ord::get_db_tech] findLayer $cut] setResistance $ohms
+  }
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   set spef $::reports/$name.spef
   write_spef $spef
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
+  foreach scene [get_scenes] {
+    read_spef -corner [get_name $scene] $spef
+  }
 }
 
 # supplies of every cell, also of those that later steps add

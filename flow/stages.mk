@@ -15,7 +15,7 @@ FINAL_NETLIST = $(BUILD)/final/$(DESIGN).v
 # placement and routing results move with the thread count, so those
 # stages run on 8 threads whatever the caller sets.
 $(call stage_def,place) $(call stage_def,cts) $(call stage_def,groute) \
-$(call stage_def,route) $(call stage_def,final) $(BUILD)/eco/$(DESIGN).def: PNR_THREADS = 8
+$(call stage_def,route) $(call stage_def,eco) $(call stage_def,final): PNR_THREADS = 8
 
 # stage(name, script, environment)
 define run_stage
@@ -23,7 +23,7 @@ define run_stage
 	FLOW_SDC=$(FLOW_SDC) FLOW_REPORTS=$(@D) FLOW_OUT=$@ $(3) \
 	    $(PNR) flow/$(2).tcl > $(@D)/$(1).log 2>&1 \
 	    || { tail -n 40 $(@D)/$(1).log; exit 1; }
-	@grep -h "^floorplan:\|^scan:\|^cts:\|^eco:\|^worst slack\|^tns" $(@D)/$(1).log || true
+	@grep -h "^floorplan:\|^scan:\|^cts:\|^eco:\|^final:\|^worst slack\|^tns" $(@D)/$(1).log || true
 endef
 
 $(call stage_def,floorplan): $(SYNTH_NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS)
@@ -32,7 +32,7 @@ $(call stage_def,floorplan): $(SYNTH_NETLIST) flow/floorplan.tcl flow/pdn.tcl fl
 $(call stage_def,place) $(PLACE_NETLIST) &: $(call stage_def,floorplan) flow/place.tcl flow/scan.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS)
 	$(call run_stage,place,place,FLOW_IN=$< FLOW_OUT_NETLIST=$(PLACE_NETLIST))
 
-$(call stage_def,cts): $(call stage_def,place) flow/cts.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS)
+$(call stage_def,cts): $(call stage_def,place) flow/cts.tcl flow/clock.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS)
 	$(call run_stage,cts,cts,FLOW_IN=$<)
 
 $(call stage_def,groute) $(GROUTE_GUIDES) &: $(call stage_def,cts) flow/groute.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS)
@@ -41,16 +41,16 @@ $(call stage_def,groute) $(GROUTE_GUIDES) &: $(call stage_def,cts) flow/groute.t
 $(call stage_def,route) $(ROUTE_NETLIST) &: $(call stage_def,groute) $(GROUTE_GUIDES) flow/route.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS)
 	$(call run_stage,route,route,FLOW_IN=$< FLOW_IN_GUIDES=$(GROUTE_GUIDES) FLOW_CLOCK_TREE_BUILT=1 FLOW_OUT_NETLIST=$(ROUTE_NETLIST))
 
-$(FINAL_DEF) $(FINAL_NETLIST) &: $(call stage_def,route) flow/final.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS)
-	$(call run_stage,final,final,FLOW_IN=$< FLOW_CLOCK_TREE_BUILT=1 FLOW_OUT_NETLIST=$(FINAL_NETLIST))
-
-# an ECO runs on the routed design with the edits in ECO, a Tcl file.
-ECO ?=
-$(BUILD)/eco/$(DESIGN).def: $(call stage_def,route) $(GROUTE_GUIDES) flow/eco.tcl $(FLOW_SCRIPTS) $(ECO)
-	$(if $(ECO),,$(error give the edits as ECO=FILE))
+# The routed design takes its last hold repair as an ECO, and the final
+# stage adds the fillers to the ECO's result.
+ECO ?= flow/eco_hold.tcl
+$(call stage_def,eco) $(ECO_NETLIST) &: $(call stage_def,route) $(GROUTE_GUIDES) flow/eco.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) $(ECO)
 	$(call run_stage,eco,eco,FLOW_IN=$< FLOW_IN_GUIDES=$(GROUTE_GUIDES) FLOW_ECO=$(ECO) \
-	    FLOW_CLOCK_TREE_BUILT=1 FLOW_OUT_NETLIST=$(BUILD)/eco/$(DESIGN).v)
-eco: $(BUILD)/eco/$(DESIGN).def
+	    FLOW_CLOCK_TREE_BUILT=1 FLOW_OUT_NETLIST=$(ECO_NETLIST))
+eco: $(call stage_def,eco)
+
+$(FINAL_DEF) $(FINAL_NETLIST) &: $(call stage_def,eco) flow/final.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS)
+	$(call run_stage,final,final,FLOW_IN=$< FLOW_CLOCK_TREE_BUILT=1 FLOW_OUT_NETLIST=$(FINAL_NETLIST))
 
 # GDS merge of the final DEF with the cell layouts, where the fakeram macros
 # stay empty because the kit has no layout of them
@@ -83,11 +83,41 @@ $(BUILD)/$(STAGE)/$(DESIGN).png: $(call stage_def,$(STAGE)) flow/picture.tcl
 	    || { tail -n 20 $(@D)/picture.log; exit 1; }
 picture: $(BUILD)/$(STAGE)/$(DESIGN).png
 
+# the README's picture: the placed design after global routing, which has
+# every cell but the fillers and no wires yet
+LAYOUT_PICTURE = $(BUILD)/final/$(DESIGN)_layout.png
+$(LAYOUT_PICTURE): $(call stage_def,groute) flow/picture.tcl
+	@mkdir -p $(@D)
+	FLOW_IN=$< FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_splash -exit flow/picture.tcl > $(@D)/layout_picture.log 2>&1 \
+	    || { tail -n 20 $(@D)/layout_picture.log; exit 1; }
+final: $(LAYOUT_PICTURE)
+
+# the landing gate on the routed design after its ECO, one mode a session
+FLOW_CHECKS = $(foreach mode,func shift mbist,$(BUILD)/eco/check_$(mode).txt)
+$(BUILD)/eco/check_%.txt: $(call stage_def,eco) flow/check.tcl $(FLOW_SCRIPTS) constraints/%.sdc constraints/interface.sdc $(wildcard signoff/pending)
+	FLOW_SDC=constraints/$*.sdc FLOW_MODE_REPORT=1 FLOW_CLOCK_TREE_BUILT=1 FLOW_REPORTS=$(@D) FLOW_IN=$< \
+	    FLOW_SPEF=$(@D)/eco.spef FLOW_DRC_REPORT=$(@D)/eco_drc.rpt \
+	    $(PNR) flow/check.tcl > $@.log 2>&1; status=$$?; \
+	    grep -h "^pass\|^open\|^FAIL\|checks," $@.log; \
+	    if [ $$status -ne 0 ]; then tail -n 5 $@.log; exit 1; fi; mv $@.log $@
+flow-check: $(FLOW_CHECKS)
+
+# insertion delay, skew and clock-pin slew on the final layout, one mode a
+# session, every corner in each
+CLOCK_CHECKS = $(foreach mode,func shift mbist,$(BUILD)/final/clock_$(mode).txt)
+$(BUILD)/final/clock_%.txt: $(FINAL_DEF) scripts/check_clock.tcl constraints/%.sdc constraints/interface.sdc
+	CLOCK_DEF=$< CLOCK_SDC=constraints/$*.sdc CLOCK_MODE=$* CLOCK_REPORT=$(@D)/clock_$*.tsv \
+	    $(PNR) scripts/check_clock.tcl > $@.log 2>&1; status=$$?; \
+	    grep -h "^pass\|^FAIL\|^mode\|checks," $@.log; \
+	    if [ $$status -ne 0 ]; then tail -n 5 $@.log; exit 1; fi; mv $@.log $@
+check-clock: $(CLOCK_CHECKS)
+
 # the floorplan and scan targets on the placed design
 check-floorplan: $(call stage_def,floorplan) $(call stage_def,place)
 	FLOOR_DEF=$(call stage_def,floorplan) PLACED_DEF=$(call stage_def,place) \
-	    SCAN_REPORT=$(BUILD)/place/scan_chains.tsv ROUTED_DEF=$(wildcard $(call stage_def,route)) \
+	    SCAN_REPORT=$(BUILD)/place/scan_chains.tsv ROUTED_DEF=$(wildcard $(call stage_def,eco)) \
 	    $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
 
-.PHONY: eco timing picture check-floorplan groute
+.PHONY: eco timing picture check-floorplan groute flow-check check-clock
 groute: $(call stage_def,groute)
