@@ -221,6 +221,66 @@ ps and skew at most 60 ps at every corner.
 
 ``tck`` has a small tree of its own at the east end.
 
+Skew is the spread of the clock arrival times over every register and
+SRAM clock pin of ``clk``, at one corner and from one analysis (late
+arrivals against late, early against early). The 5% derates belong to the
+timing checks and are not added to it a second time. The project's clock
+check reports insertion delay, skew and the slew at every pin of the tree,
+tap by tap, in each mode at the slow, typical and fast corners.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit db62142, the last change to ``rtl/``, with
+``SLICES`` = 20. The outline below was fixed with it. A later change to the
+RTL needs a reason from a report, a review or a failing test, and is
+recorded in ``runs/``.
+
+Floorplan
+---------
+
+The die is 2:1, with its long axis east-west. The SRAMs stand in two
+rows, even slices in the upper row and odd slices in the lower one, so a
+column holds two slices. Slice 0 faces west across a 16 um channel to the
+two table SRAMs, which are mirrored to face it, ingress above and egress
+below. The later columns pair up, mirrored back to back 4 um apart, and
+each pair's pin edges face channels of at least 10 um. Macros keep a 2 um
+halo. The band between the rows holds the arbiter, the delay lines,
+resolution and the BIST operation pipeline, and the bands above and below
+the rows hold the slice port and lane registers. Pins follow the data flow
+as the integration notes give them.
+
+The outline was fixed at RTL freeze, from the routed design of the trial
+outline (die 268.38 x 134.19 um), whose cells, taps and macros covered
+23,385 um2, 66.5% of its core. A core of 23,385 / 0.63 = 37,119 um2,
+1.08 um inside a 2:1 die on every side, needs a die 137.85 um high. The
+core height is rounded to whole rows (503 rows of 0.27 um) and the width
+to two placement sites.
+
+.. list-table:: Outline
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Width x height
+     - Area
+   * - die
+     - 275.940 x 137.970 um
+     - 38,071 um2
+   * - core
+     - 273.780 x 135.810 um
+     - 37,182 um2
+   * - routed utilization, run ``freeze``
+     - 
+     - 63.0%
+
+The power grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch
+(the M5 straps also reach the SRAMs' M4 supply pins), M7 straps at a
+10.8 um pitch, and 1.6 um M8 and M9 straps at a 6 um pitch. Each rail's
+bumps lie on a 50 um grid, the VSS grid offset from the VDD grid by half a
+pitch in both directions, and each bump feeds the M9 straps under a 16 um
+pad.
+
 Resets
 ------
 

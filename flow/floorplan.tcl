@@ -35,7 +35,6 @@ set swap_area [scan_swap_area]
 # rows that cross the macro rows are cut into pieces with a tap cell
 # at each end, and taps stand every 25 um or so, so their area is counted
 # from the outline before they exist.
-set utilization 0.63
 set tap_width 0.108
 set tap_distance 25.0
 set core_margin_x [expr {20 * $site_width}]
@@ -82,32 +81,24 @@ set layouts [list \
   [column_layout $columns paired 12.0] \
   [column_layout $columns paired 10.0]]
 
-# die exactly 2:1, core inside it by a fixed margin
-set taps_guess 0.0
-for {set pass 0} {$pass < 4} {incr pass} {
-  set needed [expr {($cell_area + $swap_area + $macro_area + $taps_guess) / $utilization}]
-  set mx $core_margin_x
-  set my $core_margin_y
-  set a 2.0
-  set b [expr {4.0 * $my - 2.0 * $mx}]
-  set core_height [expr {(-$b + sqrt($b * $b + 4.0 * $a * $needed)) / (2.0 * $a)}]
-  set core_height [expr {round($core_height / $row_height) * $row_height}]
-  set die_height [expr {$core_height + 2.0 * $my}]
-  set die_width [expr {round(2.0 * $die_height / (2.0 * $site_width)) * 2.0 * $site_width}]
-  set core_width [expr {$die_width - 2.0 * $mx}]
-  set taps_guess [tap_area $core_width $core_height]
-}
+# The outline is fixed at RTL freeze. It gives 63% utilization to the
+# routed design of the freeze (cells, taps and macros over the core) at
+# exactly 2:1, and the specification derives it.
+set die_width 275.940
+set die_height 137.970
+set mx $core_margin_x
+set my $core_margin_y
+set core_width [expr {$die_width - 2.0 * $mx}]
+set core_height [expr {$die_height - 2.0 * $my}]
+set taps_guess [tap_area $core_width $core_height]
 
-# the die never shrinks below what the most compact columns need
+# the macro columns must fit the fixed outline
 set least_width [expr {[lindex $layouts end 0] + 2.0 * $core_margin_x}]
 if {$die_width < $least_width} {
-  puts [format "floorplan: at %.0f%% the die would be %.2f um wide, under the %.2f um that the macro columns need, so the outline is widened and utilization falls" \
-    [expr {100 * $utilization}] $die_width $least_width]
-  set die_width [expr {ceil($least_width / (2.0 * $site_width)) * 2.0 * $site_width}]
-  set die_height [expr {round($die_width / 2.0 / $row_height) * $row_height}]
-  set core_width [expr {$die_width - 2.0 * $mx}]
-  set core_height [expr {$die_height - 2.0 * $my}]
+  error [format "the %.2f um die is narrower than the %.2f um that the macro columns need" $die_width $least_width]
 }
+puts [format "floorplan: %.1f%% of the core before scan, tree and repair" \
+  [expr {100.0 * ($cell_area + $swap_area + $macro_area + $taps_guess) / ($core_width * $core_height)}]]
 puts [format "floorplan: cells %.1f um2, scan adds %.1f, macros %.1f, taps about %.1f" \
   $cell_area $swap_area $macro_area $taps_guess]
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]

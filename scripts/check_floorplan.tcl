@@ -60,10 +60,48 @@ if {[info exists ::env(CHECK_FLOORPLAN_ONLY)]} {
   set ratio [expr {$die_width / $die_height}]
   check [expr {abs($ratio - 2.0) <= 0.01}] [format "outline %.3f x %.3f um is 2:1 east-west (%.4f)" $die_width $die_height $ratio]
   set floor_utilization [utilization $block]
-  check [expr {abs($floor_utilization - 0.63) <= 0.005}] [format "floorplan utilization %.2f%% is 63%% within half a point" [expr {100 * $floor_utilization}]]
+  check [expr {$floor_utilization <= 0.63}] [format "floorplan utilization %.2f%% leaves room for scan, tree and repair under 63%%" [expr {100 * $floor_utilization}]]
   puts "outline [$die xMin] [$die yMin] [$die xMax] [$die yMax] [$core xMin] [$core yMin] [$core xMax] [$core yMax]"
   finish
 }
+# the routed design holds 63% within one point, since the outline was
+# fixed for the routed design of the RTL freeze
+if {[info exists ::env(CHECK_ROUTED_ONLY)]} {
+  read_def $::env(ROUTED_DEF)
+  set routed_utilization [utilization [ord::get_db_block]]
+  check [expr {abs($routed_utilization - 0.63) <= 0.01}] [format "routed utilization %.2f%% is 63%% within one point" [expr {100 * $routed_utilization}]]
+
+  # SLVT share of the standard cells, taps, fillers and macros left out
+  set cells 0
+  set slvt 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP" || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  check [expr {$cells > 0 && $slvt <= 0.35 * $cells}] \
+    [format "SLVT cells %d of %d (%.1f%%), at most 35%%" $slvt $cells [expr {$cells ? 100.0 * $slvt / $cells : 0}]]
+  finish
+}
+if {[info exists ::env(ROUTED_DEF)] && $::env(ROUTED_DEF) ne ""} {
+  catch {exec env CHECK_ROUTED_ONLY=1 [info nameofexecutable] -no_splash -exit [info script]} output
+  set verdicts 0
+  foreach line [split $output "\n"] {
+    if {[regexp {^(pass|FAIL)  (.*)$} $line -> verdict message]} {
+      check [expr {$verdict eq "pass"}] $message
+      incr verdicts
+    }
+  }
+  if {$verdicts == 0} {
+    check 0 "routed design read ($output)"
+  }
+}
+
 catch {exec env CHECK_FLOORPLAN_ONLY=1 [info nameofexecutable] -no_splash -exit [info script]} output
 set floor_outline ""
 foreach line [split $output "\n"] {
