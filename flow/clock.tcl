@@ -18,7 +18,8 @@ proc clock_dbu {value} {
 
 proc clock_buffer {block master name input x y} {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  # a net never takes its cell's name, which netlist readers refuse
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
