@@ -71,3 +71,6 @@ CELL_MODELS = $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 SEQ_RVT_TT_2
     -v $(PLATFORM)/verilog/stdcell/asap7sc7p5t_$(group).v)
 sim:
 	$(SIM) $(CELL_MODELS) $(BENCH_FILES) $(RTL_FILES) --top halley_tb --seed $(SEED) +test=$(TEST) +seed=$(SEED)
+
+# netlist simulations of the final layout
+include tools/netlist_sim.mk
