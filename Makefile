@@ -109,6 +109,7 @@ signoff/bumps.toml: $(FINAL_DEF) scripts/bumps.tcl
 	BUMPS_DEF=$(FINAL_DEF) BUMPS_OUT=$@ openroad -exit -no_splash scripts/bumps.tcl
 bumps: signoff/bumps.toml
 
-# the README's picture, from the placed design's picture (ImageMagick)
-doc/layout.png: $(BUILD)/place/$(DESIGN).png
+# the README's picture, from the layout's picture after global routing
+# (ImageMagick)
+doc/layout.png: $(LAYOUT_PICTURE)
 	convert $< -resize 800x -colors 64 $@

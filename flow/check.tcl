@@ -82,12 +82,18 @@ foreach {kind delay} {setup max hold min} {
   set where ""
   foreach corner {slow fast} {
     with_output_to_variable text [list report_checks -path_delay $delay -corner $corner -format slack_only]
+    # group names may hold spaces ("path delay"), and a line that is
+    # neither a header nor a group's slack fails the check
     foreach line [split $text "\n"] {
-      if {[regexp {^\s*(\S+)\s+(-?[0-9]+\.[0-9]+)\s*$} $line -> group slack]} {
+      if {[regexp {^\s*(.+?)\s+(-?[0-9]+\.[0-9]+)\s*$} $line -> group slack]} {
         if {$worst eq "" || $slack < $worst} {
           set worst $slack
           set where "$corner, group $group"
         }
+      } elseif {[string trim $line] ne "" && ![regexp {^\s*(Group\s+Slack|-+)\s*$} $line]} {
+        puts "      unread: $line"
+        set worst -1e9
+        set where "$corner, a line of the report could not be read"
       }
     }
   }

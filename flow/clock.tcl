@@ -67,7 +67,7 @@ proc clock_htree {block input x y half_x half_y level levels index} {
   }
   set inst [clock_buffer $block $::clock_htree_master clock_htree_${level}_$index $input $x $y]
   set net [[$inst findITerm Y] getNet]
-  lappend ::clock_nodes [list [$net getName] $x $y $level]
+  lappend ::clock_nodes [list [$net getName] $x $y $level [$input getName]]
   lappend ::clock_routed_nets [$net getName]
   lappend ::clock_fixed_cells [$inst getName]
   set taps {}
@@ -253,17 +253,19 @@ proc clock_gates_to_taps {block clock_net taps} {
   return $gated
 }
 
-# The TAP data-register clock mux takes clk from the root of the H-tree
-# and sits beside it. The tree that the builder makes below the mux spans
-# the die and takes about as long as the H-tree and a tap tree together,
-# so in mode shift the TAP data registers arrive with the core registers.
-# On a tap the mux would hold that tap's whole tree back to its own late
-# branch, and lower down it made the registers 90 ps late in shift.
+# The TAP data-register clock mux takes clk from the end of the trunk,
+# ahead of the H-tree root, and sits beside the root. The tree that the
+# builder makes below the mux spans the die and takes about as long as the
+# H-tree and a tap tree together, so in mode shift the TAP data registers
+# arrive with the core registers; buffers ahead of the mux take up what
+# is left. On a tap the mux would hold that tap's whole tree back to its
+# own late branch, and lower down it made the registers 90 ps late in
+# shift.
 proc clock_mux_source {block} {
   foreach node $::clock_nodes {
-    lassign $node name node_x node_y level
+    lassign $node name node_x node_y level input
     if {$level == 0} {
-      return [list [$block findNet $name] $node_x $node_y]
+      return [list [$block findNet $input] $node_x $node_y]
     }
   }
   error "no root of the H-tree for the TAP clock mux"

@@ -24,14 +24,17 @@ set test_clock [clock_pin_buffer $block tck]
 set gated [clock_gates_to_taps $block $clock_net $taps]
 clock_sinks_to_taps $block $clock_net $taps
 
-# The gated nets get their trees first. tck comes next, with its buffers
-# closer together because its tree runs from the east edge to the mux at
-# the die centre. The TAP data-register branch below the mux spans the
-# die too, but closer buffers made it 60 ps later than the core registers
-# in mode shift, so it keeps the default spacing and takes stronger
-# buffers, without which its upper nets reached 71 ps of slew. The tap
-# trees come last and count the delay through each gate and its tree, so
-# the gates land higher in the tap trees than the free registers.
+# The TAP data-register branch below the mux gets its tree first. It
+# spans the die, and with the default spacing its upper nets reached 71 ps
+# of slew, so it takes stronger buffers and one every 60 um at most (40 um
+# made it 60 ps later than the core registers in mode shift). It must
+# stand before tck's tree is built: left unbuffered, its 250 sinks read
+# 2.3 ns of slew, and the builder balanced the TAP controller against them
+# with a chain of 35 buffers. The gated nets come next, then tck, with its
+# buffers closer together because its tree runs from the east edge to the
+# mux at the die centre. The tap trees come last and count the delay
+# through each gate and its tree, so the gates land higher in the tap
+# trees than the free registers.
 set gated_nets {}
 foreach net $gated {
   lappend gated_nets [$net getName]
@@ -48,8 +51,8 @@ foreach tap $taps {
 }
 set buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set strong_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-foreach {nets distance buffer_list} [list $gated_nets 0 $buffers [list [$test_clock getName]] 40 $buffers \
-    $branch_nets 0 $strong_buffers $tap_nets 0 $buffers] {
+foreach {nets distance buffer_list} [list $branch_nets 60 $strong_buffers $gated_nets 0 $buffers \
+    [list [$test_clock getName]] 40 $buffers $tap_nets 0 $buffers] {
   set options {}
   if {$distance > 0} {
     set options [list -distance_between_buffers $distance]

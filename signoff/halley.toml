@@ -134,10 +134,3 @@ scheme = "other"
 from = ["u_tap.state", "u_tap.instruction", "u_tap.run", "u_tap.bypass", "u_tap.idcode_shift", "u_tap.status_shift", "u_tap.control_shift", "tdi"]
 modes = ["shift"]
 reason = "in scan test the TAP data registers run on clk while the controller stays on tck, which is held still during scan shift and capture"
-
-[[crossing]]
-scheme = "other"
-from = ["u_tap.idcode_shift", "u_tap.status_shift"]
-to = ["scan_out"]
-modes = ["func", "mbist"]
-reason = "scan_out carries data only in scan test, where test_mode clocks the TAP data registers from clk; outside it the chain ends that sit in the TAP branch are never read"
