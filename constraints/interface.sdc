@@ -11,8 +11,12 @@ set scan_out [get_ports scan_out*]
 
 # outside loads and drivers
 set_load 5 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
-set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {clk tck}]
+# The block's timing views leave the drivers out, because the chip's own
+# driver would otherwise be counted a second time in every arc.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+  set_driving_cell -lib_cell BUFx8_ASAP7_75t_L -pin Y [get_ports {clk tck}]
+}
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

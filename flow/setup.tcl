@@ -20,9 +20,17 @@ foreach macro $macro_masters {
   read_lef $platform/lef/$macro.lef
 }
 
-# timing corners, slow for setup and fast for hold
-define_corners slow fast
+# timing corners, slow for setup and fast for hold; a timing view takes
+# one corner a session
+set corners {slow fast}
+if {[info exists ::env(FLOW_CORNERS)]} {
+  set corners $::env(FLOW_CORNERS)
+}
+define_corners {*}$corners
 foreach {corner kit_corner} {slow SS fast FF} {
+  if {$corner ni $corners} {
+    continue
+  }
   foreach flavour $flavours {
     set vt [dict get $flavour_names $flavour]
     foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
@@ -48,6 +56,9 @@ if {[info exists ::env(FLOW_IN)] && $::env(FLOW_IN) ne ""} {
 
 if {[info exists ::env(FLOW_CLOCK_TREE_BUILT)] && $::env(FLOW_CLOCK_TREE_BUILT)} {
   set ::clock_tree_built 1
+}
+if {[info exists ::env(FLOW_TIMING_VIEW)]} {
+  set ::timing_view 1
 }
 # The layout times modes func and shift together, each with its own
 # constraints as sign-off reads them, so that the scan_en and capture paths

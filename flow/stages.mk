@@ -93,6 +93,28 @@ $(LAYOUT_PICTURE): $(call stage_def,groute) flow/picture.tcl
 	    || { tail -n 20 $(@D)/layout_picture.log; exit 1; }
 final: $(LAYOUT_PICTURE)
 
+# hand-off views of the final layout: the abstract, netlist, SDC and SPEF
+# in one session, and each corner's Liberty model in a session of its own
+VIEWS = $(BUILD)/views
+VIEW_CORNERS = slow fast
+VIEW_FILES = $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(VIEWS)/$(DESIGN).gds
+$(VIEWS)/$(DESIGN).lef: $(FINAL_DEF) flow/views.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS)
+	@mkdir -p $(@D)
+	FLOW_SDC=$(FLOW_SDC) FLOW_MODE_REPORT=1 FLOW_CLOCK_TREE_BUILT=1 FLOW_CORNERS=slow FLOW_IN=$< \
+	    FLOW_REPORTS=$(@D) FLOW_VIEWS=$(@D) $(PNR) flow/views.tcl > $(@D)/views.log 2>&1 \
+	    || { tail -n 20 $(@D)/views.log; exit 1; }
+	@grep -h "^views:" $(@D)/views.log
+$(VIEWS)/$(DESIGN)_%.lib: $(FINAL_DEF) flow/views.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS)
+	@mkdir -p $(@D)/$*
+	FLOW_SDC=$(FLOW_SDC) FLOW_MODE_REPORT=1 FLOW_CLOCK_TREE_BUILT=1 FLOW_CORNERS=$* FLOW_TIMING_VIEW=1 FLOW_IN=$< \
+	    FLOW_REPORTS=$(@D)/$* FLOW_VIEWS=$(@D) $(PNR) flow/views.tcl > $(@D)/views_$*.log 2>&1 \
+	    || { tail -n 20 $(@D)/views_$*.log; exit 1; }
+	@grep -h "^views:" $(@D)/views_$*.log
+$(VIEWS)/$(DESIGN).gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+views: $(VIEW_FILES)
+
 # the landing gate on the routed design after its ECO, one mode a session
 FLOW_CHECKS = $(foreach mode,func shift mbist,$(BUILD)/eco/check_$(mode).txt)
 $(BUILD)/eco/check_%.txt: $(call stage_def,eco) flow/check.tcl $(FLOW_SCRIPTS) constraints/%.sdc constraints/interface.sdc $(wildcard signoff/pending)
@@ -119,5 +141,5 @@ check-floorplan: $(call stage_def,floorplan) $(call stage_def,place)
 	    SCAN_REPORT=$(BUILD)/place/scan_chains.tsv ROUTED_DEF=$(wildcard $(call stage_def,eco)) \
 	    $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
 
-.PHONY: eco timing picture check-floorplan groute flow-check check-clock
+.PHONY: eco timing picture check-floorplan groute flow-check check-clock views
 groute: $(call stage_def,groute)
