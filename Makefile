@@ -43,6 +43,7 @@ SYNTH_DIR = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 STAGES = floorplan place cts route eco final
 stage_def = $(BUILD)/$(1)/$(DESIGN).def
+PLACE_NETLIST = $(BUILD)/place/$(DESIGN).v
 ROUTE_NETLIST = $(BUILD)/route/$(DESIGN).v
 ECO_NETLIST = $(BUILD)/eco/$(DESIGN).v
 FINAL_DEF = $(call stage_def,final)

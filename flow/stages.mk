@@ -9,7 +9,6 @@ FLOW_SCRIPTS = flow/setup.tcl
 FLOW_SDC = $(SDC_FUNC)
 FLOW_CONSTRAINTS = $(FLOW_SDC) constraints/interface.sdc
 GROUTE_GUIDES = $(BUILD)/groute/$(DESIGN).guide
-PLACE_NETLIST = $(BUILD)/place/$(DESIGN).v
 FINAL_NETLIST = $(BUILD)/final/$(DESIGN).v
 
 # placement and routing results move with the thread count, so those

@@ -34,7 +34,7 @@ define eqcheck_job
 	libs=$$(printf "'%s', " $(LIBERTY_FILES)); \
 	sed -e "s|@LIBERTY@|$${libs%, }|" \
 	    -e "s|@THREADS@|$(EQCHECK_THREADS)|" -e "s|@WALL@|$(EQCHECK_WALL)|" \
-	    tools/eqcheck/job.yaml.in > $(1)/job.yaml
+	    tools/eqcheck/$(if $(2),$(2),job).yaml.in > $(1)/job.yaml
 	cd "$$(realpath $(1))" && start=$$(date +%s) \
 	    && { eqcheck --config job.yaml > run.log 2>&1 || { tail -n 20 run.log; exit 1; }; } \
 	    && echo "eqcheck $(1): $$(grep -o 'Verdict: [A-Z]*' run.log), $$(( $$(date +%s) - start )) s" | tee result.txt
@@ -51,17 +51,32 @@ $(EQ_SYNTH)/passed: $(SYNTH_NETLIST) tools/eqcheck/job.yaml.in
 	cp -r $(SYNTH_DIR)/stages $(EQ_SYNTH)/in/stages
 	$(call eqcheck_job,$(EQ_SYNTH))
 
-# the layout adds scan, so scan_en is held at 0 and scan_out, which the RTL
-# ties low, is compared in neither design
-$(EQ_ROUTE)/passed: $(ECO_NETLIST) $(SYNTH_NETLIST) tools/eqcheck/job.yaml.in tools/eqcheck/remove_port.tcl
+# The routed netlist is proved against the RTL in two steps. The placed
+# netlist, which holds the scan flops and chains, is proved against the
+# RTL with free registers; the routed netlist after the hold ECO is then
+# proved against the placed one register by register. The clock tree
+# copies clock gates under each tap, and the one-step proof found no
+# relation between the registers within 30 minutes, while the two steps
+# take about a minute each. The layout adds scan, so scan_en is held at 0
+# and scan_out, which the RTL ties low, is compared in no design.
+EQ_PLACE = $(BUILD)/eqcheck/place
+$(EQ_PLACE)/passed: $(PLACE_NETLIST) $(SYNTH_NETLIST) tools/eqcheck/job.yaml.in tools/eqcheck/remove_port.tcl
+	rm -rf $(EQ_PLACE)
+	mkdir -p $(EQ_PLACE)/in
+	gatesyn ref --top $(DESIGN) $(GATESYN_LIBS) -G SLICES=$(SLICES) --remove-port scan_out -o $(EQ_PLACE)/in/ref.v \
+	    --findings $(EQ_PLACE)/in/ref.findings $(RTL_FILES) > $(EQ_PLACE)/ref.log 2>&1 \
+	    || { tail -n 20 $(EQ_PLACE)/ref.log; exit 1; }
+	tclsh tools/eqcheck/remove_port.tcl scan_out $(PLACE_NETLIST) $(EQ_PLACE)/in/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQ_PLACE)/in/stages
+	$(call eqcheck_job,$(EQ_PLACE))
+
+$(EQ_ROUTE)/passed: $(ECO_NETLIST) $(EQ_PLACE)/passed tools/eqcheck/pair.yaml.in tools/eqcheck/remove_port.tcl
 	rm -rf $(EQ_ROUTE)
 	mkdir -p $(EQ_ROUTE)/in
-	gatesyn ref --top $(DESIGN) $(GATESYN_LIBS) -G SLICES=$(SLICES) --remove-port scan_out -o $(EQ_ROUTE)/in/ref.v \
-	    --findings $(EQ_ROUTE)/in/ref.findings $(RTL_FILES) > $(EQ_ROUTE)/ref.log 2>&1 \
-	    || { tail -n 20 $(EQ_ROUTE)/ref.log; exit 1; }
+	cp $(EQ_PLACE)/in/netlist.v $(EQ_ROUTE)/in/place.v
+	cp $(EQ_PLACE)/in/ref.v.boxes $(EQ_ROUTE)/in/place.v.boxes
 	tclsh tools/eqcheck/remove_port.tcl scan_out $(ECO_NETLIST) $(EQ_ROUTE)/in/netlist.v
-	cp -r $(SYNTH_DIR)/stages $(EQ_ROUTE)/in/stages
-	$(call eqcheck_job,$(EQ_ROUTE))
+	$(call eqcheck_job,$(EQ_ROUTE),pair)
 
 # RTL simulation of the bench; the kit's models stand in for the cells that
 # the RTL instantiates
