@@ -57,8 +57,8 @@ cover is still missing.
      - medium
      - Every simulation uses the project's own models, and the RTL
        captures read data in the cycle after the read.
-     - ``bist`` on RTL and on the final netlist; ``config``: rewrite to
-       fewer ones
+     - ``bist`` and ``bist_faults`` on the RTL, and on the final netlist
+       (``make bist-netlist``); ``config``: rewrite to fewer ones
    * - R6
      - ``rst_n`` falls just after an edge with ``ready`` high and a
        context is lost; the BIST run bit powers up at 1 with ``tck``
@@ -76,7 +76,8 @@ cover is still missing.
      - In ``test_mode`` a clock mux clocks the TAP data registers from
        ``clk``, with lockup latches at the branch crossings.
      - scan shift simulation through all 24 chains on the final netlist
-       (not written yet); mode ``shift`` in sign-off, closed in pass 1
+       (``make scan-sim``); mode ``shift`` closed in sign-off run
+       ``full3``
    * - R8
      - Columns with outside halos take 284 um in a 265 um core.
      - medium
@@ -92,15 +93,16 @@ cover is still missing.
      - Power and IR read a build-time copy of the macro Liberty without
        power groups; each rail's bumps on a 50 um grid as 16 um pads.
      - sign-off's power and ir with the workload's activity, 1.55 % in
-       pass 1
+       pass 1 and 1.83 % in run ``full3``
    * - R10
      - An own trunk with listed clock nets leaves gated branches
        unbalanced (84 ps of skew with 72 gates).
      - medium
      - Clock gates at one depth below the tree's taps, every gated net
        listed, 15 ps across the taps and 45 ps below.
-     - sign-off's clocks, 34.6 ps of skew in pass 1 with the stock tree;
-       the own script tap by tap is not run yet
+     - ``make check-clock`` tap by tap at three corners in every mode:
+       tap outputs within 7.4 ps, skew 55.0 ps, insertion 336.0 ps
+       in run ``freeze5``
    * - S1
      - Without back-pressure on the outputs, a stage that issues two
        contexts a cycle into a stage that takes one under conflict
@@ -136,8 +138,8 @@ cover is still missing.
      - Mode ``shift`` holds ``test_mode`` at 1 and leaves ``scan_en``
        free, so shift and capture paths between the branches are both
        timed on ``clk``.
-     - sign-off mode ``shift``, +186.9 ps setup and +4.1 ps hold in
-       pass 1
+     - sign-off mode ``shift``, +407 ps setup and +11.9 ps hold in run
+       ``full3``
    * - S5
      - A two-flop synchronizer on the release of ``trst_n`` hides the
        first two ``tck`` edges, so the TAP ends in Run-Test/Idle while the

@@ -603,7 +603,9 @@ edge of ``tck`` that leaves Update-DR. A run takes 17,920
 operations, one a cycle, and done follows 17,930 cycles after the
 synchronized run bit is first seen. Setting the run bit again starts a new run with clear
 status. If ``rst_n`` resets the engine while the run bit is 1, a new run
-starts after reset.
+starts after reset. A status captured in the first cycles after such a
+reset may read done with every fail bit clear; it holds the new run's
+result once that run reports done.
 
 The fault classes that March C- detects are those of the memory fault
 models in Fujiwara, Testing of Digital Systems, section 8.1: cell

@@ -36,6 +36,84 @@ standard-cell area without fill, taps or macros.
      - 0
      - 0
      - 8,346
+   * - htree
+     - (working copy)
+     - routed, own checks
+     - +20.0
+     - 0
+     - +0.5
+     - 
+     - 0
+     - 
+   * - freeze1
+     - (working copy)
+     - routed, own checks
+     - +15.9
+     - 0
+     - +12.0
+     - 
+     - 0
+     - 
+   * - freeze2
+     - (working copy)
+     - routed, own checks
+     - +20.0
+     - 0
+     - +8.2
+     - 
+     - 0
+     - 
+   * - freeze3
+     - a928389
+     - routed, own checks
+     - +24.3
+     - 0
+     - +8.8
+     - 
+     - 0
+     - 
+   * - full1 (freeze4)
+     - c8b663c
+     - whole sign-off
+     - -847.8 (shift)
+     - -3,135 (shift)
+     - +10.9
+     - 
+     - 0
+     - 8,507
+   * - freeze5a
+     - (working copy)
+     - routed, own checks
+     - +24.8
+     - 0
+     - +11.1
+     - 
+     - 0
+     - 
+   * - freeze5b
+     - (working copy)
+     - routed, own checks
+     - +10.1
+     - 0
+     - +12.2
+     - 
+     - 0
+     - 
+   * - full3 (freeze5)
+     - 101dc9b
+     - whole sign-off, SIGNOFF PASS
+     - +26.0
+     - 0
+     - +11.9
+     - 7 edges over adjusted capacity, free tracks
+     - 0
+     - 8,516
 
 Records: ``sizing.rst`` (the choice of ``SLICES``), ``pass1.rst`` (the
-first sign-off of the routed design).
+first sign-off of the routed design), ``freeze.rst`` (the clock tree, the
+hold ECO and the outline of the RTL freeze), ``signoff.rst`` (the whole
+sign-off runs), ``netlist_sim.rst`` (scan, reset and BIST on the final
+netlist) and ``checks.rst`` (the own checks on bad input). Runs marked as
+a working copy ran on scripts that were changed again before they were
+committed; their records give the change. Slack of the routed runs is the
+landing gate's; overflow is left blank where the log was not kept.

@@ -64,7 +64,11 @@ slew at the slow corner on the same leaf inputs. The mux now takes
 branch can afford a buffer level, and the branch takes a buffer every
 80 um (run ``freeze5b``) or 60 um (run ``freeze5``). Both met every
 clock limit; 60 um kept 12 ps more setup slack and 4 ps less slew, and
-was kept.
+was kept. In run ``freeze5`` the 16 tap outputs lie within 7.4 ps of each
+other at the slow corner, and the registers below one tap within 9 to
+23 ps; the rest of the 55.0 ps of skew lies between the tap trees, whose
+depths differ with their gates and loads (latest registers 293 to
+336 ps).
 
 Outline
 -------

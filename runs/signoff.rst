@@ -65,3 +65,67 @@ open item for gate-level simulation was closed.
      - 96.7 %, 100 %
    * - coverage, lines and branches
      - 100 %, 100 %
+
+Run full3
+---------
+
+After the branch fix (run ``freeze5``), the crossing entry's removal and
+the closing of the last open items, the whole run at commit 101dc9b with
+``--record`` passed, and wrote ``runs/signoff.csv``::
+
+  PASS  slack        63 of 63 items passed, 228 s
+  PASS  gatesim      22 of 22 items passed, 627 s
+  PASS  drc          3 of 3 items passed, 664 s
+  PASS  mutants      2 of 2 items passed, 712 s
+  PASS  ir           2 of 2 items passed, 721 s
+  PASS  clocks       24 of 24 items passed, 866 s
+  N/A   record       17 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS halley: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Worst paths::
+
+  setup/func/SS: 0.026003 ns, gen_slice[11].u_slice.r2_entry[4]$_DFF_P_/QN to gen_slice[11].u_slice.r3_action[19]$_DFF_P_/D
+  hold/func/SS: 0.033426 ns, gen_slice[18].u_slice.word[17]$_DFF_P_/QN to gen_slice[15].u_slice.r1_entry[9]$_DFF_P_/SI
+  drop/VDD: 1.8261 % (at most 2.4), 12.8 mV at sram_clock_buffer_21 (14.148, 121.23)
+
+.. list-table:: Main figures of run full3
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - setup slack, func and mbist, SS
+     - +26.0 ps
+   * - setup slack, shift, SS
+     - +407 ps
+   * - hold slack, every mode, FF
+     - +11.9 ps
+   * - clock latency of ``clk``, SS
+     - 294 ps (mean arrival)
+   * - port skew of ``clk``, SS
+     - 31.1 ps (at most 34)
+   * - clock-pin slew at the registers, TT
+     - 23.9 ps
+   * - IR drop, VDD and VSS
+     - 1.83 %, 1.82 % (at most 2.4)
+   * - power at the workload, TT
+     - 109.4 mW, of which 43.9 mW are the SRAMs' figures and 24.1 mW the
+       clock network (estimate)
+   * - utilisation
+     - 63.0 %
+   * - mutants, control mutants
+     - 96.7 %, 100 %
+   * - coverage, lines and branches
+     - 100 %, 100 %
+
+The one surviving mutant holds the enable of the ingress table-word clock
+gate at 1, so the word register loads in every cycle. The word is only
+used in the cycle after the read that loads it, so no input sequence is
+known to show the mutant at the ports; 120 random runs and every directed
+run passed with it.
+
+Sign-off's ``clock_skew`` figure reads 65.3 ps. It sets the falling-edge
+arrival at the 30 negative-level lockup latches (``scan_lockup_10_258``,
+328.7 ps) against the rising-edge arrival at the flops (263.3 ps); the
+project's clock check, on the rising edge alone, reads 55.0 ps at the slow
+corner.
