@@ -129,3 +129,22 @@ arrival at the 30 negative-level lockup latches (``scan_lockup_10_258``,
 328.7 ps) against the rising-edge arrival at the flops (263.3 ps); the
 project's clock check, on the rising edge alone, reads 55.0 ps at the slow
 corner.
+
+Run full4
+---------
+
+``make signoff`` from a clean checkout of commit 942fe2d, in a build
+folder that started empty, took 17 minutes on top of the flow. The final
+netlist came out bit for bit that of run ``freeze5`` (MD5
+``fe0b563be150169bf237f5a4eeb9974c``). Every own check passed: the landing
+gate in each mode (12, 4 and 4 checks), the clock check in each mode
+(13 checks each), the floorplan and scan check (28 checks), the scan shift
+simulation, the reset simulation from X and both BIST runs on the final
+netlist. The sign-off command then passed every check, the lock and the
+record among them::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  slack        63 of 63 items passed, 163 s
+  PASS  gatesim      22 of 22 items passed, 460 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS halley: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
