@@ -255,7 +255,9 @@ outline (die 268.38 x 134.19 um), whose cells, taps and macros covered
 23,385 um2, 66.5% of its core. A core of 23,385 / 0.63 = 37,119 um2,
 1.08 um inside a 2:1 die on every side, needs a die 137.85 um high. The
 core height is rounded to whole rows (503 rows of 0.27 um) and the width
-to two placement sites.
+to two placement sites. The die area is held by a goal of the
+specification's limits (38,000 to 38,100 um2), so sign-off fails if the
+outline moves.
 
 .. list-table:: Outline
    :header-rows: 1
