@@ -107,7 +107,9 @@ clean:
 
 # bump feed points for IR, from the routed grid
 signoff/bumps.toml: $(FINAL_DEF) scripts/bumps.tcl
-	BUMPS_DEF=$(FINAL_DEF) BUMPS_OUT=$@ openroad -exit -no_splash scripts/bumps.tcl
+	BUMPS_DEF=$(FINAL_DEF) BUMPS_OUT=$@ $(PNR) scripts/bumps.tcl > $(BUILD)/final/bumps.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/final/bumps.log; exit 1; }
+	@grep -h "^bumps:" $(BUILD)/final/bumps.log
 bumps: signoff/bumps.toml
 
 # the README's picture, from the layout's picture after global routing

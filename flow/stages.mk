@@ -138,7 +138,7 @@ check-clock: $(CLOCK_CHECKS)
 check-floorplan: $(call stage_def,floorplan) $(call stage_def,place)
 	FLOOR_DEF=$(call stage_def,floorplan) PLACED_DEF=$(call stage_def,place) \
 	    SCAN_REPORT=$(BUILD)/place/scan_chains.tsv ROUTED_DEF=$(wildcard $(call stage_def,eco)) \
-	    $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+	    $(PNR) scripts/check_floorplan.tcl
 
 .PHONY: eco timing picture check-floorplan groute flow-check check-clock views
 groute: $(call stage_def,groute)

@@ -2,7 +2,6 @@
 # configuration includes. Each rail's bumps lie on a 50 um grid, the VSS
 # grid offset from the VDD grid by half a pitch in both axes, and a bump
 # feeds the M9 straps of its net under a 16 um square pad.
-# usage: openroad -exit -no_splash scripts/bumps.tcl  (BUMPS_DEF, BUMPS_OUT)
 set pitch 50.0
 set pad 16.0
 set step 6.0
