@@ -2,35 +2,396 @@ Integration notes
 =================
 
 Halley-NTR is hardened once and placed 80 times, as every stage of four
-pipes of 20 stages. This page gives what the chip needs to place, connect,
-clock and test the block. Ports and behaviour are in the interface page.
+pipes of 20 stages. Chip integration places, connects, clocks and tests
+the copies from the hand-off views and the figures on this page, and does
+not run the block's flow again. Ports and behaviour are given in the
+interface page and the structure in the specification.
 
-Placement and pins
-------------------
+The figures come from the whole sign-off run ``full4``, which rebuilt the
+block from a clean checkout of commit 942fe2d. Its layout and final
+netlist (MD5 ``fe0b563be150169bf237f5a4eeb9974c``) are bit for bit those
+of run ``freeze5``, which run ``full3`` (commit 101dc9b) signed off with
+the same checks. A figure that the record check of ``full4`` compared is
+given as ``full4``. Other sign-off figures are those of the sign-off
+report of ``full3``, and the clock and scan figures come from the
+project's own checks on the layout and netlist of ``freeze5``. Each table
+names the run beside its figures, and a new whole sign-off run replaces
+them there.
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/halley/views`` from the
+final layout. One set serves all 80 copies.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 30 10 10 50
+
+   * - File
+     - Mode
+     - Corner
+     - Contents
+   * - ``halley.lef``
+     - 
+     - 
+     - Abstract. Signal pins on their planned edges and layers, VDD and
+       VSS shapes on M8 and M9, and obstructions over M1 to M7 across the
+       whole outline.
+   * - ``halley_func_slow.lib``, ``halley_func_fast.lib``
+     - func
+     - slow, fast
+     - Liberty timing model in functional operation.
+   * - ``halley_shift_slow.lib``, ``halley_shift_fast.lib``
+     - shift
+     - slow, fast
+     - Liberty timing model in scan test, shift and capture at 5 ns.
+   * - ``halley_mbist_slow.lib``, ``halley_mbist_fast.lib``
+     - mbist
+     - slow, fast
+     - Liberty timing model during memory BIST.
+   * - ``halley.v``
+     - 
+     - 
+     - Gate netlist of the final layout, with the scan chains, the clock
+       tree and the hold repair.
+   * - ``halley_slow.spef``, ``halley_fast.spef``
+     - 
+     - slow, fast
+     - Parasitics of every routed net, for timing the netlist flat.
+   * - ``halley.gds``
+     - 
+     - 
+     - Layout. The SRAMs are references to ``fakeram_256x64`` and
+       ``fakeram7_256x32`` without layout, because the kit gives only
+       their abstracts.
+   * - ``halley_func.sdc``, ``halley_shift.sdc``, ``halley_mbist.sdc``
+     - one each
+     - 
+     - The block's constraints in one mode, each a single file that
+       sources no other.
+   * - ``halley_scan.tsv``
+     - shift
+     - 
+     - Scan description, one chain per block of lines. Scan-in and
+       scan-out ports, length, and the flop order with the lockup latches
+       and inversions.
+
+.. list-table:: Corners
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Corner
+     - Kit Liberty
+     - Use
+   * - slow
+     - SS, 0.63 V, 100 C
+     - setup and hold in sign-off, views
+   * - fast
+     - FF, 0.77 V, 0 C
+     - setup and hold in sign-off, views
+   * - typical
+     - TT, 0.70 V, 25 C
+     - setup, hold, power, IR drop and clock-pin slew in sign-off,
+       without a view
+
+Every timing check derates cells and wires by 5% (0.95 early, 1.05 late)
+and the SRAM arcs by 10%. The kit has one set of RC rules, which serves
+the slow and the fast corner alike, so both SPEF files hold the same
+parasitics.
+
+The place-and-route tool writes the abstract, netlist, SPEF and SDC files
+from the final layout, and ``halley.gds`` is the final layout merged with
+the kit's cell layouts by KLayout. Each Liberty model is extracted by the
+tool's timer from the final layout and its parasitics under its mode's
+constraints, in a session that loads its own corner alone. The input
+drivers of the constraints are left out of the models, because the chip's
+own driver would otherwise be counted a second time in every arc. The
+chip times each mode with that mode's models.
+
+A model check times each Liberty model and the flat block (final layout
+and SPEF) with the same SDC, mode and corner, and compares their setup and
+hold slack at every port. Its result is kept in the run record of the
+views.
+
+Scan description format
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Not yet written. The lines, columns and markings of ``halley_scan.tsv``
+are to be given here.
+
+Placement
+---------
+
+The outline is 275.94 x 137.97 um, fixed at RTL freeze (specification,
+Floorplan).
+
+The block was laid out, timed and signed off in R0, and the plan places it
+so, with the previous stage to the west, the match slices to the north
+and the pipe's clock spine ending at the southwest corner. A mirrored
+copy has the same netlist, parasitics and timing, and only its pins and
+straps move. MY serves a pipe that runs from east to west. It puts the
+context links on the east edge, the test ports on the west edge and the
+clock pin at the southeast corner, where the spine must then end. MX puts
+the slice ports on the south edge and the resolved outputs and the clock
+pin on the north edge, so it suits only a stage whose match slices lie
+south of it. R90 and R270 are not possible, because the kit's rows and
+the directions of its routing layers are fixed. The abstract declares no
+SYMMETRY, so the chip's placer must be allowed a mirrored orientation
+explicitly. A mirrored copy also moves the M9 straps against the chip's
+bumps, which the IR figures do not cover (see Power).
+
+.. list-table:: Pins of the abstract in R0, layout of run ``freeze5`` (``full4``)
+   :header-rows: 1
+   :widths: 10 8 42 12 28
 
    * - Edge
      - Pins
+     - Ports
+     - Layers
+     - Position (um from the origin)
    * - west
-     - context links ``in_ing_*`` and ``in_egr_*`` from the previous stage,
-       which abuts; ``rst_n`` at the south end
-   * - southwest corner
-     - ``clk``, where the pipe's clock spine ends
-   * - north
-     - ``slice_*``, each slice's pins over its own column
+     - 86
+     - Context links, ingress above egress in the band between the SRAM
+       rows. ``rst_n`` south of the lower SRAM row.
+     - M4, M6
+     - ``in_*`` at y 64.5 to 77.9, ``rst_n`` at y 15.3
    * - south
-     - pointer lanes ``out_ptr_*`` under their columns, and the resolved
-       contexts ``out_ing_*``, ``out_egr_*`` with the credit inputs in the
-       west third
+     - 1,288
+     - ``clk`` at the southwest corner. Resolved contexts
+       ``out_ing_*``, ``out_egr_*`` with the credit inputs in the west
+       third. Pointer lanes ``out_ptr_*`` under their own slice columns.
+     - M5, M7
+     - ``clk`` at x 1.6, contexts and credits at x 19.2 to 91.9, pointer
+       lanes at x 22.6 to 261.1
+   * - north
+     - 580
+     - ``slice_*``, each slice's pins over its own column.
+     - M5, M7
+     - x 20.9 to 249.0
    * - east
-     - test ports
+     - 56
+     - Test ports.
+     - M4, M6
+     - TAP at y 72.4 to 74.8, ``scan_out`` at y 67.8 to 69.4,
+       ``test_mode`` at y 60.4, ``scan_en`` and 18 ``scan_in`` at y 1.2
+       to 2.1, 6 ``scan_in`` at y 136.6 to 136.8
 
-Signals use M1 to M7. M8 and M9 carry only the power grid, which the chip
-feeds from bumps on a 50 um pitch for each rail, the VSS grid offset from
-the VDD grid by half a pitch in both directions.
+Signals use M1 to M7, and M8 and M9 carry only the block's power grid.
+
+The previous stage abuts the west edge, where the context links and
+``rst_n`` arrive. Two copies must not abut east edge to west edge. The
+east edge carries the test ports, which the chip must reach, and 21 of
+them (``trst_n`` and 20 ``scan_out`` bits) lie on the same layer and at
+the same height as a west-edge pin of the other copy, so the pairs would
+short.
+
+No halo was planned around the block. Its rows and cells lie 1.08 um
+inside the outline on every side, and only the pins and the wires to them
+reach the edge. Spacing to the chip's cells outside the outline has not
+been checked, since DRC ran on the block alone.
+
+Timing
+------
+
+Sign-off timed the flat block in every mode at the three corners. The
+port budgets below are the outside's share of the cycle, counted from the
+``clk`` or ``tck`` arrival at a register near the mean arrival of the
+block's registers, with 0 as the minimum at every port. Sign-off assumed
+a ``BUFx4_ASAP7_75t_L`` driving every input but the clocks and 5 fF on
+every output.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 40 12 24 24
+
+   * - Ports
+     - Clock
+     - Input
+     - Output
+   * - ``in_*`` (west)
+     - ``clk``
+     - 270 ps
+     - 270 ps
+   * - ``slice_*`` (north)
+     - ``clk``
+     - 340 ps
+     - 340 ps
+   * - ``out_*`` and the credit inputs (south)
+     - ``clk``
+     - 300 ps
+     - 300 ps
+   * - ``scan_in*``, ``scan_en``, ``test_mode``, ``scan_out*``
+     - ``clk``
+     - 136 ps in func and mbist, 1.0 ns in shift
+     - as the inputs
+   * - ``tms``, ``tdi``, ``tdo``, ``tdo_en``
+     - ``tck``
+     - 4 ns
+     - 4 ns
+
+``rst_n`` and ``trst_n`` are bounded to one ``clk`` period and have no
+hold or removal check.
+
+.. list-table:: Slack
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Check
+     - Slack
+     - Run
+   * - setup, func and mbist, slow corner (680 ps)
+     - +26.0 ps
+     - ``full4``
+   * - setup, shift, slow corner (5 ns)
+     - +407 ps
+     - ``full3``
+   * - hold, every mode, worst at the fast corner
+     - +11.9 ps
+     - ``full4``
+
+Clock
+-----
+
+``clk`` enters on M5 at the south edge, 1.6 um from the southwest corner,
+where the pipe's clock spine ends. Sign-off assumed a
+``BUFx8_ASAP7_75t_L`` driving ``clk`` and the same for ``tck``. The
+insertion delay must stay within 380 ps and the skew within 60 ps at
+every corner (specification, Clock structure).
+
+The table gives the arrival of the clock at its sinks, as the range over
+every sink, late arrivals against late and early against early. The
+chip balances neighbouring stages to the same insertion delay with these
+ranges. ``clk`` reaches the same sinks in func and mbist (12,353) and in
+shift also the TAP data-register branch (12,603), whose 250 sinks arrive
+within the ranges below. ``tck`` reaches 265 sinks in func and mbist, and
+in shift only its own 15 (controller, instruction register, run bit and
+``tdo`` flop).
+
+.. list-table:: Clock arrival, clock check on the layout of run ``freeze5`` (``full4``)
+   :header-rows: 1
+   :widths: 20 20 20 13 27
+
+   * - Clock and corner
+     - Late arrivals
+     - Early arrivals
+     - Skew
+     - Worst slew at a tree pin
+   * - ``clk``, slow
+     - 280.9 to 336.0 ps
+     - 243.2 to 292.5 ps
+     - 55.0 ps
+     - 53.2 ps
+   * - ``clk``, typical
+     - 223.2 to 264.8 ps
+     - 193.6 to 230.8 ps
+     - 41.6 ps
+     - 41.3 ps
+   * - ``clk``, fast
+     - 193.4 to 227.6 ps
+     - 168.0 to 198.9 ps
+     - 34.1 ps
+     - 38.2 ps
+   * - ``tck``, slow (func, mbist)
+     - 272.0 to 286.7 ps
+     - 236.3 to 248.3 ps
+     - 14.7 ps
+     - 29.6 ps
+   * - ``tck``, typical (func, mbist)
+     - 208.2 to 220.0 ps
+     - 181.5 to 191.3 ps
+     - 11.8 ps
+     - 22.2 ps
+   * - ``tck``, fast (func, mbist)
+     - 173.2 to 183.5 ps
+     - 151.6 to 160.2 ps
+     - 10.3 ps
+     - 20.7 ps
+
+Sign-off's own ``clock_skew`` figure reads 65.3 ps (run ``full3``),
+because it sets the falling-edge arrival at the 30 lockup latches against
+the rising-edge arrival at the flops.
+
+Power
+-----
+
+Power is that of one copy in mode func at the typical corner, with the
+activity of the bench run ``workload`` from 519.18 to 1335.18 ns, in
+which the block passes two contexts a cycle, one on each thread (the peak
+workload). The activity comes from a run without cell delays, so glitch
+power is left out. Power in scan test and during BIST has not been
+analysed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 25 20
+
+   * - Figure
+     - Value
+     - Run
+   * - total, peak workload
+     - 109.4 mW
+     - ``full4``
+   * - of it, the SRAMs (estimate)
+     - 43.9 mW
+     - ``full3``
+   * - of it, the clock network
+     - 24.1 mW
+     - ``full3``
+   * - leakage, standard cells
+     - 0.150 mW
+     - ``full3``
+
+The specification limits the static IR drop to 3% of the supply at 1.25
+times the peak workload. Static drop scales with current, so the block is
+held to 2.4% at the peak workload, and its own share of the 3% is 1.25
+times its measured drop. Sign-off computes the drop from ideal supplies
+at the bump feed points to every cell. The rest of the 3% is left for the
+chip's grid, bumps and package up to those points.
+
+.. list-table:: Static IR drop at 0.70 V, run ``full3``
+   :header-rows: 1
+   :widths: 12 30 28 30
+
+   * - Rail
+     - At the peak workload
+     - At 1.25 times
+     - Left for the chip
+   * - VDD
+     - 1.83% (12.8 mV)
+     - 2.28%
+     - 0.72% (5.0 mV)
+   * - VSS
+     - 1.82% (12.7 mV)
+     - 2.27%
+     - 0.73% (5.1 mV)
+
+Each rail's bumps lie on a 50 um grid, the VSS grid offset from the VDD
+grid by half a pitch in both directions, and each bump feeds the M9
+straps of its net under a 16 um pad (specification, Floorplan). The M8
+and M9 straps are 1.6 um wide at a 6 um pitch. Sign-off fed the grid at
+the bumps below, which the sign-off configuration lists as feed points on
+the straps. The IR figures hold for this pattern only. A copy whose bumps
+land elsewhere over it, a mirrored copy among them, is not covered by
+them.
+
+.. list-table:: Bumps over the block in R0, layout of run ``freeze5`` (``full4``)
+   :header-rows: 1
+   :widths: 12 12 46 30
+
+   * - Rail
+     - Bumps
+     - Centres (um from the origin)
+     - Feed points
+   * - VDD
+     - 15
+     - x 37.97 to 237.97 and y 18.985 to 118.985, the grid centred on
+       the block
+     - 117
+   * - VSS
+     - 12
+     - x 12.97 to 262.97, y 43.985 and 93.985
+     - 96
 
 Flow control
 ------------
@@ -41,7 +402,7 @@ returns one credit for each context or packet that it passes on, on
 ``out_ing_credit`` or ``out_egr_credit``. After reset the buffer returns
 its whole depth as credits, one a cycle. A thread runs at one context a
 cycle when it holds at least ``17 + d`` credits, where ``d`` is the number
-of cycles from a context on ``out_X_*`` to its credit on the pin: a
+of cycles from a context on ``out_X_*`` to its credit on the pin. A
 context accepted in cycle ``a`` leaves in cycle ``a + 15`` at the
 earliest, and a credit on the pin in cycle ``c`` allows a transfer in
 cycle ``c + 2``. Fewer credits lower the rate in proportion and lose
@@ -56,21 +417,196 @@ reaches stage ``k`` of a pipe (0 being the first) with hop count ``k``,
 and the reply leaves the last stage with opcode 0. Packets of one pipe
 are executed in order.
 
-Clocks and resets
------------------
+Resets
+------
 
-``clk`` reaches every register and SRAM within 380 ps of the pin, with at
-most 60 ps of skew, at every corner. Neighbouring stages are balanced to
-the same insertion delay. ``tck`` is asynchronous to ``clk``.
+``tck`` is asynchronous to ``clk``. ``test_mode`` and ``scan_en`` must be
+low in functional operation.
 
-``rst_n`` must be low for at least 4 cycles of ``clk`` with ``clk``
-running. ``trst_n`` must be low at power-up, and ``tms`` must be 1 at the
-first rising edge of ``tck`` after it rises.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - Reset
+     - Minimum
+     - Behaviour
+   * - ``rst_n``
+     - low for 4 rising edges of ``clk``, with ``clk`` running
+     - Asserted asynchronously and released synchronously. Both
+       ``in_X_ready`` are low from the cycle in which it falls. The core
+       is reset at the third rising edge after the fall and works again
+       from the fifth rising edge after the rise, from which credits are
+       counted. The SRAM contents and the TAP are kept.
+   * - ``trst_n``
+     - low for 20 ns, and low at power-up
+     - Resets the TAP controller to Test-Logic-Reset, the instruction
+       register to IDCODE and the BIST run bit to 0, at once and without
+       ``tck``. ``tms`` must be 1 at the first rising edge of ``tck``
+       after the release. The core is not reset. Without it at power-up
+       the run bit has no known state while ``tck`` is stopped, and the
+       links may stay not ready.
+
+In ``test_mode`` the asynchronous clear of the reset synchronizer is held
+off, and scan controls the core reset. The interface page (Resets) gives
+the behaviour at the ports in full.
 
 Test
 ----
 
-The TAP of every copy is chained by the chip. Each copy's ``IDCODE``
-parameter carries the chip's manufacturer field. Memory BIST runs at the
-``clk`` rate and takes about 18,000 cycles. Scan uses the 24 chains of
-each copy with ``test_mode`` at 1, and shifts at 200 MHz on ``clk``.
+Test access port
+~~~~~~~~~~~~~~~~
+
+Every copy has its own IEEE 1149.1 TAP, and the chip chains them, ``tdo``
+of one copy to ``tdi`` of the next. ``tck`` is timed at 20 ns. The
+instruction register is 4 bits long and captures ``0001``. ``tdo``
+changes on the falling edge of ``tck``, and keeps its last value while
+``tdo_en`` is low. ``tdo_en`` is high in Shift-IR and Shift-DR only.
+
+.. list-table:: Instructions
+   :header-rows: 1
+   :widths: 16 22 18 10 34
+
+   * - Code
+     - Instruction
+     - Register
+     - Bits
+     - Capture
+   * - ``0000``
+     - EXTEST
+     - bypass
+     - 1
+     - 0
+   * - ``0001``
+     - IDCODE
+     - identification
+     - 32
+     - ``0x14854001``
+   * - ``0010``
+     - SAMPLE/PRELOAD
+     - bypass
+     - 1
+     - 0
+   * - ``1000``
+     - MBIST_CTRL
+     - BIST control
+     - 1
+     - the run bit, which Update-DR sets
+   * - ``1001``
+     - MBIST_STATUS
+     - BIST status, read only
+     - 199
+     - the status once the engine reports done, all zeros before
+   * - ``1111`` and every other code
+     - BYPASS
+     - bypass
+     - 1
+     - 0
+
+IDCODE is selected in Test-Logic-Reset. The block has no device pins, so
+EXTEST and SAMPLE/PRELOAD select the bypass register.
+
+All 80 copies return the same IDCODE, ``0x14854001`` (version 1, part
+number ``0x4854``, manufacturer field 0). The value is that of the RTL
+parameter ``IDCODE`` when the block was hardened, and it is fixed in the
+netlist and the layout. The chip can therefore give no copy another value
+or its own manufacturer field. Another code needs the block hardened
+again.
+
+Memory BIST
+~~~~~~~~~~~
+
+BIST tests the 22 SRAMs of a copy at once at the ``clk`` rate with March
+C- over seven data backgrounds (interface page, Memory BIST). It is run
+through the TAP as follows.
+
+1. Load MBIST_CTRL (``1000``) and shift 1 into its data register. The run
+   bit is set at the rising edge of ``tck`` that leaves Update-DR.
+2. The engine lowers both ``in_X_ready``, waits until every accepted
+   context and packet has left and then runs.
+3. Load MBIST_STATUS (``1001``) and shift out its 199 bits, again until
+   bit 0, the done bit, reads 1.
+4. Load MBIST_CTRL and shift 0. The engine returns to idle, and the links
+   are free again within 8 cycles of ``clk`` from the rising edge of
+   ``tck`` that leaves Update-DR.
+5. Write the table and action SRAMs again by configuration, because BIST
+   leaves their contents undefined. The map registers are kept.
+
+A run takes 17,920 operations, one a cycle, and done follows 17,930
+cycles of ``clk`` after the synchronized run bit is first seen, which is
+12.19 us at 680 ps. The drain of the traffic before the run, the
+synchronizers of the run and done bits and the TAP scans come on top.
+``rst_n`` during a run starts it again after reset. ``trst_n`` stops it,
+and the links are free again within 8 cycles of ``clk``.
+
+.. list-table:: Status register
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Bits
+     - Meaning
+   * - 0
+     - done, shifted out first
+   * - ``1 + 9*m``
+     - macro ``m`` failed
+   * - ``9*m + 9`` to ``9*m + 2``
+     - address of the first failing read of macro ``m``, 0 if it passed
+
+Macro 0 is the ingress table SRAM, macro 1 the egress table SRAM and macro
+``2 + s`` the action SRAM of slice ``s``, for ``s`` from 0 to 19.
+
+Scan
+~~~~
+
+In scan test ``test_mode`` is 1. It opens every clock gate, clocks the
+TAP data registers from ``clk`` and holds the reset synchronizer's
+asynchronous clear off. With ``scan_en`` at 1 every chain shifts one bit
+a cycle of ``clk`` from ``scan_in[k]`` to ``scan_out[k]``, at 200 MHz
+(5 ns), the rate at which mode shift is timed for shift and capture.
+``tck`` must be held still during shift and capture, because the TAP
+controller stays on ``tck`` while its data registers run on ``clk``. A
+``DLLx1`` lockup latch, transparent while ``clk`` is low, sits wherever a
+chain passes between the core clock tree and the TAP data-register
+branch. The flop order of each chain is given in ``halley_scan.tsv``.
+
+.. list-table:: Chains of the final netlist of run ``freeze5`` (``full4``), traced by ``make scan-sim``
+   :header-rows: 1
+   :widths: 16 14 36 34
+
+   * - Chains
+     - Flops each
+     - ``scan_out`` against ``scan_in``
+     - Lockup latches
+   * - 0 to 20
+     - 523
+     - inverted
+     - two on each of chains 2 to 11, 13, 17, 19 and 20
+   * - 21 to 23
+     - 522
+     - not inverted
+     - two on chain 21
+
+The chains hold 12,549 flops and 30 lockup latches in all. The flops that
+are not scan flops are listed in the specification (Scan).
+
+Estimates
+---------
+
+The kit's SRAM views are abstracts with typical-only timing, so some
+figures rest on assumptions and are estimates.
+
+* SRAM power. Sign-off counts each SRAM at the specification's figure,
+  2.0 mW for a 256x64 action SRAM and 1.2 mW for a 256x32 table SRAM, in
+  place of a model of its own. The SRAM share and the total power above
+  are therefore estimates.
+* IR drop. It rests on that power, and the SRAMs enter it as their LEF
+  pins without an inner grid or current map.
+* SRAM timing. The SRAM Liberty is typical only, and sign-off uses it at
+  every corner with the 10% derate on its arcs. Every path to or from an
+  SRAM, in sign-off and in the Liberty models, is an estimate.
+
+Some checks cover the block only in part. The DRC deck ran on 79 of the
+block's 392 windows, and the SRAMs entered DRC and LVS as black boxes with
+their LEF pins. The kit has no LVS deck, so LVS traced the metal and vias
+to the cells' pins and extracted no device. The kit has no antenna rules,
+so no antenna check was run. These notes are from the sign-off report of
+run ``full3``.

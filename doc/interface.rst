@@ -555,9 +555,9 @@ Bits ``1+9*m`` and ``9*m+9:9*m+2`` are the fail bit and the first failing
 address of macro ``m`` (0 for a macro that passed), where macro 0 is the ingress table SRAM, macro 1
 the egress table SRAM and macro ``2+s`` the action SRAM of slice ``s``.
 
-The IDCODE holds version 1, part number ``0x4854`` and a manufacturer
-field of 0, which chip integration replaces with its own through the
-``IDCODE`` parameter.
+The IDCODE is ``0x14854001``: version 1, part number ``0x4854`` and a
+manufacturer field of 0. The value is fixed in the netlist when the block
+is hardened, so every copy in the chip returns the same code.
 
 Memory BIST
 -----------

@@ -58,7 +58,7 @@ open item for gate-level simulation was closed.
    * - IR drop, VDD and VSS
      - 1.84 % (at most 2.4)
    * - power at the workload, TT
-     - 108.5 mW, of which 43.9 mW are the SRAMs' figures (estimate)
+     - 108.5 mW, of which 43.9 mW are booked to the SRAMs (estimate)
    * - utilisation
      - 63.0 %
    * - mutants, control mutants
@@ -109,7 +109,7 @@ Worst paths::
    * - IR drop, VDD and VSS
      - 1.83 %, 1.82 % (at most 2.4)
    * - power at the workload, TT
-     - 109.4 mW, of which 43.9 mW are the SRAMs' figures and 24.1 mW the
+     - 109.4 mW, of which 43.9 mW are booked to the SRAMs and 24.1 mW the
        clock network (estimate)
    * - utilisation
      - 63.0 %
