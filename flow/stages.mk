@@ -92,27 +92,103 @@ $(LAYOUT_PICTURE): $(call stage_def,groute) flow/picture.tcl
 	    || { tail -n 20 $(@D)/layout_picture.log; exit 1; }
 final: $(LAYOUT_PICTURE)
 
-# hand-off views of the final layout: the abstract, netlist, SDC and SPEF
-# in one session, and each corner's Liberty model in a session of its own
+# Hand-off views of the final layout. One session writes the netlist, the
+# parasitics and the abstract, and each mode's constraints and each mode
+# and corner's timing model come from a session of their own. The models'
+# check compares every port with the flat block in the same mode and corner.
 VIEWS = $(BUILD)/views
+VIEW_MODES = func shift mbist
 VIEW_CORNERS = slow fast
-VIEW_FILES = $(VIEWS)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib) $(VIEWS)/$(DESIGN).gds
-$(VIEWS)/$(DESIGN).lef: $(FINAL_DEF) flow/views.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS)
-	@mkdir -p $(@D)
-	FLOW_SDC=$(FLOW_SDC) FLOW_MODE_REPORT=1 FLOW_CLOCK_TREE_BUILT=1 FLOW_CORNERS=slow FLOW_IN=$< \
-	    FLOW_REPORTS=$(@D) FLOW_VIEWS=$(@D) $(PNR) flow/views.tcl > $(@D)/views.log 2>&1 \
-	    || { tail -n 20 $(@D)/views.log; exit 1; }
-	@grep -h "^views:" $(@D)/views.log
-$(VIEWS)/$(DESIGN)_%.lib: $(FINAL_DEF) flow/views.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS)
-	@mkdir -p $(@D)/$*
-	FLOW_SDC=$(FLOW_SDC) FLOW_MODE_REPORT=1 FLOW_CLOCK_TREE_BUILT=1 FLOW_CORNERS=$* FLOW_TIMING_VIEW=1 FLOW_IN=$< \
-	    FLOW_REPORTS=$(@D)/$* FLOW_VIEWS=$(@D) $(PNR) flow/views.tcl > $(@D)/views_$*.log 2>&1 \
-	    || { tail -n 20 $(@D)/views_$*.log; exit 1; }
-	@grep -h "^views:" $(@D)/views_$*.log
+VIEW_MODELS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+VIEW_SPEF = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
+VIEW_FILES = $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEW_SPEF) $(VIEWS)/$(DESIGN).gds \
+    $(foreach model,$(VIEW_MODELS),$(VIEWS)/$(DESIGN)_$(model).lib) \
+    $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc) $(VIEWS)/$(DESIGN)_scan.tsv
+VIEW_WORK = $(VIEWS)/work
+VIEW_CHECK = $(VIEWS)/check
+SCAN_MODELS = --models "$(PLATFORM)/verilog/stdcell/*.v" "tb/models/*.v"
+
+# view(log, kind, constraints, corners, environment)
+define run_view
+	@mkdir -p $(VIEW_WORK)
+	FLOW_VIEW=$(2) FLOW_SDC=$(3) FLOW_CORNERS="$(4)" FLOW_MODE_REPORT=1 FLOW_IN=$(FINAL_DEF) \
+	    FLOW_VIEWS=$(VIEWS) FLOW_REPORTS=$(VIEW_WORK) $(5) \
+	    $(PNR) flow/views.tcl > $(VIEW_WORK)/$(1).log 2>&1 \
+	    || { tail -n 20 $(VIEW_WORK)/$(1).log; exit 1; }
+	@grep -h "^views:" $(VIEW_WORK)/$(1).log
+endef
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEW_SPEF) &: $(FINAL_DEF) flow/views.tcl scripts/check_abstract.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS)
+	$(call run_view,abstract,abstract,$(FLOW_SDC),slow)
+	tclsh scripts/check_abstract.tcl $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v > $(VIEW_WORK)/check_abstract.txt 2>&1; \
+	    status=$$?; grep -h "^FAIL\|checks," $(VIEW_WORK)/check_abstract.txt; exit $$status
+
+# each model from its mode's constraints without the outside drivers, at
+# one corner a session
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEW_SPEF) $(FINAL_DEF) flow/views.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
+	$(call run_view,model_$*,model,constraints/$(word 1,$(subst _, ,$*)).sdc,$(word 2,$(subst _, ,$*)),FLOW_TIMING_VIEW=1)
+
+# The constraints are written as the timer read them, and must name no
+# file, so that each stands alone.
+$(VIEWS)/$(DESIGN)_%.sdc: constraints/%.sdc constraints/interface.sdc $(VIEW_SPEF) $(FINAL_DEF) flow/views.tcl $(FLOW_SCRIPTS)
+	$(call run_view,constraints_$*,constraints,$<,$(VIEW_CORNERS),FLOW_TIMING_VIEW=1)
+	@if grep -v "^#" $@ | grep -nE "(^|[[:space:][;])(source|open|exec|file|read_[a-z_]+)([[:space:]]|$$)"; then \
+	    echo "$@ reads a file"; exit 1; fi
+	@if grep -q "set_driving_cell" $@; then echo "$@ names outside drivers"; exit 1; fi
+	@grep -q "^create_clock -name clk " $@ || { echo "$@ defines no clk"; exit 1; }
+
 $(VIEWS)/$(DESIGN).gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
-views: $(VIEW_FILES)
+
+# scan chains element by element, from the hand-off netlist
+$(VIEWS)/$(DESIGN)_scan.tsv: $(VIEWS)/$(DESIGN).v scripts/scan_chains.py constraints/shift.sdc
+	@mkdir -p $(VIEW_WORK)
+	python3 scripts/scan_chains.py $< $(SCAN_MODELS) --describe $@ \
+	    --shift-period "$$(sed -n 's/^set clk_period //p' constraints/shift.sdc)" > $(VIEW_WORK)/scan.log 2>&1 \
+	    || { cat $(VIEW_WORK)/scan.log; exit 1; }
+	@cat $(VIEW_WORK)/scan.log
+
+# the models against the flat block, mode by mode and corner by corner
+$(VIEW_CHECK)/block_%.tsv: $(FINAL_DEF) $(VIEW_SPEF) scripts/check_models.tcl $(SDC_FILES)
+	@mkdir -p $(@D)
+	MODEL_SIDE=flat MODEL_MODE=$(word 1,$(subst _, ,$*)) MODEL_CORNER=$(word 2,$(subst _, ,$*)) \
+	    MODEL_SDC=constraints/$(word 1,$(subst _, ,$*)).sdc MODEL_DEF=$(FINAL_DEF) \
+	    MODEL_SPEF=$(VIEWS)/$(DESIGN)_$(word 2,$(subst _, ,$*)).spef MODEL_TABLE=$@ \
+	    $(PNR) scripts/check_models.tcl > $(@D)/block_$*.log 2>&1 \
+	    || { tail -n 20 $(@D)/block_$*.log; exit 1; }
+
+# model check(table, log, mode, corner, model, block table)
+define check_model
+	MODEL_SIDE=model MODEL_MODE=$(3) MODEL_CORNER=$(4) MODEL_SDC=constraints/$(3).sdc \
+	    MODEL_LIB=$(5) MODEL_LEF=$(VIEWS)/$(DESIGN).lef MODEL_TABLE=$(6) MODEL_REPORT=$(1) \
+	    $(PNR) scripts/check_models.tcl > $(2) 2>&1
+endef
+
+$(VIEW_CHECK)/models_%.tsv: $(VIEWS)/$(DESIGN)_%.lib $(VIEW_CHECK)/block_%.tsv $(VIEWS)/$(DESIGN).lef scripts/check_models.tcl
+	@$(call check_model,$@,$(@D)/models_$*.log,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$<,$(word 2,$^)); \
+	    status=$$?; echo "models $*: $$(grep -h "checks," $(@D)/models_$*.log)"; grep -h "^FAIL\|^      " $(@D)/models_$*.log; \
+	    exit $$status
+.SECONDARY: $(foreach model,$(VIEW_MODELS),$(VIEW_CHECK)/block_$(model).tsv)
+
+$(VIEWS)/check_models.txt: $(foreach model,$(VIEW_MODELS),$(VIEW_CHECK)/models_$(model).tsv)
+	cat $^ > $@
+
+views: $(VIEW_FILES) $(VIEWS)/check_models.txt
+
+# bad input: the slow func model against the fast flat block, and an
+# abstract with one side pin moved to a layer of the north and south edges
+views-bad: $(VIEWS)/$(DESIGN)_func_slow.lib $(VIEW_CHECK)/block_func_fast.tsv $(VIEWS)/$(DESIGN).lef
+	@mkdir -p $(VIEW_CHECK)/bad
+	@$(call check_model,$(VIEW_CHECK)/bad/models.tsv,$(VIEW_CHECK)/bad/models.log,func,fast,$<,$(word 2,$^)); \
+	    status=$$?; grep -h "^FAIL\|checks," $(VIEW_CHECK)/bad/models.log; \
+	    if [ $$status -ne 0 ] && grep -q "^FAIL" $(VIEW_CHECK)/bad/models.log; then echo "model check: caught, exit $$status"; \
+	    else echo "model check: NOT caught, exit $$status"; exit 1; fi
+	@sed '0,/LAYER M4 ;/s//LAYER M5 ;/' $(VIEWS)/$(DESIGN).lef > $(VIEW_CHECK)/bad/$(DESIGN).lef
+	@tclsh scripts/check_abstract.tcl $(VIEW_CHECK)/bad/$(DESIGN).lef $(VIEWS)/$(DESIGN).v > $(VIEW_CHECK)/bad/abstract.txt 2>&1; \
+	    status=$$?; grep -h "^FAIL\|^      \|checks," $(VIEW_CHECK)/bad/abstract.txt; \
+	    if [ $$status -ne 0 ] && grep -q "^FAIL" $(VIEW_CHECK)/bad/abstract.txt; then echo "abstract check: caught, exit $$status"; \
+	    else echo "abstract check: NOT caught, exit $$status"; exit 1; fi
 
 # the landing gate on the routed design after its ECO, one mode a session
 FLOW_CHECKS = $(foreach mode,func shift mbist,$(BUILD)/eco/check_$(mode).txt)
@@ -140,5 +216,5 @@ check-floorplan: $(call stage_def,floorplan) $(call stage_def,place)
 	    SCAN_REPORT=$(BUILD)/place/scan_chains.tsv ROUTED_DEF=$(wildcard $(call stage_def,eco)) \
 	    $(PNR) scripts/check_floorplan.tcl
 
-.PHONY: eco timing picture check-floorplan groute flow-check check-clock views
+.PHONY: eco timing picture check-floorplan groute flow-check check-clock views views-bad
 groute: $(call stage_def,groute)

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import glob
+import os
 import re
 import sys
 
@@ -102,7 +103,7 @@ def drivers_of(instances, outputs):
     return drivers
 
 
-def trace_chain(chain, ports, instances, drivers):
+def trace_chain(chain, ports, instances, drivers, elements=None):
     net = f"scan_out[{chain}]"
     flops = []
     lockups = []
@@ -127,11 +128,15 @@ def trace_chain(chain, ports, instances, drivers):
             flops.append(name)
             inversions += 1
             net = pins.get("SI")
+            if elements is not None:
+                elements.append(("flop", name, cell, inversions))
         elif LATCH.match(kind):
             if not name.startswith("scan_lockup_"):
                 stop(f"chain {chain}: latch {name} is not a lockup latch")
             lockups.append(name)
             net = pins.get("D")
+            if elements is not None:
+                elements.append(("lockup", name, cell, inversions))
         elif BUFFER.match(kind):
             net = pins.get("A")
         elif INVERTER.match(kind):
@@ -143,7 +148,31 @@ def trace_chain(chain, ports, instances, drivers):
             stop(f"chain {chain}: {name} has an open input")
     flops.reverse()
     lockups.reverse()
+    if elements is not None:
+        elements.reverse()
+        # each element's count ran from its input to scan_out, and now runs
+        # from scan_in to its input
+        elements[:] = [(kind, name, cell, (inversions - after) % 2) for kind, name, cell, after in elements]
     return flops, lockups, inversions % 2
+
+
+def write_description(path, netlist, chains, elements, period):
+    with open(path, "w") as file:
+        file.write(f"# scan chains of {os.path.basename(netlist)}, one block of lines for each chain\n")
+        file.write("# setting: name, value, meaning\n")
+        file.write("# chain: index, scan-in port, scan-out port, flops, lockup latches, inversion from scan-in to scan-out\n")
+        file.write("# flop, lockup: chain, shift position of the flop (of the flop before a lockup), instance, cell,\n")
+        file.write("#   inversion from scan-in to the element's scan input\n")
+        file.write("setting\ttest_mode\t1\theld for the whole test\n")
+        file.write("setting\tscan_en\t1\tshift, 0 captures\n")
+        file.write(f"setting\tshift_clock\tclk\t{period / 1000:g} ns period, rising edge\n")
+        for chain, ((flops, lockups, inverted), items) in enumerate(zip(chains, elements)):
+            file.write(f"chain\t{chain}\tscan_in[{chain}]\tscan_out[{chain}]\t{len(flops)}\t{len(lockups)}\t{inverted}\n")
+            position = 0
+            for kind, name, cell, inversion in items:
+                if kind == "flop":
+                    position += 1
+                file.write(f"{kind}\t{chain}\t{position}\t{name}\t{cell}\t{inversion}\n")
 
 
 def enable_source(net, ports, instances, drivers):
@@ -179,7 +208,9 @@ def main():
     parser.add_argument("--chains", type=int, default=24)
     parser.add_argument("--lengths", default="522,523")
     parser.add_argument("--report")
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--out")
+    parser.add_argument("--describe", help="write the chains element by element, from scan-in to scan-out")
+    parser.add_argument("--shift-period", type=float, default=5000, help="shift clock period in ps, for --describe")
     parser.add_argument("--swap", help="write a copy of the netlist with the SI nets of two flops swapped")
     parser.add_argument("--swap-out")
     arguments = parser.parse_args()
@@ -193,8 +224,10 @@ def main():
 
     failures = []
     chains = []
+    elements = []
     for chain in range(arguments.chains):
-        chains.append(trace_chain(chain, ports, instances, drivers))
+        elements.append([])
+        chains.append(trace_chain(chain, ports, instances, drivers, elements[-1]))
 
     # every scan flop once, on scan_en
     scan_flops = {name for name, (cell, _) in instances.items() if FLOP.match(base_name(cell))}
@@ -229,10 +262,13 @@ def main():
                              min(len(listed), len(flops)))
                 failures.append(f"chain {chain} differs from the scan report at position {first}")
 
-    with open(arguments.out, "w") as file:
-        file.write("# chain flops inverted lockups\n")
-        for chain, (flops, lockups, inverted) in enumerate(chains):
-            file.write(f"{chain} {len(flops)} {inverted} {len(lockups)}\n")
+    if arguments.out:
+        with open(arguments.out, "w") as file:
+            file.write("# chain flops inverted lockups\n")
+            for chain, (flops, lockups, inverted) in enumerate(chains):
+                file.write(f"{chain} {len(flops)} {inverted} {len(lockups)}\n")
+    if arguments.describe:
+        write_description(arguments.describe, arguments.netlist, chains, elements, arguments.shift_period)
 
     # bad input: two SI pins traded between chains 0 and 1 at one position, so that the
     # lengths stay the same and only the shifted data can tell
