@@ -221,9 +221,12 @@ ps and skew at most 60 ps at every corner.
 
 ``tck`` has a small tree of its own at the east end.
 
-Skew is the spread of the clock arrival times over every register and
-SRAM clock pin of ``clk``, at one corner and from one analysis (late
-arrivals against late, early against early). The 5% derates belong to the
+Skew is the spread of the clock arrival times over every sequential
+clock pin of ``clk`` (flops, SRAM clock pins and the lockup latches), at
+one corner and from one analysis (late arrivals against late, early
+against early). Each pin counts at the edge on which it acts, so the
+lockup latches, which open when the clock falls, count at the falling
+edge, measured from the falling edge at the pin. The 5% derates belong to the
 timing checks and are not added to it a second time. The project's clock
 check reports insertion delay, skew and the slew at every pin of the tree,
 tap by tap, in each mode at the slow, typical and fast corners.

@@ -439,3 +439,102 @@ proc clock_align_test_branch {block scene} {
   }
   puts [format "cts: %d buffers ahead of the TAP clock mux, its registers then %.1f ps before the core registers in %s" $count $gap $scene]
 }
+
+# late arrival of one edge of clk at a pin in one scene, from the clock's
+# own edge; empty where the edge does not arrive
+proc clock_edge_arrival {pin scene edge} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  set clock_edge [expr {$edge eq "fall" ? "v" : "\\^"}]
+  set transition [expr {$edge eq "fall" ? "f" : "r"}]
+  if {![regexp "\\(clk $clock_edge\\)\[^\n\]* $transition \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} {
+    return ""
+  }
+  if {$edge eq "fall"} {
+    set late [expr {$late - [get_property [get_clocks clk] period] / 2.0}]
+  }
+  return $late
+}
+
+# The lockup latches open on the falling edge, which leaves the tree's
+# buffers some 20 ps after the rising edge that the builder balances, so a
+# latch on a late leaf opens outside the registers' window. Each latch
+# moves up its own branch, one buffer at a time, to the net whose falling
+# edge comes nearest the registers' mean rising arrival. It never passes a
+# tap, a clock gate or the TAP clock mux, so it stays on the clock of the
+# flop that launches into it. Buffers that are left without a load go.
+proc clock_lockup_latches {block mode scene} {
+  set previous_mode [get_name [sta::cmd_mode]]
+  set_mode $mode
+  set index 0
+  set register_pins {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[incr index] % 16 == 0} {
+      lappend register_pins $pin
+    }
+  }
+  set target [clock_mean_arrival $register_pins $scene]
+  set moved 0
+  set removed 0
+  set worst_before 0.0
+  set worst_after 0.0
+  set latches {}
+  foreach inst [$block getInsts] {
+    if {[string match scan_lockup_* [$inst getName]]} {
+      lappend latches $inst
+    }
+  }
+  foreach inst $latches {
+    set clock_iterm [$inst findITerm CLK]
+    set net [$clock_iterm getNet]
+    set pin [get_pins [$inst getName]/CLK]
+    set arrival [clock_edge_arrival $pin $scene fall]
+    if {$arrival eq ""} {
+      error "no falling edge of clk at [$inst getName]"
+    }
+    set worst_before [expr {max($worst_before, $arrival)}]
+    set best $net
+    set best_arrival $arrival
+    set upper $net
+    while {1} {
+      set driver [clock_driver $upper]
+      if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]] || [string match clock_tap_* [$driver getName]]} {
+        break
+      }
+      set upper [[$driver getFirstInput] getNet]
+      set source [clock_driver $upper]
+      if {$source eq ""} {
+        break
+      }
+      set output [lindex [get_pins -of_objects [get_cells [$source getName]] -filter "direction == output"] 0]
+      set upper_arrival [clock_edge_arrival $output $scene fall]
+      if {$upper_arrival eq ""} {
+        break
+      }
+      if {abs($upper_arrival - $target) < abs($best_arrival - $target)} {
+        set best $upper
+        set best_arrival $upper_arrival
+      }
+    }
+    set worst_after [expr {max($worst_after, $best_arrival)}]
+    if {$best eq $net} {
+      continue
+    }
+    $clock_iterm disconnect
+    $clock_iterm connect $best
+    incr moved
+    while {[llength [clock_loads $net]] == 0} {
+      set driver [clock_driver $net]
+      if {$driver eq ""} {
+        break
+      }
+      set upper [[$driver getFirstInput] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
+      set net $upper
+    }
+  }
+  puts [format "cts: %d lockup latches moved up their branch, %d buffers removed, latest falling edge %.1f ps before and %.1f ps after, registers' mean %.1f ps in %s" \
+    $moved $removed $worst_before $worst_after $target $scene]
+  set_mode $previous_mode
+}

@@ -115,6 +115,8 @@ global_connect
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+clock_lockup_latches $block shift shift_slow
+estimate_parasitics -placement
 
 report_clock_skew
 report_clock_latency

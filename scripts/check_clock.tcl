@@ -104,22 +104,34 @@ set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
 
-# value of one edge at one corner from report_arrival or report_slews
-proc arrival {pin clock corner} {
+# early and late arrival at one corner of the edge that a clock pin acts
+# on, from the clock's own edge. The lockup latches (DLL) open on the
+# falling edge, every other sink acts on the rising one.
+proc arrival {pin clock corner {edge rise}} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-  set head "([get_name $clock] ^) "
+  set head [expr {$edge eq "fall" ? "([get_name $clock] v) " : "([get_name $clock] ^) "}]
   set at [string first $head $text]
   if {$at < 0} {
     return {}
   }
   set line [lindex [split [string range $text [expr {$at + [string length $head]}] end] "\n"] 0]
-  if {[regexp {r ([-0-9.]+):([-0-9.]+)} $line -> early late]} {
-    return [list $early $late]
+  set transition [expr {$edge eq "fall" ? "f" : "r"}]
+  if {![regexp "$transition (\[-0-9.\]+):(\[-0-9.\]+)" $line -> early late]} {
+    return {}
   }
-  if {[regexp {f ([-0-9.]+):([-0-9.]+)} $line -> early late]} {
-    return [list $early $late]
+  if {$edge eq "fall"} {
+    set offset [expr {[get_property $clock period] / 2.0}]
+    return [list [expr {$early - $offset}] [expr {$late - $offset}]]
   }
-  return {}
+  return [list $early $late]
+}
+
+proc opening_edge {pin} {
+  set ref [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match DLL* $ref]} {
+    return fall
+  }
+  return rise
 }
 
 proc slew {pin corner} {
@@ -202,14 +214,23 @@ foreach clock $clocks {
   # arrival of another here.
   foreach corner {slow typical fast} {
     set measured 0
+    set latches 0
+    set latch_late ""
+    set unclocked 0
     set by_tap {}
     foreach item $sinks {
       lassign $item pin tap
-      set times [arrival $pin $clock $corner]
+      set edge [opening_edge $pin]
+      set times [arrival $pin $clock $corner $edge]
       if {$times eq ""} {
+        incr unclocked
         continue
       }
       lassign $times first last
+      if {$edge eq "fall"} {
+        incr latches
+        set latch_late [expr {$latch_late eq "" ? $last : max($latch_late, $last)}]
+      }
       if {$measured == 0} {
         set spread [list $first $first $last $last]
         set earliest [get_full_name $pin]
@@ -247,6 +268,12 @@ foreach clock $clocks {
     puts [format "%s %s %s: %d sinks, insertion %.1f ps, late arrivals %.1f to %.1f ps, early %.1f to %.1f ps, skew %.1f ps" \
       $mode $corner $name $measured $late $late_min $late_max $early_min $early_max $skew]
     puts "  earliest late arrival at $earliest, latest at $latest"
+    if {$unclocked > 0} {
+      puts "  $unclocked pins on the tree without an arrival of $name, behind a clock mux input that the mode deselects"
+    }
+    if {$latches > 0} {
+      puts [format "  %d latches at their falling edge, latest %.1f ps" $latches $latch_late]
+    }
     set tap_outputs {}
     foreach tap [lsort -dictionary [dict keys $by_tap]] {
       lassign [dict get $by_tap $tap] count tap_min tap_max
