@@ -231,6 +231,64 @@ timing checks and are not added to it a second time. The project's clock
 check reports insertion delay, skew and the slew at every pin of the tree,
 tap by tap, in each mode at the slow, typical and fast corners.
 
+Clock gating
+------------
+
+Nine kinds of register group are clocked through a clock gate (an ICG
+cell behind the ``halley_clock_gate`` wrapper). A gated register loads only at a
+clock edge at which its gate's enable is high, and holds otherwise. When
+``test_mode`` is high every gate passes every edge. The enable of each
+gate is a function of the registers named below and of nothing else, so
+each group loads at exactly the edges given here.
+
+.. list-table:: Gated register groups
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Group
+     - Copies
+     - Loads at the edge ending a cycle in which
+   * - table word (front end)
+     - one a thread
+     - the thread's table SRAM was read in the cycle before, by a context
+       lookup or by a configuration read (the read data is valid in this
+       cycle)
+   * - skid slot (front end)
+     - one a slot and thread
+     - a context leaves the table word stage and the write pointer points
+       at this slot
+   * - action word (slice)
+     - one a slice
+     - the slice's action SRAM was read in the cycle before, for a result
+       or for a configuration read
+   * - pointer stage (slice)
+     - one a slice
+     - the action word holds a hit
+   * - lane stage (slice)
+     - one a slice
+     - the pointer stage holds a hit
+   * - lane output register (slice)
+     - one a slice
+     - the lane stage holds a hit, or the output is valid (so that it
+       clears), or the core reset is asserted
+   * - resolved output register
+     - one a thread
+     - a context is resolved, or the output is valid (so that it clears),
+       or the core reset is asserted
+   * - register map
+     - one a thread
+     - a configuration write to that thread's map takes effect, or the
+       core reset is asserted
+   * - staging register (configuration)
+     - one
+     - a staging write, a read-back load or the core reset
+
+The table word, the action word, the pointer stage and the lane stage
+are used only in the cycle after they load, so a gate held open on one of
+them would change no value at the ports. These gates save power, and
+they are held to the rules above by the equivalence check of each netlist
+against the RTL, not by behaviour at the ports.
+
 RTL freeze
 ----------
 
