@@ -30,7 +30,17 @@ repair_timing -setup -setup_margin 0
 # worse in mode shift, so the margin is wider than in the tree stage.
 repair_timing -hold -hold_margin 15
 detailed_placement
-global_route -end_incremental
+
+# The router reports the edges left over their adjusted capacity only
+# when there are some, so the count is read from its messages and
+# written once, zero included.
+with_output_to_variable route_messages {global_route -end_incremental}
+puts -nonewline $route_messages
+set overflow 0
+if {[regexp {GRT-9010\] ([0-9]+) gcell edges} $route_messages -> edges]} {
+  set overflow $edges
+}
+puts "groute: $overflow gcell edges over the adjusted capacity"
 
 estimate_parasitics -global_routing
 report_worst_slack -max

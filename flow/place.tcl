@@ -1,6 +1,19 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/scan.tcl
 
+# The H-tree's root sits at the die centre (138 um), and its first level
+# runs east-west on M6 for 69 um to either side. Global routing left 6 of
+# its 7 edges over capacity on the eastern half of that run (141 to
+# 176 um), where the tck tree and the TAP data-register branch head east
+# along the same rows, so the cells there are held to half density from
+# 130 to 212 um, 5 um either side of the tree.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set spine_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
+set spine_blockage [create_blockage -region [list 130.0 [expr {$spine_y - 5.0}] 212.0 [expr {$spine_y + 5.0}]] \
+  -max_density 50]
+
 # a first placement gives the scan order
 set density 0.60
 global_placement -density $density -skip_io
@@ -10,7 +23,6 @@ scan_enable_tree
 # every port that switches gets a buffer of its own, also those that the
 # constraints hold by case analysis, which buffer_ports passes over
 buffer_ports -inputs -outputs
-set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk tck}} {
@@ -31,6 +43,10 @@ foreach bterm [$block getBTerms] {
 
 # timing-driven placement from the first one
 global_placement -timing_driven -incremental -density $density
+
+# The band is for the global placer alone. The detailed placer takes a
+# blockage over the fixed tap cells for an error.
+odb::dbBlockage_destroy $spine_blockage
 estimate_parasitics -placement
 repair_design
 detailed_placement

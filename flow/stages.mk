@@ -12,17 +12,20 @@ GROUTE_GUIDES = $(BUILD)/groute/$(DESIGN).guide
 FINAL_NETLIST = $(BUILD)/final/$(DESIGN).v
 
 # placement and routing results move with the thread count, so those
-# stages run on 8 threads whatever the caller sets.
+# stages run on 8 threads whatever the caller sets. A stage that writes
+# more than one file may be started by any of them, so each names its
+# DEF and takes the thread count through every output.
 $(call stage_def,place) $(call stage_def,cts) $(call stage_def,groute) \
-$(call stage_def,route) $(call stage_def,eco) $(call stage_def,final): PNR_THREADS = 8
+$(call stage_def,route) $(call stage_def,eco) $(call stage_def,final) \
+$(PLACE_NETLIST) $(GROUTE_GUIDES) $(ROUTE_NETLIST) $(ECO_NETLIST) $(FINAL_NETLIST): PNR_THREADS = 8
 
 # stage(name, script, environment)
 define run_stage
 	@mkdir -p $(@D)
-	FLOW_SDC=$(FLOW_SDC) FLOW_REPORTS=$(@D) FLOW_OUT=$@ $(3) \
+	FLOW_SDC=$(FLOW_SDC) FLOW_REPORTS=$(@D) FLOW_OUT=$(call stage_def,$(1)) $(3) \
 	    $(PNR) flow/$(2).tcl > $(@D)/$(1).log 2>&1 \
 	    || { tail -n 40 $(@D)/$(1).log; exit 1; }
-	@grep -h "^floorplan:\|^scan:\|^cts:\|^eco:\|^final:\|^worst slack\|^tns" $(@D)/$(1).log || true
+	@grep -h "^floorplan:\|^scan:\|^cts:\|^groute:\|^eco:\|^final:\|^worst slack\|^tns" $(@D)/$(1).log || true
 endef
 
 $(call stage_def,floorplan): $(SYNTH_NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS)
