@@ -110,7 +110,67 @@ bist-netlist: $(NETSIM_CELLS)
 	$(call netsim_bench,bist_faults)
 	@test ! -f $(NETSIM)/bench_bist.log.failed && test ! -f $(NETSIM)/bench_bist_faults.log.failed
 
-netlist-sim: scan-sim reset-sim bist-netlist
-netlist-sim-bad: scan-sim-bad reset-sim-bad
+# scan capture: every chain loaded by shifting, capture edges with scan_en 0 in test mode,
+# then every flop unloaded and compared with the synthesized netlist, whose registers the
+# bench sets in parallel by name and reads by name (scripts/scan_capture_map.py,
+# tb/netlist/scan_capture_tb.sv). The reference is no prerequisite either, so that these
+# targets never start synthesis; it must come from the run that the netlist was laid out from.
+REFERENCE_NETLIST ?= $(SYNTH_NETLIST)
+CAPTURE = $(NETSIM)/capture
 
-.PHONY: scan-sim scan-sim-bad reset-sim reset-sim-bad bist-netlist netlist-sim netlist-sim-bad
+# TAP state and instruction, capture edges and seed of each run
+CAPTURE_RESET = +seed=1 +tap=reset +captures=1
+CAPTURE_STATUS_CAPTURE = +seed=2 +tap=capture_dr +instruction=1001 +captures=2
+CAPTURE_STATUS_SHIFT = +seed=3 +tap=shift_dr +instruction=1001 +captures=2
+CAPTURE_IDCODE_SHIFT = +seed=4 +tap=shift_dr +instruction=0001 +captures=1
+CAPTURE_CONTROL_CAPTURE = +seed=7 +tap=capture_dr +instruction=1000 +captures=1
+CAPTURE_BYPASS_SHIFT = +seed=6 +tap=shift_dr +instruction=1111 +captures=2
+
+# map(folder): the chains traced from the netlist and paired by name with the reference,
+# which is copied under its own module name with its scan registers loadable in parallel
+define capture_map
+	@test -f $(REFERENCE_NETLIST) || { echo "no reference netlist $(REFERENCE_NETLIST)"; exit 1; }
+	@echo "reference $(REFERENCE_NETLIST), $$(stat -c %y $(REFERENCE_NETLIST) | cut -d. -f1)"
+	python3 scripts/scan_capture_map.py $(NETLIST) $(REFERENCE_NETLIST) $(TRACE_MODELS) \
+	    --macro-models "tb/models/*.v" --out-dir $(1) > $(1)/capture_map.log 2>&1 \
+	    || { cat $(1)/capture_map.log; exit 1; }
+	@cat $(1)/capture_map.log
+endef
+
+# the reference and the bench, with the map of folder $(1)
+capture_sources = $(1)/$(DESIGN)_reference.v -I $(1) tb/netlist/scan_capture_tb.sv
+capture_top = scan_capture_tb +map=$(1)/capture_map.txt
+
+# run(name, plusargs), going on whatever it gives
+define capture_run
+	$(call netsim_run,$(CAPTURE)/capture_$(1).log,SCAN CAPTURE PASS,$(NETLIST),$(call capture_sources,$(CAPTURE)),$(call capture_top,$(CAPTURE)) $(2),keep going)
+endef
+
+scan-capture: $(NETSIM_CELLS)
+	$(netsim_netlist)
+	@mkdir -p $(CAPTURE)
+	$(call netsim_trace,$(CAPTURE))
+	$(call capture_map,$(CAPTURE))
+	$(call capture_run,reset,$(CAPTURE_RESET))
+	$(call capture_run,status_capture,$(CAPTURE_STATUS_CAPTURE))
+	$(call capture_run,status_shift,$(CAPTURE_STATUS_SHIFT))
+	$(call capture_run,idcode_shift,$(CAPTURE_IDCODE_SHIFT))
+	$(call capture_run,control_capture,$(CAPTURE_CONTROL_CAPTURE))
+	$(call capture_run,bypass_shift,$(CAPTURE_BYPASS_SHIFT))
+	@! ls $(CAPTURE)/capture_*.log.failed > /dev/null 2>&1
+
+# a copy of the netlist with the SI pins of one position of chains 0 and 1 swapped, run
+# against the chains of the netlist as it is, and a capture with test_mode low, in the run
+# whose TAP data registers shift
+scan-capture-bad: $(NETSIM_CELLS)
+	$(netsim_netlist)
+	@mkdir -p $(CAPTURE)/bad
+	$(call capture_map,$(CAPTURE)/bad)
+	$(call netsim_trace,$(CAPTURE)/bad,--swap $(BAD_SWAP_POSITION) --swap-out $(CAPTURE)/bad/$(DESIGN)_swapped.v)
+	$(call netsim_expect_fail,$(CAPTURE)/bad/capture_swapped.log,SCAN CAPTURE FAIL,$(CAPTURE)/bad/$(DESIGN)_swapped.v,$(call capture_sources,$(CAPTURE)/bad),$(call capture_top,$(CAPTURE)/bad) $(CAPTURE_RESET))
+	$(call netsim_expect_fail,$(CAPTURE)/bad/capture_test_mode_low.log,SCAN CAPTURE FAIL,$(NETLIST),$(call capture_sources,$(CAPTURE)/bad),$(call capture_top,$(CAPTURE)/bad) $(CAPTURE_STATUS_SHIFT) +capture_test_mode=0)
+
+netlist-sim: scan-sim reset-sim bist-netlist scan-capture
+netlist-sim-bad: scan-sim-bad reset-sim-bad scan-capture-bad
+
+.PHONY: scan-sim scan-sim-bad reset-sim reset-sim-bad bist-netlist scan-capture scan-capture-bad netlist-sim netlist-sim-bad
