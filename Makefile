@@ -56,7 +56,7 @@ KIT_LIBS = $(foreach macro,$(MACROS),build/kit/$(macro).lib)
 # The project's own checks on the final layout and netlist: the landing
 # gate in each mode, the clock tree, the floorplan and scan targets, and
 # the scan, reset and BIST simulations of the final netlist.
-OWN_CHECKS = flow-check check-clock check-floorplan scan-sim reset-sim bist-netlist
+OWN_CHECKS = flow-check check-clock check-floorplan scan-sim reset-sim bist-netlist scan-capture
 
 .DELETE_ON_ERROR:
 .PHONY: all synth synth-timing equiv equiv-route sim $(STAGES) signoff early ci clean force $(OWN_CHECKS)

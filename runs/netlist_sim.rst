@@ -214,6 +214,174 @@ read back through the TAP. The sign-off command's own gate-level check
 also passed every bench run on the synthesized and the final netlist of
 run ``freeze4``, from three random starts and from all ones.
 
+Scan capture
+------------
+
+``make scan-capture`` loads every chain with a random state by shifting
+(``test_mode`` 1, ``scan_en`` 1, ``clk`` at 5 ns), gives one or two
+capture edges at 5 ns with ``scan_en`` 0 and ``test_mode`` 1 and every
+primary input at a fixed random value (``rst_n`` included), unloads every
+chain and compares each flop's bit at ``scan_out`` with a reference
+(``tb/netlist/scan_capture_tb.sv``). ``scripts/scan_capture_map.py``
+traces the chains from the netlist under test, through the same rules
+as ``scripts/scan_chains.py`` and checked against it chain by chain, and
+gives each flop its chain, position, inversions from ``scan_in`` and the
+lockup latches before it; nothing is taken from the layout run.
+
+The reference is the synthesized netlist (``REFERENCE_NETLIST``, by
+default ``build/halley/synth/halley.v``) in the same run, under the
+module name ``halley_reference``. Every scan flop of the final netlist
+must have a register of the same name in it, and every other register
+(11 with asynchronous clear, the 4 TAP instruction shift flops, the 2
+falling-edge TAP flops) must be in both. The reference never shifts:
+the state that the load should have left in each flop, from the bits
+sent and the trace, goes into the reference's register of that name at
+once, through an ``SE`` and ``SI`` pin that the script adds to it (each
+``DFFHQN`` becomes the kit's ``SDFH`` of the same drive, ``SE`` on a new
+input ``capture_set``, ``SI`` on ``capture_load[i]``) and one edge of
+the reference's own clock, which rests while the final netlist shifts.
+The simulator's deposit does not reach the state of the kit's flops,
+and a force on each output, or behavioural registers read by name, made
+every run some fifteen times slower. After the load, each
+flop of the final netlist is also read by name and must hold the state
+that the trace predicts, which checks the trace flop by flop apart from
+``scan_out``.
+
+Both designs get the same ``trst_n`` at power-up and the same ``tck``
+moves, which park both TAP controllers in Test-Logic-Reset, or shift an
+instruction and park them in Capture-DR or Shift-DR while ``clk`` is
+stopped. The same random contents and read data go into all 22 SRAM
+models of both. The 17 registers on no chain are compared before the
+first and after the last capture edge and must be equal, X for X.
+After the capture edges both designs' registers are also read by name
+and compared directly, the SRAM contents and every output but
+``scan_out`` as well.
+
+Unknown values: after the first capture edge the reference must hold no
+X. After the second, the registers that take SRAM read data hold X where
+the macro was not read on the first edge, which the SRAM models give as
+X (in run ``status_capture`` the action words of the 20 slices and the
+egress table word, 1,120 flops); these are not compared and are
+counted, and more than 15 % would fail the run. A
+flop that is X in the final netlist where the reference is known is a
+mismatch. In every good run, the final netlist was X exactly where the
+reference was.
+
+On the final netlist of run ``freeze5`` (MD5
+``fe0b563be150169bf237f5a4eeb9974c``), in a copy of that build, with its synthesized netlist (MD5
+``62646642c0c0382e7218cf2f474293b6``) as the reference: 12,549 flops in
+24 chains, 30 lockup latches and 235 flops behind them, which are the
+TAP data registers and no others. ``make scan-capture`` took 13 to 15 s
+in all, of which 1 to 3 s for each run (two tries).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 28 8 16 16 12
+
+   * - Run
+     - TAP state, instruction
+     - Edges
+     - Flops compared (unknown)
+     - Changed by capture (behind lockups)
+     - Result
+   * - ``reset``
+     - Test-Logic-Reset, IDCODE
+     - 1
+     - 12,549 (0)
+     - 5,891 (1)
+     - PASS, 0 mismatches, 2 s
+   * - ``status_capture``
+     - Capture-DR, MBIST_STATUS
+     - 2
+     - 11,429 (1,120)
+     - 5,425 (101)
+     - PASS, 0, 2 s
+   * - ``status_shift``
+     - Shift-DR, MBIST_STATUS
+     - 2
+     - 11,989 (560)
+     - 5,807 (87)
+     - PASS, 0, 2 s
+   * - ``idcode_shift``
+     - Shift-DR, IDCODE
+     - 1
+     - 12,549 (0)
+     - 6,054 (21)
+     - PASS, 0, 1 s
+   * - ``control_capture``
+     - Capture-DR, MBIST_CTRL
+     - 1
+     - 12,549 (0)
+     - 6,055 (2)
+     - PASS, 0, 2 s
+   * - ``bypass_shift``
+     - Shift-DR, BYPASS
+     - 2
+     - 11,525 (1,024)
+     - 5,642 (2)
+     - PASS, 0, 2 s
+
+Every run also read every flop of the final netlist equal to the
+reference by name, the 17 registers on no chain alike, the 5,632 SRAM
+words equal and the 1,409 output bits equal. The seeds are fixed in
+``tools/netlist_sim.mk``; the one of ``control_capture`` (7) was picked
+so that the run bit's capture changes ``control_shift`` on this layout
+(another chain order gives each flop other bits, so the figures of the
+last two columns will move). ``rst_n`` was low in three runs.
+
+``make scan-capture-bad`` (6 to 7 s), folded into ``netlist-sim-bad``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Input
+     - Result
+   * - the copy of the netlist with the ``SI`` pins of the 101st flops of
+       chains 0 and 1 swapped (``scan_chains.py --swap``), run against
+       the chains of the netlist as it is, run ``reset``
+     - SCAN CAPTURE FAIL, exit 1, 2 s: 431 unload mismatches (188 on
+       chain 0, 199 on chain 1, the rest on six chains that capture from
+       them); 398 flops loaded wrong, read directly
+   * - ``test_mode`` low for the capture edges alone, run
+       ``status_shift``
+     - SCAN CAPTURE FAIL, exit 1, 1 to 2 s: 1,747 unload mismatches on all
+       24 chains, 87 of them behind the lockup latches (the TAP data
+       registers did not move); ``rst_n`` is low in this run, so the
+       reset synchronizer's two flops were cleared as well
+
+Two mutations of a copy of the netlist, outside the targets, also
+failed: one ``AND2`` turned into an ``OR2`` (1 mismatch, on
+``u_config.register_value_q[19]``) and the ``SE`` pin of one clock gate
+tied low (the load already fails, since the gate then shuts in shift
+too).
+
+What the run does not cover:
+
+* Timing. The runs are without timing paths and checks, with the 1 ps
+  clock-to-Q of the other runs and no clock tree delay; setup and hold
+  of capture and of the lockup latches are left to the timing of mode
+  ``shift``.
+* Capture at speed. Only edges at the 5 ns shift period are given; no
+  capture at 680 ps, no launch from the last shift.
+* Logic outside the synthesized netlist. The reference is the
+  synthesized netlist, so an error that synthesis made against the RTL
+  is not seen here (the equivalence check covers it). Both designs use
+  the kit's cell models and the project's SRAM models, and the
+  reference's loading uses the kit's ``SDFH`` model.
+* The TAP controller, instruction register, run bit and ``tdo`` flops.
+  They are on no chain and run on ``tck``; they are only set alike by
+  the same moves in both. The run bit is always 0 (``trst_n``),
+  Update-IR and Update-DR are never held at a capture edge, and
+  Run-Test/Idle is not among the runs.
+* Registers that take SRAM read data after a cycle without a read
+  (up to 1,120 flops in the two-edge runs).
+* Coverage. Six random states are not ATPG patterns, and how much of
+  the capture logic they reach is not measured.
+* ``scan_out`` as an output, which the reference ties low.
+* The chain order is taken from the netlist under test, as in the shift
+  run; only ``SCAN_REPORT`` compares it with the layout's report.
+
 Open points
 -----------
 
