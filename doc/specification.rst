@@ -360,12 +360,16 @@ page.
 Scan
 ----
 
-Every flop is a scan flop (ASAP7 ``SDFH``, which has no asynchronous
-reset) except the four flops with asynchronous clear named above, the TAP
-instruction register and the falling-edge TDO flop. The layout flow swaps
-the flops after the floorplan and stitches 24 chains in placement order
-after the first global placement. The chain lengths differ by at most one
-flop. A ``DLLx1`` lockup latch sits wherever a chain passes between the
-core tree and the TAP data-register branch, which is a domain of its own
-in function and sits late in the tree in ``shift``. The clock gates open
-when ``test_mode`` is 1.
+Every flop on ``clk`` is a scan flop (ASAP7 ``SDFH``, which has no
+asynchronous reset). The 17 registers that stay plain are the two reset
+synchronizer flops, which have an asynchronous clear, and the TAP's own
+registers on ``tck``: the four state bits, the four instruction bits and
+the run bit with asynchronous set or clear, the four instruction shift
+bits, and the two falling-edge flops (the shift flag and the TDO bit). The
+layout flow swaps the flops after the floorplan and stitches 24 chains in
+placement order after the first global placement. The chain lengths differ
+by at most one flop. A lockup latch (``DLLx1``, which timing repair may
+size up to ``DLLx2``) sits wherever a chain passes between the core tree
+and the TAP data-register branch, which is a domain of its own in function
+and sits late in the tree in ``shift``. The clock gates open when
+``test_mode`` is 1.
