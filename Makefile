@@ -55,8 +55,9 @@ KIT_LIBS = $(foreach macro,$(MACROS),build/kit/$(macro).lib)
 
 # The project's own checks on the final layout and netlist: the landing
 # gate in each mode, the clock tree, the floorplan and scan targets, and
-# the scan, reset and BIST simulations of the final netlist.
-OWN_CHECKS = flow-check check-clock check-floorplan scan-sim reset-sim bist-netlist scan-capture
+# the scan shift and capture, reset and BIST simulations of the final
+# netlist, and the hand-off views with the check of their models.
+OWN_CHECKS = flow-check check-clock check-floorplan scan-sim reset-sim bist-netlist scan-capture views
 
 .DELETE_ON_ERROR:
 .PHONY: all synth synth-timing equiv equiv-route sim $(STAGES) signoff early ci clean force $(OWN_CHECKS)
@@ -83,8 +84,9 @@ build/kit/%.lib: $(PLATFORM)/lib/NLDM/%.lib scripts/macro_liberty.py
 	python3 scripts/macro_liberty.py $< $@
 
 # make signoff runs every own check and the sign-off command, and fails
-# where any of them fails
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(KIT_LIBS)
+# where any of them fails. The bump feed points are written again from
+# the final grid first, since sign-off's IR analysis reads them.
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(KIT_LIBS) signoff/bumps.toml
 	@status=0; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
