@@ -6,7 +6,13 @@ source [file dirname [info script]]/scan.tcl
 # its 7 edges over capacity on the eastern half of that run (141 to
 # 176 um), where the tck tree and the TAP data-register branch head east
 # along the same rows, so the cells there are held to half density from
-# 130 to 212 um, 5 um either side of the tree.
+# 130 to 212 um, 5 um either side of the tree. Both placements are also
+# routability-driven: the placer inflates cells where its own route
+# estimate runs over. The edges that stay over capacity lie on the
+# columns of the M5 supply straps, whose via stacks down to the M2 rails
+# take horizontal tracks, in the band north of the upper SRAMs where the
+# front ends' slot registers sit (run record Closure, Global-route
+# overflow).
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
@@ -16,7 +22,7 @@ set spine_blockage [create_blockage -region [list 130.0 [expr {$spine_y - 5.0}] 
 
 # a first placement gives the scan order
 set density 0.60
-global_placement -density $density -skip_io
+global_placement -density $density -skip_io -routability_driven
 scan_stitch $reports/scan_chains.tsv
 scan_enable_tree
 
@@ -42,7 +48,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # timing-driven placement from the first one
-global_placement -timing_driven -incremental -density $density
+global_placement -timing_driven -routability_driven -incremental -density $density
 
 # The band is for the global placer alone. The detailed placer takes a
 # blockage over the fixed tap cells for an error.
