@@ -114,11 +114,62 @@ and SPEF) with the same SDC, mode and corner, and compares their setup and
 hold slack at every port. Its result is kept in the run record of the
 views.
 
+Using the models at the chip:
+
+* Every arc counts from the block's ``clk`` or ``tck`` pin, so the block's
+  clock insertion delay is inside the arcs, and the chip times a copy
+  with its clock at the pin, without adding that delay again. The port
+  budgets above count instead from the mean arrival at the block's
+  registers.
+* The clock-to-output arcs are written without the 5% derates, and the
+  setup and hold arcs with them. Apply the block's cell derates (0.95
+  early, 1.05 late) to the model's instances, as sign-off did, to get the
+  block's output timing.
+* The models carry no timing exceptions. The bounds on ``rst_n`` and
+  ``trst_n`` and the exceptions between ``clk`` and ``tck`` are in the
+  mode's SDC, and the chip's constraints must hold them at each copy's
+  pins.
+
 Scan description format
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Not yet written. The lines, columns and markings of ``halley_scan.tsv``
-are to be given here.
+``halley_scan.tsv`` is plain text with tab-separated columns, written by
+``scripts/scan_chains.py`` from the hand-off netlist ``halley.v``. Lines
+that begin with ``#`` are comments. Every other line begins with its kind:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Kind
+     - Columns after the kind
+   * - ``setting``
+     - name, value and meaning of one test-mode setting. The file holds
+       three: ``test_mode`` 1 for the whole test, ``scan_en`` 1 to shift
+       and 0 to capture, and ``shift_clock`` ``clk`` with the shift period
+       (5 ns) and the active edge (rising).
+   * - ``chain``
+     - chain index (0 to 23), scan-in port, scan-out port, number of flops,
+       number of lockup latches, and the inversion from the scan-in port to
+       the scan-out port (1 where a bit comes out inverted).
+   * - ``flop``
+     - chain index, shift position (1 for the flop next to the scan-in
+       port, up to the chain's length next to the scan-out port), instance
+       name as in ``halley.v``, cell, and the inversion from the scan-in
+       port to the flop's scan input ``SI`` (0 or 1).
+   * - ``lockup``
+     - chain index, the shift position of the flop before the latch,
+       instance name, cell, and the inversion from the scan-in port to the
+       latch's ``D`` input.
+
+Each ``chain`` line is followed by its ``flop`` and ``lockup`` lines in
+shift order, from scan-in to scan-out. A lockup latch adds no shift
+position: it passes its bit in the same cycle. ASAP7's scan flop ``SDFH``
+has only an inverting output, so the inversion alternates along a chain.
+A flop's value here is the value that it took at ``D`` or ``SI``. To hold
+``v`` after shift, a flop needs ``v`` xor its line's inversion at the
+scan-in port, and a flop that holds ``v`` gives ``v`` xor its line's
+inversion xor its chain's inversion at the scan-out port.
 
 Placement
 ---------
