@@ -3,16 +3,16 @@ halley,bench_conflict_throughput,1
 halley,bench_throughput,2
 halley,bench_workload_end_ns,1335.18
 halley,bench_workload_start_ns,519.18
-halley,cell_area_um2,8516.32
+halley,cell_area_um2,8483.93
 halley,core_area_um2,37182.1
 halley,die_area_um2,38071.4
-halley,excepted_endpoints,1456
+halley,excepted_endpoints,1432
 halley,exceptions,12
-halley,hold_slack_ns,0.011923
+halley,hold_slack_ns,0.010377
 halley,max_delays_ns,5.68
 halley,period_ns,0.68
-halley,power_mw,109.416
-halley,setup_slack_ns,0.026003
+halley,power_mw,108.967
+halley,setup_slack_ns,0.023475
 halley,synth_cells,39520
-halley,timed_endpoints,97981
-halley,wire_length_um,540750
+halley,timed_endpoints,97990
+halley,wire_length_um,548407
