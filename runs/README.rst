@@ -108,12 +108,45 @@ standard-cell area without fill, taps or macros.
      - 7 edges over adjusted capacity, free tracks
      - 0
      - 8,516
+   * - base
+     - 6cd8b00
+     - routed
+     - +14.62 (global route estimate)
+     - 
+     - 
+     - 4 (first route 9)
+     - 0
+     - 
+   * - T1 to T8
+     - 9c864c3, one change each
+     - global route
+     - +8.59 to +20.12 (estimate)
+     - 
+     - 
+     - 1 to 8 (``closure.rst``)
+     - 
+     - 
+   * - rel1
+     - a48238c
+     - whole sign-off, SIGNOFF PASS
+     - +23.5
+     - 0
+     - +10.4
+     - 1 (first route 5), free tracks
+     - 0
+     - 8,484
 
 Records: ``sizing.rst`` (the choice of ``SLICES``), ``pass1.rst`` (the
 first sign-off of the routed design), ``freeze.rst`` (the clock tree, the
 hold ECO and the outline of the RTL freeze), ``signoff.rst`` (the whole
 sign-off runs), ``netlist_sim.rst`` (scan, reset and BIST on the final
-netlist) and ``checks.rst`` (the own checks on bad input). Runs marked as
+netlist), ``checks.rst`` (the own checks on bad input), ``views.rst``
+(the hand-off views and the check of the models) and ``closure.rst``
+(the changes after the sign-off reading, the overflow trials and the
+release run). Runs marked as
 a working copy ran on scripts that were changed again before they were
 committed; their records give the change. Slack of the routed runs is the
-landing gate's; overflow is left blank where the log was not kept.
+landing gate's, or sign-off's where the stage is a whole sign-off;
+overflow is the count of gcell edges over their adjusted capacity at the
+end of global routing, from the line ``groute:`` of the stage log, and is
+left blank where the log was not kept.

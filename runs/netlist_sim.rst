@@ -214,6 +214,15 @@ read back through the TAP. The sign-off command's own gate-level check
 also passed every bench run on the synthesized and the final netlist of
 run ``freeze4``, from three random starts and from all ones.
 
+Run ``rel1`` (commit a48238c, record Closure) ran the same targets on
+its final netlist (MD5 ``67df7c9bbd7ad0e0c8f38d14f246ecb3``) in
+``make signoff``, and every one passed: ``scan-sim`` (24 chains of 522
+and 523 flops, 24 lockup latches), ``reset-sim`` and both BIST runs of
+``bist-netlist`` (10 s and 13 s). ``make netlist-sim-bad`` on that build
+caught every bad input: the swapped chain in the chain trace and in the
+shift run, the long chain, the reset run without ``rst_n``, and the two
+capture inputs below.
+
 Scan capture
 ------------
 
@@ -267,12 +276,12 @@ flop that is X in the final netlist where the reference is known is a
 mismatch. In every good run, the final netlist was X exactly where the
 reference was.
 
-On the final netlist of run ``freeze5`` (MD5
-``fe0b563be150169bf237f5a4eeb9974c``), in a copy of that build, with its synthesized netlist (MD5
+Run ``rel1`` (``make signoff`` from a clean checkout of commit a48238c,
+record Closure) ran ``make scan-capture`` on its final netlist (MD5
+``67df7c9bbd7ad0e0c8f38d14f246ecb3``) with its synthesized netlist (MD5
 ``62646642c0c0382e7218cf2f474293b6``) as the reference: 12,549 flops in
-24 chains, 30 lockup latches and 235 flops behind them, which are the
-TAP data registers and no others. ``make scan-capture`` took 13 to 15 s
-in all, of which 1 to 3 s for each run (two tries).
+24 chains, 24 lockup latches and 235 flops behind them, which are the
+TAP data registers and no others.
 
 .. list-table::
    :header-rows: 1
@@ -288,48 +297,52 @@ in all, of which 1 to 3 s for each run (two tries).
      - Test-Logic-Reset, IDCODE
      - 1
      - 12,549 (0)
-     - 5,891 (1)
-     - PASS, 0 mismatches, 2 s
+     - 5,974 (2)
+     - PASS, 0 mismatches, 5 s
    * - ``status_capture``
      - Capture-DR, MBIST_STATUS
      - 2
-     - 11,429 (1,120)
-     - 5,425 (101)
+     - 11,461 (1,088)
+     - 5,416 (105)
      - PASS, 0, 2 s
    * - ``status_shift``
      - Shift-DR, MBIST_STATUS
      - 2
-     - 11,989 (560)
-     - 5,807 (87)
-     - PASS, 0, 2 s
+     - 11,333 (1,216)
+     - 5,632 (102)
+     - PASS, 0, 3 s
    * - ``idcode_shift``
      - Shift-DR, IDCODE
      - 1
      - 12,549 (0)
-     - 6,054 (21)
-     - PASS, 0, 1 s
+     - 5,949 (15)
+     - PASS, 0, 2 s
    * - ``control_capture``
      - Capture-DR, MBIST_CTRL
      - 1
      - 12,549 (0)
-     - 6,055 (2)
+     - 5,995 (3)
      - PASS, 0, 2 s
    * - ``bypass_shift``
      - Shift-DR, BYPASS
      - 2
-     - 11,525 (1,024)
-     - 5,642 (2)
+     - 11,237 (1,312)
+     - 5,411 (2)
      - PASS, 0, 2 s
 
 Every run also read every flop of the final netlist equal to the
 reference by name, the 17 registers on no chain alike, the 5,632 SRAM
 words equal and the 1,409 output bits equal. The seeds are fixed in
 ``tools/netlist_sim.mk``; the one of ``control_capture`` (7) was picked
-so that the run bit's capture changes ``control_shift`` on this layout
-(another chain order gives each flop other bits, so the figures of the
-last two columns will move). ``rst_n`` was low in three runs.
+on the layout of run ``freeze5`` so that the run bit's capture changes
+``control_shift``, and it still does on this layout
+(``u_tap.control_shift`` is among the three flops behind lockups that
+changed). ``rst_n`` was low in three runs. On the layout of run
+``freeze5``, with 30 lockup latches, the same six runs had passed as
+well (0 mismatches each).
 
-``make scan-capture-bad`` (6 to 7 s), folded into ``netlist-sim-bad``:
+``make scan-capture-bad``, folded into ``netlist-sim-bad``, on the same
+build of run ``rel1``:
 
 .. list-table::
    :header-rows: 1
@@ -340,15 +353,15 @@ last two columns will move). ``rst_n`` was low in three runs.
    * - the copy of the netlist with the ``SI`` pins of the 101st flops of
        chains 0 and 1 swapped (``scan_chains.py --swap``), run against
        the chains of the netlist as it is, run ``reset``
-     - SCAN CAPTURE FAIL, exit 1, 2 s: 431 unload mismatches (188 on
-       chain 0, 199 on chain 1, the rest on six chains that capture from
-       them); 398 flops loaded wrong, read directly
+     - SCAN CAPTURE FAIL, exit 1, 2 s: 308 unload mismatches, 944 errors
+       in all (flops loaded wrong, read directly, among them)
    * - ``test_mode`` low for the capture edges alone, run
        ``status_shift``
-     - SCAN CAPTURE FAIL, exit 1, 1 to 2 s: 1,747 unload mismatches on all
-       24 chains, 87 of them behind the lockup latches (the TAP data
-       registers did not move); ``rst_n`` is low in this run, so the
-       reset synchronizer's two flops were cleared as well
+     - SCAN CAPTURE FAIL, exit 1, 4 s: 2,668 unload mismatches, 102 of
+       them behind the lockup latches; 2 of the 17 registers on no chain
+       differ already before the first capture edge (``rst_n`` is low in
+       this run, and once ``test_mode`` falls the reset synchronizer's
+       two flops are cleared at once)
 
 Two mutations of a copy of the netlist, outside the targets, also
 failed: one ``AND2`` turned into an ``OR2`` (1 mismatch, on
@@ -389,8 +402,6 @@ Open points
   flops within a chain is taken as it stands. Only ``SCAN_REPORT``, with
   the report of the same layout run, compares it with the order that
   the layout meant.
-* The scan run shifts only; capture with ``scan_en`` 0 in ``test_mode`` is
-  not simulated.
 * ``tdo`` and ``scan_out`` are not checked in ``reset-sim``: ``tdo`` keeps
   its power-up X until the first shift, and the scan flops have no reset.
 * Without ``trst_n`` at power-up the ready outputs go X once ``tck``

@@ -148,3 +148,10 @@ record among them::
   PASS  gatesim      22 of 22 items passed, 460 s
   PASS  record       19 of 19 items passed, 0 s
   SIGNOFF PASS halley: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Runs rel1 and rel2
+------------------
+
+The whole sign-off runs after the changes for the sign-off reading, run
+``rel1`` (commit a48238c, with ``--record``) and the release run ``rel2``,
+are recorded in ``closure.rst``.

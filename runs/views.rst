@@ -35,6 +35,24 @@ because the port budgets name the register nearest the mean clock arrival,
 which only the extracted wires give. Both SPEF files hold the same
 parasitics, since the kit has a single set of RC rules.
 
+Run ``rel1``
+------------
+
+``make signoff`` from a clean checkout of commit a48238c (record
+Closure) built the views of its final layout (final netlist MD5
+``67df7c9bbd7ad0e0c8f38d14f246ecb3``) as one of its own checks, in
+sessions on 4 threads. The abstract passed 14 of 14 checks, and each of
+the six models passed 18 of 18 against the flat block. The largest
+difference at one port was 1.06 ps at the slow corner (``scan_out``) and
+0.62 ps at the fast corner (the south contexts), in every mode, against
+the tolerance of 2 ps. ``halley_scan.tsv`` holds 12,549 flops in 24
+chains, 21 of 523 flops and 3 of 522, with 24 lockup latches (20
+``DLLx1``, 4 ``DLLx2``) in 12 chains; 21 chains invert from end to end.
+``make views-bad`` on the same build failed 12 of 18 checks of the slow
+func model against the fast block (``tap, in``: largest difference
+387.89 ps) and 1 of 14 checks of the abstract with the moved pin, both
+with exit 1, as they should. The tables below are those of ``views1``.
+
 Abstract
 --------
 

@@ -1,0 +1,339 @@
+Closure after the sign-off reading
+==================================
+
+This record gives the changes made after run ``full4`` (SIGNOFF PASS at
+commit 942fe2d) for the findings of a reading of that release, the
+trials behind them, and the whole sign-off runs that followed. Layout
+runs are at 8 threads and repeat bit for bit; run ``base`` is the build of
+commit 6cd8b00 in an empty build folder (final netlist MD5
+``2fa3e736ba529c7c8d2fd39ac5b4408a``), whose layout flow equals that of
+commit 9c864c3.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Run
+     - Commit
+     - What ran
+   * - ``base``
+     - 6cd8b00
+     - ``make final`` in an empty build folder, 4 min 13 s
+   * - ``T1`` to ``T8``
+     - 9c864c3 with one change each
+     - synthesized netlist and floorplan copied from ``base`` (``T6`` to
+       ``T8`` from a new floorplan), ``make groute`` (table below)
+   * - ``rel1``
+     - a48238c
+     - ``make signoff SIGNOFF_ARGS="--release --record"`` from a clean
+       checkout in an empty build folder: the build and every own check
+       passed in 7 min 16 s, and the sign-off command stopped at once with
+       ``SIGNOFF ERROR: CI and releases compare figures with the record;
+       write it in a run of your own``. ``signoff run signoff/halley.toml
+       --record`` on that build then gave SIGNOFF PASS (27 passed; lock
+       not applicable outside the project's working folder) in 12 min
+       17 s and wrote ``runs/signoff.csv`` (commit ddff899).
+       ``make views-bad`` and ``make netlist-sim-bad`` ran on the same
+       build.
+   * - ``rel2``
+     - ddff899
+     - ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout in an
+       empty build folder (section Release run)
+
+Limits
+------
+
+``signoff/halley.limits.toml`` equals the specification's limits again
+(commit a7b199a): ``cells`` is 79,000 and ``die_area_um2`` is a goal of
+38,000 to 38,100 um2. Run ``rel1`` read 39,494 cells and a die of
+38,071.4 um2 (goals: 4 of 4 passed). The specification's outline section
+says that the die area is held by that goal.
+
+The surviving mutant
+--------------------
+
+The specification gives, in its section Clock gating, each of the nine
+kinds of gated register group and the cycles in which each loads
+(commit e240477). The bench was not given a check of the gate enables,
+and the mutant still survives (run ``rel1``: 29 of 30, 96.7 %, against
+the bar of 26, and 100 % of the control mutants)::
+
+  survivor 10 (all): rtl/halley_clock_gate.v:8: u_front_ing.f1_read stuck at 1 at pin ENA of u_front_ing.u_word_gate.u_icg
+
+The reason, from the sign-off command's rules for design and mutants and
+from the RTL:
+
+* The bench may not reach inside the design, so it cannot watch a gate
+  enable, and mutants are drawn from the RTL as read without its
+  assertions, so an assertion in the RTL is gone in every mutant.
+* With the enable held at 1 the ingress table word loads the table
+  SRAM's output in every cycle, which the bench's SRAM model scrambles in
+  every cycle without a read. The word is read only in the cycle after a
+  read of that SRAM (the request mask and the miss default of the next
+  context, and the configuration read-back), and at the edge before that
+  cycle the mutant loads the same read data as the original. The two
+  differ only in cycles in which nothing reads the word, so no output
+  differs in any cycle, and no bench at the ports can catch the mutant.
+* The sign-off command replaces a mutant that its proof shows changes no
+  output, which would cover this power-saving enable. This one was not
+  replaced; the report gives only ``survived``, so the proof did not
+  settle it, and why was not read from the tool.
+
+The test that would catch it, a check on the gate's enable against the
+rule of the specification, is not possible within the bench's rules; the
+equivalence check of each netlist against the RTL holds the gate's enable
+to the RTL. This weakness stays listed in the README.
+
+Skew at the lockup latches
+--------------------------
+
+The clock check now takes every sequential clock pin of ``clk``: flops,
+SRAM clock pins and lockup latches, each latch at its falling edge, at
+which it opens (commit b621be8). The latches open on the falling edge,
+which leaves the tree's buffers some 20 ps after the rising edge that the
+tree builder balances, so a latch on a late leaf opened outside the
+registers' window. After the tree is built, ``clock_lockup_latches`` in
+``flow/clock.tcl`` moves each latch up its own branch, one buffer at a
+time, to the net whose falling edge in mode shift at the slow corner
+comes nearest the registers' mean rising arrival. It never passes a tap,
+a clock gate or the TAP clock mux, so each latch stays on the clock of
+the flop that launches into it, and buffers left without a load go. In
+run ``rel1`` the tree stage logged::
+
+  cts: 16 lockup latches moved up their branch, 10 buffers removed, latest falling edge 372.0 ps before and 342.2 ps after, registers' mean 321.2 ps in shift_slow
+
+Figures of run ``rel1``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure (slow corner)
+     - ``full3`` / ``freeze5``
+     - ``rel1``
+   * - lockup latches
+     - 30 (27 ``DLLx1``, 3 ``DLLx2``)
+     - 24 (20 ``DLLx1``, 4 ``DLLx2``)
+   * - own clock check, skew over every clock pin of ``clk``
+     - 55.0 ps, latches left out
+     - 54.0 ps in every mode (typical 41.1, fast 35.8)
+   * - own clock check, insertion
+     - 336.0 ps
+     - 333.2 ps
+   * - sign-off ``clock_skew``
+     - 65.3 ps (``scan_lockup_10_258`` at 328.7 ps)
+     - 51.7 ps
+
+Sign-off's figure and the own one still differ by 2.3 ps. In sign-off's
+timing reports (``timing/func/SS/sta.tsv``, lines ``sink``) the 12,328
+register clock pins of ``clk`` in mode func reach from 263.0 ps at
+``u_resolve_ing.out_tag_q[4]$_SDFF_PP0_/CLK`` to 314.7 ps at
+``u_front_ing.gen_slot[0].mask_q[18]$_DFF_P_/CLK``; in mode shift its
+12,575 pins, lockup latches included, span the same two pins. The own
+check reads 12,350 pins (the 22 SRAM clock pins as well) with the 5%
+late derate on every arrival, from 279.3 to 333.2 ps late, which gives
+the larger figure. Both are within 60 ps at every corner and mode.
+
+Global-route overflow
+---------------------
+
+The stage log of global routing now ends with a line of its own,
+``groute: N gcell edges over the adjusted capacity``, which the flow
+writes from the router's messages, zero included, after the incremental
+route that follows the repairs. The run table's overflow column is filled
+from it.
+
+Where the edges were. In run ``freeze5`` 6 of the 7 edges lay at x 141 to
+176 um on the rows of the H-tree's east arm (y about 69 um), where the
+``tck`` tree and the TAP data-register branch head east along the same
+rows, and one at x 60 um, y 73 um. Every edge was horizontal congestion
+over by one track, with free tracks, and the detailed route had no
+violation.
+
+The trials below all started from the same synthesized netlist and
+floorplan, each in a build folder of its own with one change to the
+committed flow, and were judged at global route. "First" is the count
+after the first global route, "final" after the incremental route that
+follows the repairs; setup slack is the flow's own estimate after that
+route, at the slow corner in mode func.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 52 12 12 12
+
+   * - Trial
+     - Change against the flow before this record
+     - First
+     - Final
+     - Setup (ps)
+   * - ``base``
+     - none: half density from 130 to 212 um, 5 um either side of the
+       arm (the flow of commit 9c864c3)
+     - 9
+     - 4
+     - +14.62
+   * - ``T3``
+     - ``base`` with 200 congestion iterations in the first route
+     - 9
+     - 4
+     - +14.62
+   * - ``T1``
+     - ``base`` with routability-driven global placement (both runs)
+     - 5
+     - 1
+     - +20.12
+   * - ``T2``
+     - ``T1`` without the half-density band
+     - 8
+     - 4
+     - +15.21
+   * - ``T4``
+     - ``T1`` at a target density of 0.58
+     - 4
+     - 4
+     - +12.93
+   * - ``T5``
+     - ``T1`` with one site of padding on either side of each cell in
+       global placement
+     - 6
+     - 1
+     - +15.70
+   * - ``T6``
+     - ``T1`` with the M5 VDD and VSS straps 2.7 um apart in place of a
+       pair at 0.072 um spacing
+     - 4
+     - 4
+     - +11.25
+   * - ``T7``
+     - ``T6`` without the half-density band
+     - 7
+     - 8
+     - +8.59
+   * - ``T8``
+     - ``T1`` with the upper SRAM row 2.16 um lower, so that the north
+       band is 2.16 um taller
+     - 5
+     - 4
+     - +9.23
+
+``T2`` and ``T7`` put edges back on the arm's rows (x 166 to 187 um, y 67
+to 70 um), so the band still serves there. In every other trial the edges
+left lie in the band north of the upper SRAMs (y 123 to 131 um), where
+the slice request registers and the front ends' slot registers sit, and
+each lies on a column of the M5 supply straps (x = 1.38 + 5.4 k um, and
+with ``T6``'s straps also x = 4.08 + 5.4 k um). There the stacked vias
+from the M2 rails up to the M5 straps put pads on M3 and M4 in every row:
+the edge at x 147.06 um, y 129.39 um of ``T1`` holds both straps of a
+pair and has a capacity of 20 tracks, where the band's other edges have
+24. Spreading the straps (``T6``) moved the edges to the single straps
+and did not lower their count. A lower density, padding or a taller band
+moved them and cost setup slack.
+
+The flow now places with the routability-driven placer and keeps the
+band (``T1``, commit 5a20000). Global routing of the committed flow ends
+with 1 edge over its adjusted capacity by one track, with free tracks:
+run ``rel1`` below, whose layout is bit for bit that of ``T1``. The item
+is still open: the detailed route starts with one edge over.
+
+SRAM power in the README
+------------------------
+
+Sign-off's ``macro_power_mw`` reads 43.98 mW in run ``rel1`` (43.9 mW in
+``full3``). The 22 SRAMs count at the specification's figures, 20 x
+2.0 + 2 x 1.2 = 42.4 mW, which the configuration gives them. In the
+power report by instance (``power/instances.tsv``) the 22 SRAM instances
+carry a further 1.58 mW, all of it switching power and none internal:
+the power of charging the nets that their read-data outputs drive, which
+the timer books to the driving instance. It is not counted twice, since
+the SRAM figures hold no output load. The README and the integration
+notes now say so, and the model copy stays as it is.
+
+Bump feed points
+----------------
+
+``signoff/bumps.toml`` is written by ``scripts/bumps.tcl`` run in the
+place-and-route tool through the tool layer (``$(PNR)``, commit
+c7ae7fc), and ``make signoff`` writes it again from the final grid before
+sign-off runs (commit 9c864c3). Run ``rel1`` left the committed file
+unchanged: 117 VDD and 96 VSS feed points.
+
+Scan capture on the final netlist
+---------------------------------
+
+``make scan-capture`` joined ``make signoff`` (commit 6cd8b00). The runs,
+the reference and the bad inputs are in the record Netlist simulation of
+the routed design. In run ``rel1`` all six runs passed on the final
+netlist with 0 mismatches over up to 12,549 flops, the 235 behind the
+lockup latches among them, and both bad inputs failed (308 and 2,668
+unload mismatches).
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``full3`` / ``full4`` (942fe2d)
+     - ``rel1`` (a48238c)
+   * - setup slack, func and mbist, SS (sign-off)
+     - +26.0 ps
+     - +23.5 ps
+   * - setup slack, shift, SS (sign-off)
+     - +407 ps
+     - +454.6 ps
+   * - hold slack, every mode, FF (sign-off)
+     - +11.9 ps
+     - +10.4 ps
+   * - landing gate, setup and hold (own)
+     - +24.8 ps, +11.1 ps (``freeze5``)
+     - +23.10 ps, +11.47 ps
+   * - sign-off ``clock_skew``
+     - 65.3 ps
+     - 51.7 ps
+   * - own clock skew, SS
+     - 55.0 ps, latches left out
+     - 54.0 ps, every clock pin
+   * - port skew of ``clk``, SS
+     - 31.1 ps
+     - 27.2 ps
+   * - clock-pin slew, TT (sign-off)
+     - 23.9 ps at the registers
+     - 33.9 ps at ``scan_lockup_2_269/CLK``
+   * - global-route edges over capacity, final
+     - 7
+     - 1
+   * - IR drop, VDD and VSS
+     - 1.83 %, 1.82 %
+     - 1.64 %, 1.92 %
+   * - power at the workload, TT
+     - 109.4 mW
+     - 108.97 mW
+   * - SRAMs' share of it
+     - 43.9 mW
+     - 43.98 mW (42.4 specification, 1.58 output switching)
+   * - clock network power
+     - 24.1 mW
+     - 23.67 mW
+   * - cell area without fill and taps
+     - 8,516 um2
+     - 8,484 um2
+   * - routed utilization
+     - 63.0 %
+     - 62.95 %
+   * - mutants, control mutants
+     - 96.7 %, 100 %
+     - 96.7 %, 100 % (same survivor)
+   * - scan capture on the final netlist
+     - not simulated
+     - 6 of 6 runs pass
+   * - checks passed (sign-off)
+     - 29
+     - 27, and 1 more for the lock where it can be compared
+
+Open after ``rel1``: global routing ends with 1 edge over capacity, and
+the mutant survives with the reason above.
