@@ -7,16 +7,15 @@ the copies from the hand-off views and the figures on this page, and does
 not run the block's flow again. Ports and behaviour are given in the
 interface page and the structure in the specification.
 
-The figures come from the whole sign-off run ``full4``, which rebuilt the
-block from a clean checkout of commit 942fe2d. Its layout and final
-netlist (MD5 ``fe0b563be150169bf237f5a4eeb9974c``) are bit for bit those
-of run ``freeze5``, which run ``full3`` (commit 101dc9b) signed off with
-the same checks. A figure that the record check of ``full4`` compared is
-given as ``full4``. Other sign-off figures are those of the sign-off
-report of ``full3``, and the clock and scan figures come from the
-project's own checks on the layout and netlist of ``freeze5``. Each table
-names the run beside its figures, and a new whole sign-off run replaces
-them there.
+The figures are those of release 1.0 (commit ddff899, release note
+``doc/release.rst``). They come from run ``rel1``, which built the block
+from a clean checkout of commit a48238c, ran every own check and the
+sign-off command with ``--record``; the release run ``rel2`` rebuilt the
+same layout (final netlist MD5 ``67df7c9bbd7ad0e0c8f38d14f246ecb3``) and
+compared its figures with that record. Sign-off figures are those of
+the sign-off report of ``rel1``, and the clock and scan figures come from
+the project's own checks in ``rel1``. Each table names the run beside its
+figures, and a new whole sign-off run replaces them there.
 
 Hand-off views
 --------------
@@ -192,7 +191,7 @@ SYMMETRY, so the chip's placer must be allowed a mirrored orientation
 explicitly. A mirrored copy also moves the M9 straps against the chip's
 bumps, which the IR figures do not cover (see Power).
 
-.. list-table:: Pins of the abstract in R0, layout of run ``freeze5`` (``full4``)
+.. list-table:: Pins of the abstract in R0, layout of run ``rel1``
    :header-rows: 1
    :widths: 10 8 42 12 28
 
@@ -292,14 +291,14 @@ hold or removal check.
      - Slack
      - Run
    * - setup, func and mbist, slow corner (680 ps)
-     - +26.0 ps
-     - ``full4``
+     - +23.5 ps
+     - ``rel1``
    * - setup, shift, slow corner (5 ns)
-     - +407 ps
-     - ``full3``
+     - +454.6 ps
+     - ``rel1``
    * - hold, every mode, worst at the fast corner
-     - +11.9 ps
-     - ``full4``
+     - +10.4 ps
+     - ``rel1``
 
 Clock
 -----
@@ -311,15 +310,18 @@ insertion delay must stay within 380 ps and the skew within 60 ps at
 every corner (specification, Clock structure).
 
 The table gives the arrival of the clock at its sinks, as the range over
-every sink, late arrivals against late and early against early. The
-chip balances neighbouring stages to the same insertion delay with these
-ranges. ``clk`` reaches the same sinks in func and mbist (12,353) and in
-shift also the TAP data-register branch (12,603), whose 250 sinks arrive
-within the ranges below. ``tck`` reaches 265 sinks in func and mbist, and
-in shift only its own 15 (controller, instruction register, run bit and
-``tdo`` flop).
+every sink, late arrivals against late and early against early, with the
+5% derates. A sink is every sequential clock pin: flops, SRAM clock pins
+and lockup latches, each latch at its falling edge, at which it opens.
+The chip balances neighbouring stages to the same insertion delay with
+these ranges. ``clk`` reaches the same sinks in func and mbist (12,350,
+12 lockup latches among them) and in shift also the TAP data-register
+branch (12,597 with 24 lockup latches), whose 247 sinks arrive within the
+ranges below. ``tck`` reaches 262 sinks in func and mbist, the other 12
+lockup latches among them, and in shift only its own 15 (controller,
+instruction register, run bit and ``tdo`` flops).
 
-.. list-table:: Clock arrival, clock check on the layout of run ``freeze5`` (``full4``)
+.. list-table:: Clock arrival, clock check (``make check-clock``) in run ``rel1``
    :header-rows: 1
    :widths: 20 20 20 13 27
 
@@ -329,39 +331,43 @@ in shift only its own 15 (controller, instruction register, run bit and
      - Skew
      - Worst slew at a tree pin
    * - ``clk``, slow
-     - 280.9 to 336.0 ps
-     - 243.2 to 292.5 ps
-     - 55.0 ps
-     - 53.2 ps
+     - 279.3 to 333.2 ps
+     - 240.2 to 288.9 ps
+     - 54.0 ps
+     - 54.0 ps
    * - ``clk``, typical
-     - 223.2 to 264.8 ps
-     - 193.6 to 230.8 ps
-     - 41.6 ps
-     - 41.3 ps
+     - 222.3 to 263.4 ps
+     - 191.7 to 228.6 ps
+     - 41.1 ps
+     - 40.2 ps
    * - ``clk``, fast
-     - 193.4 to 227.6 ps
-     - 168.0 to 198.9 ps
-     - 34.1 ps
-     - 38.2 ps
+     - 191.3 to 227.1 ps
+     - 165.9 to 197.3 ps (163.2 in shift)
+     - 35.8 ps
+     - 37.1 ps
    * - ``tck``, slow (func, mbist)
-     - 272.0 to 286.7 ps
-     - 236.3 to 248.3 ps
-     - 14.7 ps
-     - 29.6 ps
+     - 273.0 to 303.5 ps
+     - 231.7 to 263.7 ps
+     - 32.1 ps
+     - 40.4 ps
    * - ``tck``, typical (func, mbist)
-     - 208.2 to 220.0 ps
-     - 181.5 to 191.3 ps
-     - 11.8 ps
-     - 22.2 ps
+     - 204.6 to 233.6 ps
+     - 174.4 to 203.7 ps
+     - 29.3 ps
+     - 33.6 ps
    * - ``tck``, fast (func, mbist)
-     - 173.2 to 183.5 ps
-     - 151.6 to 160.2 ps
-     - 10.3 ps
-     - 20.7 ps
+     - 168.7 to 195.7 ps
+     - 144.4 to 171.1 ps
+     - 27.0 ps
+     - 30.8 ps
 
-Sign-off's own ``clock_skew`` figure reads 65.3 ps (run ``full3``),
-because it sets the falling-edge arrival at the 30 lockup latches against
-the rising-edge arrival at the flops.
+The skew target holds for ``clk``; ``tck``'s spread counts the lockup
+latches that sit on it in func and mbist at their falling edge. Sign-off's
+own ``clock_skew`` figure reads 51.7 ps (run ``rel1``), over the register
+clock pins of ``clk`` without the derate, from 263.0 ps at
+``u_resolve_ing.out_tag_q[4]$_SDFF_PP0_/CLK`` to 314.7 ps at
+``u_front_ing.gen_slot[0].mask_q[18]$_DFF_P_/CLK`` at the slow corner.
+Its port skew of ``clk`` is 27.2 ps (at most 34) at the slow corner.
 
 Power
 -----
@@ -381,17 +387,19 @@ analysed.
      - Value
      - Run
    * - total, peak workload
-     - 109.4 mW
-     - ``full4``
-   * - of it, the SRAMs (estimate)
-     - 43.9 mW
-     - ``full3``
+     - 108.97 mW
+     - ``rel1``
+   * - of it, booked to the SRAMs (estimate): the specification's 20 x
+       2.0 and 2 x 1.2 mW, and 1.58 mW switching the nets that their
+       read-data outputs drive
+     - 43.98 mW
+     - ``rel1``
    * - of it, the clock network
-     - 24.1 mW
-     - ``full3``
+     - 23.67 mW
+     - ``rel1``
    * - leakage, standard cells
-     - 0.150 mW
-     - ``full3``
+     - 0.151 mW
+     - ``rel1``
 
 The specification limits the static IR drop to 3% of the supply at 1.25
 times the peak workload. Static drop scales with current, so the block is
@@ -400,7 +408,7 @@ times its measured drop. Sign-off computes the drop from ideal supplies
 at the bump feed points to every cell. The rest of the 3% is left for the
 chip's grid, bumps and package up to those points.
 
-.. list-table:: Static IR drop at 0.70 V, run ``full3``
+.. list-table:: Static IR drop at 0.70 V, run ``rel1``
    :header-rows: 1
    :widths: 12 30 28 30
 
@@ -409,13 +417,13 @@ chip's grid, bumps and package up to those points.
      - At 1.25 times
      - Left for the chip
    * - VDD
-     - 1.83% (12.8 mV)
-     - 2.28%
-     - 0.72% (5.0 mV)
+     - 1.64% (11.5 mV)
+     - 2.05%
+     - 0.95% (6.6 mV)
    * - VSS
-     - 1.82% (12.7 mV)
-     - 2.27%
-     - 0.73% (5.1 mV)
+     - 1.92% (13.4 mV)
+     - 2.40%
+     - 0.60% (4.2 mV)
 
 Each rail's bumps lie on a 50 um grid, the VSS grid offset from the VDD
 grid by half a pitch in both directions, and each bump feeds the M9
@@ -426,7 +434,7 @@ the straps. The IR figures hold for this pattern only. A copy whose bumps
 land elsewhere over it, a mirrored copy among them, is not covered by
 them.
 
-.. list-table:: Bumps over the block in R0, layout of run ``freeze5`` (``full4``)
+.. list-table:: Bumps over the block in R0, layout of run ``rel1``
    :header-rows: 1
    :widths: 12 12 46 30
 
@@ -615,11 +623,11 @@ a cycle of ``clk`` from ``scan_in[k]`` to ``scan_out[k]``, at 200 MHz
 (5 ns), the rate at which mode shift is timed for shift and capture.
 ``tck`` must be held still during shift and capture, because the TAP
 controller stays on ``tck`` while its data registers run on ``clk``. A
-``DLLx1`` lockup latch, transparent while ``clk`` is low, sits wherever a
-chain passes between the core clock tree and the TAP data-register
-branch. The flop order of each chain is given in ``halley_scan.tsv``.
+lockup latch (``DLLx1``, or ``DLLx2`` where timing repair sized it up),
+transparent while ``clk`` is low, sits wherever a chain passes between
+the core clock tree and the TAP data-register branch. The flop order of each chain is given in ``halley_scan.tsv``.
 
-.. list-table:: Chains of the final netlist of run ``freeze5`` (``full4``), traced by ``make scan-sim``
+.. list-table:: Chains of the final netlist of run ``rel1``, traced by ``make scan-sim``
    :header-rows: 1
    :widths: 16 14 36 34
 
@@ -630,13 +638,14 @@ branch. The flop order of each chain is given in ``halley_scan.tsv``.
    * - 0 to 20
      - 523
      - inverted
-     - two on each of chains 2 to 11, 13, 17, 19 and 20
+     - two on each of chains 2 to 6, 8, 10 to 12, 18 and 19
    * - 21 to 23
      - 522
      - not inverted
      - two on chain 21
 
-The chains hold 12,549 flops and 30 lockup latches in all. The flops that
+The chains hold 12,549 flops and 24 lockup latches in all (20 ``DLLx1``,
+4 ``DLLx2``). The flops that
 are not scan flops are listed in the specification (Scan).
 
 Estimates
@@ -660,4 +669,4 @@ block's 392 windows, and the SRAMs entered DRC and LVS as black boxes with
 their LEF pins. The kit has no LVS deck, so LVS traced the metal and vias
 to the cells' pins and extracted no device. The kit has no antenna rules,
 so no antenna check was run. These notes are from the sign-off report of
-run ``full3``.
+run ``rel1``.

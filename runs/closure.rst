@@ -337,3 +337,33 @@ Before and after
 
 Open after ``rel1``: global routing ends with 1 edge over capacity, and
 the mutant survives with the reason above.
+
+Release run
+-----------
+
+Run ``rel2``: ``make signoff SIGNOFF_ARGS=--release`` from a clean
+checkout of commit ddff899 in an empty build folder, inside the project's
+working folder so that the lock is compared, took 19 min 18 s in all. The
+final netlist came out bit for bit that of ``rel1`` (MD5
+``67df7c9bbd7ad0e0c8f38d14f246ecb3``), and the checkout stayed clean, the
+rewritten ``signoff/bumps.toml`` included. Every own check passed: the
+landing gate in each mode (12, 4 and 4 checks), the clock check in each
+mode (13 each), the floorplan and scan check (28), scan shift, the six
+capture runs, reset from X, both BIST runs, the abstract (14) and the six
+models (18 each). The sign-off command then gave::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  slack        63 of 63 items passed, 165 s
+  PASS  gatesim      22 of 22 items passed, 464 s
+  PASS  drc          3 of 3 items passed, 523 s
+  PASS  mutants      2 of 2 items passed, 536 s
+  PASS  ir           2 of 2 items passed, 567 s
+  PASS  clocks       24 of 24 items passed, 688 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS halley: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with ``release`` true in its report. Its figures equal those of ``rel1``
+(setup +23.5 ps, hold +10.4 ps, ``clock_skew`` 51.7 ps, 108.97 mW, IR
+1.92 %, mutants 96.7 %). Commit ddff899 is release 1.0
+(``doc/release.rst``).
