@@ -22,7 +22,7 @@ Runs
    * - ``base``
      - 6cd8b00
      - ``make final`` in an empty build folder, 4 min 13 s
-   * - ``T1`` to ``T8``
+   * - ``T1`` to ``T11``
      - 9c864c3 with one change each
      - synthesized netlist and floorplan copied from ``base`` (``T6`` to
        ``T8`` from a new floorplan), ``make groute`` (table below)
@@ -218,6 +218,23 @@ route, at the slow corner in mode func.
      - 5
      - 4
      - +9.23
+   * - ``T9``
+     - ``T1`` with the placer's congestion taken from global routes, and
+       the global router's layer adjustments set before placement
+     - 9
+     - 4
+     - +14.62
+   * - ``T10``
+     - ``T1`` with the placer's congestion taken from global routes
+     - 5
+     - 1
+     - +20.12
+   * - ``T11``
+     - ``T1`` with the placer's swelling aimed at 0.9 of the routing
+       capacity in place of 1.0
+     - 6
+     - 1
+     - +18.35
 
 ``T2`` and ``T7`` put edges back on the arm's rows (x 166 to 187 um, y 67
 to 70 um), so the band still serves there. In every other trial the edges
@@ -230,7 +247,12 @@ the edge at x 147.06 um, y 129.39 um of ``T1`` holds both straps of a
 pair and has a capacity of 20 tracks, where the band's other edges have
 24. Spreading the straps (``T6``) moved the edges to the single straps
 and did not lower their count. A lower density, padding or a taller band
-moved them and cost setup slack.
+moved them and cost setup slack. ``T10`` came out bit for bit as ``T1``,
+since the placer judges congestion from global routes in any case, and
+``T9`` as ``base``, so that with the adjustments set the placer's
+swelling changed nothing. Aiming the swelling lower (``T11``) moved the
+last edge into the middle band, to x 108.87 um, y 70.68 um, again on a
+strap column (capacity 17).
 
 The flow now places with the routability-driven placer and keeps the
 band (``T1``, commit 5a20000). Global routing of the committed flow ends
