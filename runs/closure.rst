@@ -22,10 +22,10 @@ Runs
    * - ``base``
      - 6cd8b00
      - ``make final`` in an empty build folder, 4 min 13 s
-   * - ``T1`` to ``T11``
+   * - ``T1`` to ``T13``
      - 9c864c3 with one change each
      - synthesized netlist and floorplan copied from ``base`` (``T6`` to
-       ``T8`` from a new floorplan), ``make groute`` (table below)
+       ``T8`` and ``T13`` from a new floorplan), ``make groute`` (table below)
    * - ``rel1``
      - a48238c
      - ``make signoff SIGNOFF_ARGS="--release --record"`` from a clean
@@ -235,6 +235,19 @@ route, at the slow corner in mode func.
      - 6
      - 1
      - +18.35
+   * - ``T12``
+     - ``T1`` with a second band at 55 % density over the north band's
+       crowded part (x 95 to 180 um, y 123.9 to 131 um) for the global
+       placer
+     - 8
+     - 7
+     - +8.67
+   * - ``T13``
+     - ``T1`` with the M5 straps at a 10.8 um pitch in place of 5.4 um
+       (half the strap columns)
+     - 2
+     - 2
+     - +17.59
 
 ``T2`` and ``T7`` put edges back on the arm's rows (x 166 to 187 um, y 67
 to 70 um), so the band still serves there. In every other trial the edges
@@ -252,7 +265,11 @@ since the placer judges congestion from global routes in any case, and
 ``T9`` as ``base``, so that with the adjustments set the placer's
 swelling changed nothing. Aiming the swelling lower (``T11``) moved the
 last edge into the middle band, to x 108.87 um, y 70.68 um, again on a
-strap column (capacity 17).
+strap column (capacity 17). The second band (``T12``) spread the edges
+over the whole die, each again on a strap column. Half the strap columns
+(``T13``, whose drop was not analysed) left 2 edges, one on a strap
+column in the north band (x 152.19 um) and one with a capacity of 11
+south of the lower SRAM row (x 194.94 um, y 12.54 um).
 
 The flow now places with the routability-driven placer and keeps the
 band (``T1``, commit 5a20000). Global routing of the committed flow ends
