@@ -364,7 +364,8 @@ instruction register, run bit and ``tdo`` flops).
 The skew target holds for ``clk``; ``tck``'s spread counts the lockup
 latches that sit on it in func and mbist at their falling edge. Sign-off's
 own ``clock_skew`` figure reads 51.7 ps (run ``rel1``), over the register
-clock pins of ``clk`` without the derate, from 263.0 ps at
+clock pins of ``clk`` at arrival times between the early and late ones
+above, from 263.0 ps at
 ``u_resolve_ing.out_tag_q[4]$_SDFF_PP0_/CLK`` to 314.7 ps at
 ``u_front_ing.gen_slot[0].mask_q[18]$_DFF_P_/CLK`` at the slow corner.
 Its port skew of ``clk`` is 27.2 ps (at most 34) at the slow corner.

@@ -35,7 +35,7 @@ Runs
        write it in a run of your own``. ``signoff run signoff/halley.toml
        --record`` on that build then gave SIGNOFF PASS (27 passed; lock
        not applicable outside the project's working folder) in 12 min
-       17 s and wrote ``runs/signoff.csv`` (commit ddff899).
+       22 s and wrote ``runs/signoff.csv`` (commit ddff899).
        ``make views-bad`` and ``make netlist-sim-bad`` ran on the same
        build.
    * - ``rel2``
@@ -134,8 +134,10 @@ register clock pins of ``clk`` in mode func reach from 263.0 ps at
 ``u_front_ing.gen_slot[0].mask_q[18]$_DFF_P_/CLK``; in mode shift its
 12,575 pins, lockup latches included, span the same two pins. The own
 check reads 12,350 pins (the 22 SRAM clock pins as well) with the 5%
-late derate on every arrival, from 279.3 to 333.2 ps late, which gives
-the larger figure. Both are within 60 ps at every corner and mode.
+derates, from 279.3 to 333.2 ps late and 240.2 to 288.9 ps early, and
+takes the larger spread of the two; sign-off's times lie between them.
+Which derate sign-off applies to these times was not read from its
+scripts. Both are within 60 ps at every corner and mode.
 
 Global-route overflow
 ---------------------
@@ -329,7 +331,7 @@ Before and after
      - +11.9 ps
      - +10.4 ps
    * - landing gate, setup and hold (own)
-     - +24.8 ps, +11.1 ps (``freeze5``)
+     - +22.4 ps, +12.5 ps (``freeze5``)
      - +23.10 ps, +11.47 ps
    * - sign-off ``clock_skew``
      - 65.3 ps
