@@ -117,7 +117,7 @@ standard-cell area without fill, taps or macros.
      - 4 (first route 9)
      - 0
      - 
-   * - T1 to T13
+   * - T1 to T15
      - 9c864c3, one change each
      - global route
      - +8.59 to +20.12 (estimate)

@@ -22,10 +22,10 @@ Runs
    * - ``base``
      - 6cd8b00
      - ``make final`` in an empty build folder, 4 min 13 s
-   * - ``T1`` to ``T13``
+   * - ``T1`` to ``T15``
      - 9c864c3 with one change each
      - synthesized netlist and floorplan copied from ``base`` (``T6`` to
-       ``T8`` and ``T13`` from a new floorplan), ``make groute`` (table below)
+       ``T8`` and ``T13`` to ``T15`` from a new floorplan), ``make groute`` (table below)
    * - ``rel1``
      - a48238c
      - ``make signoff SIGNOFF_ARGS="--release --record"`` from a clean
@@ -250,6 +250,18 @@ route, at the slow corner in mode func.
      - 2
      - 2
      - +17.59
+   * - ``T14``
+     - ``T1`` with the rails joined to new M3 straps (0.09 um pairs at the
+       M5 straps' 5.4 um pitch) and these to the M6 straps, in place of
+       stacks from the rails to M5 in every row
+     - 2
+     - 1
+     - +17.71
+   * - ``T15``
+     - ``T14`` with the M3 straps midway between the M5 straps
+     - 9
+     - 8
+     - +12.85
 
 ``T2`` and ``T7`` put edges back on the arm's rows (x 166 to 187 um, y 67
 to 70 um), so the band still serves there. In every other trial the edges
@@ -271,7 +283,12 @@ strap column (capacity 17). The second band (``T12``) spread the edges
 over the whole die, each again on a strap column. Half the strap columns
 (``T13``, whose drop was not analysed) left 2 edges, one on a strap
 column in the north band (x 152.19 um) and one with a capacity of 11
-south of the lower SRAM row (x 194.94 um, y 12.54 um).
+south of the lower SRAM row (x 194.94 um, y 12.54 um). Joining the rails
+through M3 straps (``T14``), so that stacks through M4 stand only where
+the M3 straps cross the M6 straps, left 1 edge, at one of those
+crossings (x 107.16 um, y 126.54 um, capacity 18); with the M3 straps
+midway between the M5 straps (``T15``) 8 were left, in the middle band.
+Neither grid was analysed for drop or run through the DRC deck.
 
 The flow now places with the routability-driven placer and keeps the
 band (``T1``, commit 5a20000). Global routing of the committed flow ends
