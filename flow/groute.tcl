@@ -33,8 +33,9 @@ detailed_placement
 
 # The router reports the edges left over their adjusted capacity only
 # when there are some, so the count is read from its messages and
-# written once, zero included.
-with_output_to_variable route_messages {global_route -end_incremental}
+# written once, zero included. Those edges are listed in the second
+# congestion report.
+with_output_to_variable route_messages {global_route -end_incremental -congestion_report_file $reports/congestion_final.rpt}
 puts -nonewline $route_messages
 set overflow 0
 if {[regexp {GRT-9010\] ([0-9]+) gcell edges} $route_messages -> edges]} {
