@@ -46,6 +46,7 @@ proc stagger_rail_stacks {} {
   set row [expr {round(0.27 * $dbu)}]
   set column [expr {round(5.4 * $dbu)}]
   set m3 [$tech findLayer M3]
+  set half_width [expr {round(0.045 * $dbu)}]
   set kept 0
   set thinned 0
   set straps 0
@@ -131,8 +132,9 @@ proc stagger_rail_stacks {} {
             error "pdn: the $supply rail via at [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] um has no M3 pad"
           }
         }
+        # as wide as a pad, 0.09 um, one of the widths that M3 allows
         if {[llength $run] > 1} {
-          odb::dbSBox_create $swire $m3 $x0 $y0 $x1 $y1 STRIPE
+          odb::dbSBox_create $swire $m3 [expr {$x - $half_width}] $y0 [expr {$x + $half_width}] $y1 STRIPE
           incr straps
         }
         # the vias above M3 go from every stack but those kept
