@@ -8,10 +8,11 @@ source [file dirname [info script]]/scan.tcl
 # along the same rows, so the cells there are held to half density from
 # 130 to 212 um, 5 um either side of the tree. Both placements are also
 # routability-driven: the placer inflates cells where its own route
-# estimate runs over. The edges that then stayed over capacity lay on the
+# estimate runs over. The edges that stay over capacity lie on the
 # columns of the M5 supply straps, whose via stacks down to the M2 rails
-# took horizontal tracks; the grid keeps fewer of those stacks (pdn.tcl;
-# run record Closure, Global-route overflow).
+# take horizontal tracks, in the band north of the upper SRAMs where the
+# front ends' slot registers sit (run record Closure, Global-route
+# overflow).
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
