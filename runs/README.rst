@@ -135,6 +135,34 @@ standard-cell area without fill, taps or macros.
      - 1 (first route 5), free tracks
      - 0
      - 8,484
+   * - T16 to T19
+     - 93897a4, grid changes
+     - global route; T16 and T19 routed and through sign-off's layout,
+       deck, timing and logic groups
+     - +10.38 to +22.30 (estimate); T19 +18.6 (sign-off)
+     - 0 (T19)
+     - +12.3 (T19)
+     - 0 to 2 (``closure.rst``)
+     - 0 (T16, T19)
+     - 8,473 (T19)
+   * - rel3
+     - 0e85243
+     - routed, stopped in its own checks
+     - +8.38 (global route estimate)
+     - 
+     - 
+     - 2 (first route 2)
+     - 
+     - 
+   * - main-final
+     - 650f010
+     - routed, layout identical to rel1
+     - 
+     - 
+     - 
+     - 1 (first route 5)
+     - 0
+     - 8,484
 
 Records: ``sizing.rst`` (the choice of ``SLICES``), ``pass1.rst`` (the
 first sign-off of the routed design), ``freeze.rst`` (the clock tree, the

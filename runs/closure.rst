@@ -290,11 +290,136 @@ crossings (x 107.16 um, y 126.54 um, capacity 18); with the M3 straps
 midway between the M5 straps (``T15``) 8 were left, in the middle band.
 Neither grid was analysed for drop or run through the DRC deck.
 
-The flow now places with the routability-driven placer and keeps the
-band (``T1``, commit 5a20000). Global routing of the committed flow ends
-with 1 edge over its adjusted capacity by one track, with free tracks:
-run ``rel1`` below, whose layout is bit for bit that of ``T1``. The item
-is still open: the detailed route starts with one edge over.
+The flow then placed with the routability-driven placer and kept the
+band (``T1``, commit 5a20000). Global routing of that flow ended with 1
+edge over its adjusted capacity by one track, with free tracks: run
+``rel1`` below, whose layout is bit for bit that of ``T1``.
+
+Trials on the grid
+~~~~~~~~~~~~~~~~~~
+
+The strap columns lose their tracks to the M4 pads of the stacks that
+join each rail to each M5 strap. In ``T1`` a column holds a VDD and a VSS
+stack in every 0.54 um, and a routing cell is 0.57 um tall, so most cells
+on a column hold two pads (the pad at x 147.31 um, y 129.31 to 129.35 um
+of ``T1`` sits on the M4 track at y 129.324 um and within spacing of the
+two beside it). The trials below change only the grid, from the flow of
+``T1`` (commit 93897a4) and the same synthesized netlist, and were judged
+as before; ``T16`` and ``T19`` were also taken to the final layout and
+through sign-off's layout, deck, timing and logic groups
+(``signoff run ... --only layout,decks,timing,logic``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 52 12 12 12
+
+   * - Trial
+     - Change against ``T1``
+     - First
+     - Final
+     - Setup (ps)
+   * - ``T16``
+     - on the rails that cross the whole core (100 um or longer), one
+       stack in four kept: each strap column keeps one VDD and one VSS
+       stack in every eight rails, 1.35 and 0.81 um apart, and the
+       columns take turns, so that each rail meets the straps every
+       21.6 um
+     - 2
+     - 0
+     - +22.30
+   * - ``T17``
+     - ``T16`` on the rails above the upper SRAM row only
+     - 2
+     - 2
+     - +10.38
+   * - ``T18``
+     - ``T16`` with one stack in two (each rail every 10.8 um)
+     - 1
+     - 2
+     - +11.44
+   * - ``T19``
+     - every rail keeps its via to M3; the M3 pads of each strap column
+       join into an M3 strap under the M5 strap (0.09 um wide, along each
+       run of rails), and one stack in four goes on up through M4 to M5
+       in the pattern of ``T16``; the rails keep their 5.4 um between
+       columns
+     - 1
+     - 0
+     - +12.02
+   * - ``rel3``
+     - ``T19`` with the M3 straps at exactly 0.09 um (commit 0e85243,
+       whole run from a clean checkout, stopped once its own checks had
+       begun)
+     - 2
+     - 2
+     - +8.38
+
+``T16`` removed the last edge but failed sign-off's IR check: 3.16 % on
+VDD (22.1 mV at ``output1078``, x 218.6 um, y 1.35 um) and 3.82 % on VSS
+(26.7 mV at ``clkbuf_leaf_2__13966_``, x 237.8 um, y 8.64 um), against
+2.4 %; every other check of the four groups passed. The rails carry
+about 28 ohm/um (M1 and M2 of 18 nm at sign-off's 1.268 and 0.832 ohm a
+square), so a rail fed every 21.6 um in place of every 5.4 um drops up to
+20 mV more; by instance against ``rel1`` the drop rose by 5.9 mV on
+average below y 10 um and by 1.5 to 1.8 mV above y 120 um, where it
+stayed within 2.01 %. Thinning only there (``T17``) left 2 edges: one on
+a strap column south of the lower SRAM row (x 108.87 um, y 10.83 um,
+capacity 20) and one where the M6 VSS and VDD straps (y 131.05 to
+131.72 um) fill a routing cell's M6 tracks under an M7 strap (x 149.34
+um, y 131.10 um, capacity 15). One stack in two (``T18``) still leaves a
+VDD and a VSS pad 0.27 um apart on every column, and left 2 edges, one
+on a strap column (x 157.89 um, y 128.25 um, capacity 18).
+
+``T19`` keeps every rail's connection at every column and moves only the
+climb through M4: the current of a rail's column share runs at most
+1.08 um along the M3 strap to a stack. Global routing ended with no edge
+over capacity, and all 21 checks of the four groups passed, with IR drop
+1.81 % (VDD) and 2.15 % (VSS), setup +18.6 ps, hold +12.3 ps, kit DRC 0
+and LVS passing. Its M3 straps, drawn over the union of their pads,
+came out 0.092 um wide on some columns, which is not one of the widths
+in M3's width table (0.018, 0.09, 0.162 um and up); sign-off's routing
+and deck checks did not flag it.
+
+The flow took ``T19``'s grid (commit 0b764f3) with the straps at exactly
+0.09 um (commit 0e85243), and the whole sign-off run ``rel3`` started on a
+clean checkout of that commit. Its global routing ended with 2 edges
+over capacity (first route 2), setup +8.38 ps at global route, and
+neither edge lies on a strap column: one in the band north of the upper
+SRAMs among scan flops and the ingress map's clock gate
+(``u_config.u_ing_map_gate.u_icg``, an ICGx8DC; x 172.71 um, y 128.25
+um, capacity 16), whose M2 pins and obstructions take horizontal tracks,
+and one under the lower SRAM row's halo beside a leaf clock buffer
+(x 171.00 um, y 15.96 um, capacity 18). The run was stopped there. A
+change of 2 nm in the straps' width thus turned 0 edges into 2: at one or
+two tracks over, the count follows the placement more than the grid, and
+a single trial does not show that a change removes the overflow. The
+grid with fewer stacks gave up 0.23 points of IR margin for that, so it
+was reverted (commit 650f010), and the flow, the layout and release 1.0
+stay as in run ``rel1``.
+
+What the trials show: every edge left over capacity lies where the
+horizontal capacity of a 0.57 um routing cell dips below the band's 24
+tracks, on a strap column (M4 pads of the rail stacks, 20), under an M6
+strap pair (15 to 18) or among flops and large cells whose M2 shapes
+take tracks (16 to 18), inside the band north of the upper SRAMs or at
+the rows beside an SRAM row, where the demand runs at 18 to 22 tracks.
+Removing one kind of dip moves the last edge to another. Not tried, each
+for its cost: a taller north band at the expense of the middle band
+beyond ``T8``'s 2.16 um, fewer or narrower M6 straps (IR margin 0.48
+points on VSS in ``rel1``), and the global router's layer adjustments or
+cell size, which would change the count rather than the routing.
+
+After the revert, ``make final`` at commit 650f010 (run ``main-final``,
+8 threads, from the synthesized netlist of ``rel1``) gave a final DEF and
+netlist identical to those of ``rel1`` (netlist MD5
+``67df7c9bbd7ad0e0c8f38d14f246ecb3``; the DEF equal but for its date), so
+the second congestion report (commit 9639ed7) changes no result. It
+lists the one edge left: x 147.06 um, y 129.39 um, capacity 20, usage
+21, the edge found before from the first route of ``T1``.
+
+The item stays open: the detailed route of release 1.0 starts with 1
+edge over its adjusted capacity by one track, with free tracks, and ends
+with no violation.
 
 SRAM power in the README
 ------------------------
