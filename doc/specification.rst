@@ -339,10 +339,13 @@ outline moves.
 
 The power grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch
 (the M5 straps also reach the SRAMs' M4 supply pins), M7 straps at a
-10.8 um pitch, and 1.6 um M8 and M9 straps at a 6 um pitch. Each rail's
-bumps lie on a 50 um grid, the VSS grid offset from the VDD grid by half a
-pitch in both directions, and each bump feeds the M9 straps under a 16 um
-pad.
+10.8 um pitch, and 1.6 um M8 and M9 straps at a 6 um pitch. Every rail
+joins an M3 strap under each M5 strap of its net, and one stack of vias
+in four goes on up from M3 to the M5 strap, staggered from column to
+column, so that the stacks' pads on M4 leave horizontal tracks free.
+Each rail's bumps lie on a 50 um grid, the VSS grid offset from the VDD
+grid by half a pitch in both directions, and each bump feeds the M9
+straps under a 16 um pad.
 
 Resets
 ------

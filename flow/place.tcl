@@ -8,11 +8,10 @@ source [file dirname [info script]]/scan.tcl
 # along the same rows, so the cells there are held to half density from
 # 130 to 212 um, 5 um either side of the tree. Both placements are also
 # routability-driven: the placer inflates cells where its own route
-# estimate runs over. The edges that stay over capacity lie on the
+# estimate runs over. The edges that then stayed over capacity lay on the
 # columns of the M5 supply straps, whose via stacks down to the M2 rails
-# take horizontal tracks, in the band north of the upper SRAMs where the
-# front ends' slot registers sit (run record Closure, Global-route
-# overflow).
+# took horizontal tracks; the grid keeps fewer of those stacks (pdn.tcl;
+# run record Closure, Global-route overflow).
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
@@ -47,8 +46,15 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# timing-driven placement from the first one
-global_placement -timing_driven -routability_driven -incremental -density $density
+# timing-driven placement from the first one. The placer inflates cells
+# until its route estimate meets 0.9 of the routing capacity, not all of
+# it, so that the repairs and buffers that follow find room: over four
+# placement draws each, this and the grid's fewer rail stacks left 0 to 7
+# edges over capacity at the end of global routing, where the full
+# target on the old grid left 1 to 20 (run record Closure, Placement
+# draws).
+global_placement -timing_driven -routability_driven -incremental -density $density \
+  -routability_target_rc_metric 0.9
 
 # The band is for the global placer alone. The detailed placer takes a
 # blockage over the fixed tap cells for an error.
