@@ -21,7 +21,11 @@ set spine_blockage [create_blockage -region [list 130.0 [expr {$spine_y - 5.0}] 
 
 # a first placement gives the scan order
 set density 0.60
-global_placement -density $density -skip_io -routability_driven
+set draw {}
+if {[info exists ::env(FLOW_PLACER_DRAW)]} {
+  set draw $::env(FLOW_PLACER_DRAW)
+}
+global_placement -density $density -skip_io -routability_driven {*}$draw
 scan_stitch $reports/scan_chains.tsv
 scan_enable_tree
 
@@ -46,15 +50,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# timing-driven placement from the first one. The placer inflates cells
-# until its route estimate meets 0.9 of the routing capacity, not all of
-# it, so that the repairs and buffers that follow find room: over four
-# placement draws each, this and the grid's fewer rail stacks left 0 to 7
-# edges over capacity at the end of global routing, where the full
-# target on the old grid left 1 to 20 (run record Closure, Placement
-# draws).
-global_placement -timing_driven -routability_driven -incremental -density $density \
-  -routability_target_rc_metric 0.9
+# timing-driven placement from the first one, in the tool layer's draw
+global_placement -timing_driven -routability_driven -incremental -density $density {*}$draw
 
 # The band is for the global placer alone. The detailed placer takes a
 # blockage over the fixed tap cells for an error.

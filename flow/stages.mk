@@ -31,8 +31,8 @@ endef
 $(call stage_def,floorplan): $(SYNTH_NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS)
 	$(call run_stage,floorplan,floorplan,FLOW_IN= FLOW_NETLIST=$(SYNTH_NETLIST))
 
-$(call stage_def,place) $(PLACE_NETLIST) &: $(call stage_def,floorplan) flow/place.tcl flow/scan.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS)
-	$(call run_stage,place,place,FLOW_IN=$< FLOW_OUT_NETLIST=$(PLACE_NETLIST))
+$(call stage_def,place) $(PLACE_NETLIST) &: $(call stage_def,floorplan) flow/place.tcl flow/scan.tcl tools/tools.mk $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS)
+	$(call run_stage,place,place,FLOW_IN=$< FLOW_OUT_NETLIST=$(PLACE_NETLIST) FLOW_PLACER_DRAW="$(PLACER_DRAW)")
 
 $(call stage_def,cts): $(call stage_def,place) flow/cts.tcl flow/clock.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS)
 	$(call run_stage,cts,cts,FLOW_IN=$<)
