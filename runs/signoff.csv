@@ -3,16 +3,16 @@ halley,bench_conflict_throughput,1
 halley,bench_throughput,2
 halley,bench_workload_end_ns,1335.18
 halley,bench_workload_start_ns,519.18
-halley,cell_area_um2,8483.93
+halley,cell_area_um2,8479.6
 halley,core_area_um2,37182.1
 halley,die_area_um2,38071.4
-halley,excepted_endpoints,1432
+halley,excepted_endpoints,1440
 halley,exceptions,12
-halley,hold_slack_ns,0.010377
+halley,hold_slack_ns,0.011779
 halley,max_delays_ns,5.68
 halley,period_ns,0.68
-halley,power_mw,108.967
-halley,setup_slack_ns,0.023475
+halley,power_mw,108.625
+halley,setup_slack_ns,0.02075
 halley,synth_cells,39520
-halley,timed_endpoints,97990
-halley,wire_length_um,548407
+halley,timed_endpoints,98020
+halley,wire_length_um,554557
