@@ -7,14 +7,14 @@ the copies from the hand-off views and the figures on this page, and does
 not run the block's flow again. Ports and behaviour are given in the
 interface page and the structure in the specification.
 
-The figures are those of release 1.0 (commit ddff899, release note
-``doc/release.rst``). They come from run ``rel1``, which built the block
-from a clean checkout of commit a48238c, ran every own check and the
-sign-off command with ``--record``; the release run ``rel2`` rebuilt the
-same layout (final netlist MD5 ``67df7c9bbd7ad0e0c8f38d14f246ecb3``) and
+The figures are those of release 1.1 (commit 741df1d, release note
+``doc/release.rst``). They come from run ``rel5``, which built the block
+from a clean checkout of commit 950d4fa, ran every own check and the
+sign-off command with ``--record``; the release run ``rel6`` rebuilt the
+same layout (final netlist MD5 ``c4709b55dd9aeef878206ebf05a02a27``) and
 compared its figures with that record. Sign-off figures are those of
-the sign-off report of ``rel1``, and the clock and scan figures come from
-the project's own checks in ``rel1``. Each table names the run beside its
+the sign-off report of ``rel5``, and the clock and scan figures come from
+the project's own checks in ``rel5``. Each table names the run beside its
 figures, and a new whole sign-off run replaces them there.
 
 Hand-off views
@@ -191,7 +191,7 @@ SYMMETRY, so the chip's placer must be allowed a mirrored orientation
 explicitly. A mirrored copy also moves the M9 straps against the chip's
 bumps, which the IR figures do not cover (see Power).
 
-.. list-table:: Pins of the abstract in R0, layout of run ``rel1``
+.. list-table:: Pins of the abstract in R0, layout of run ``rel5``
    :header-rows: 1
    :widths: 10 8 42 12 28
 
@@ -291,14 +291,14 @@ hold or removal check.
      - Slack
      - Run
    * - setup, func and mbist, slow corner (680 ps)
-     - +23.5 ps
-     - ``rel1``
+     - +20.8 ps
+     - ``rel5``
    * - setup, shift, slow corner (5 ns)
-     - +454.6 ps
-     - ``rel1``
+     - +438.8 ps
+     - ``rel5``
    * - hold, every mode, worst at the fast corner
-     - +10.4 ps
-     - ``rel1``
+     - +11.8 ps
+     - ``rel5``
 
 Clock
 -----
@@ -314,14 +314,16 @@ every sink, late arrivals against late and early against early, with the
 5% derates. A sink is every sequential clock pin: flops, SRAM clock pins
 and lockup latches, each latch at its falling edge, at which it opens.
 The chip balances neighbouring stages to the same insertion delay with
-these ranges. ``clk`` reaches the same sinks in func and mbist (12,350,
-12 lockup latches among them) and in shift also the TAP data-register
-branch (12,597 with 24 lockup latches), whose 247 sinks arrive within the
-ranges below. ``tck`` reaches 262 sinks in func and mbist, the other 12
-lockup latches among them, and in shift only its own 15 (controller,
-instruction register, run bit and ``tdo`` flops).
+these ranges. ``clk`` reaches the same sinks in func and mbist (12,351,
+13 lockup latches among them) and in shift also the TAP data-register
+branch (12,599 with 26 lockup latches), whose 248 sinks arrive within the
+ranges below but at the fast corner, where they come as early as 185.6
+ps (late) and 157.9 ps (early), for a skew of 38.8 ps. ``tck`` reaches
+263 sinks in func and mbist, the other 13 lockup latches among them, and
+in shift only its own 15 (controller, instruction register, run bit and
+``tdo`` flops).
 
-.. list-table:: Clock arrival, clock check (``make check-clock``) in run ``rel1``
+.. list-table:: Clock arrival, clock check (``make check-clock``) in run ``rel5``
    :header-rows: 1
    :widths: 20 20 20 13 27
 
@@ -331,44 +333,42 @@ instruction register, run bit and ``tdo`` flops).
      - Skew
      - Worst slew at a tree pin
    * - ``clk``, slow
-     - 279.3 to 333.2 ps
-     - 240.2 to 288.9 ps
-     - 54.0 ps
-     - 54.0 ps
+     - 281.5 to 333.9 ps
+     - 242.5 to 290.8 ps
+     - 52.4 ps
+     - 53.1 ps
    * - ``clk``, typical
-     - 222.3 to 263.4 ps
-     - 191.7 to 228.6 ps
-     - 41.1 ps
-     - 40.2 ps
+     - 222.4 to 260.7 ps
+     - 192.4 to 226.5 ps
+     - 38.3 ps
+     - 41.9 ps
    * - ``clk``, fast
-     - 191.3 to 227.1 ps
-     - 165.9 to 197.3 ps (163.2 in shift)
-     - 35.8 ps
-     - 37.1 ps
+     - 191.8 to 224.4 ps
+     - 166.6 to 195.0 ps
+     - 32.6 ps
+     - 41.2 ps
    * - ``tck``, slow (func, mbist)
-     - 273.0 to 303.5 ps
-     - 231.7 to 263.7 ps
-     - 32.1 ps
-     - 40.4 ps
+     - 245.3 to 280.6 ps
+     - 207.8 to 243.3 ps
+     - 35.5 ps
+     - 35.3 ps
    * - ``tck``, typical (func, mbist)
-     - 204.6 to 233.6 ps
-     - 174.4 to 203.7 ps
-     - 29.3 ps
-     - 33.6 ps
+     - 181.5 to 215.4 ps
+     - 154.5 to 187.6 ps
+     - 33.9 ps
+     - 30.4 ps
    * - ``tck``, fast (func, mbist)
-     - 168.7 to 195.7 ps
-     - 144.4 to 171.1 ps
-     - 27.0 ps
-     - 30.8 ps
+     - 147.5 to 180.1 ps
+     - 126.2 to 157.3 ps
+     - 32.6 ps
+     - 28.6 ps
 
 The skew target holds for ``clk``; ``tck``'s spread counts the lockup
 latches that sit on it in func and mbist at their falling edge. Sign-off's
-own ``clock_skew`` figure reads 51.7 ps (run ``rel1``), over the register
-clock pins of ``clk`` at arrival times between the early and late ones
-above, from 263.0 ps at
-``u_resolve_ing.out_tag_q[4]$_SDFF_PP0_/CLK`` to 314.7 ps at
-``u_front_ing.gen_slot[0].mask_q[18]$_DFF_P_/CLK`` at the slow corner.
-Its port skew of ``clk`` is 27.2 ps (at most 34) at the slow corner.
+own ``clock_skew`` figure reads 54.7 ps (run ``rel5``), from 265.5 ps at
+``gen_slice[10].u_slice.r3_thread$_DFF_P_/CLK`` to 317.1 ps at the lockup
+latch ``scan_lockup_6_258/CLK`` at the slow corner. Its port skew of
+``clk`` is 24.1 ps (at most 34) at the slow corner.
 
 Power
 -----
@@ -388,19 +388,19 @@ analysed.
      - Value
      - Run
    * - total, peak workload
-     - 108.97 mW
-     - ``rel1``
+     - 108.63 mW
+     - ``rel5``
    * - of it, booked to the SRAMs (estimate): the specification's 20 x
-       2.0 and 2 x 1.2 mW, and 1.58 mW switching the nets that their
+       2.0 and 2 x 1.2 mW, and 1.63 mW switching the nets that their
        read-data outputs drive
-     - 43.98 mW
-     - ``rel1``
+     - 44.03 mW
+     - ``rel5``
    * - of it, the clock network
-     - 23.67 mW
-     - ``rel1``
+     - 23.07 mW
+     - ``rel5``
    * - leakage, standard cells
      - 0.151 mW
-     - ``rel1``
+     - ``rel5``
 
 The specification limits the static IR drop to 3% of the supply at 1.25
 times the peak workload. Static drop scales with current, so the block is
@@ -409,7 +409,7 @@ times its measured drop. Sign-off computes the drop from ideal supplies
 at the bump feed points to every cell. The rest of the 3% is left for the
 chip's grid, bumps and package up to those points.
 
-.. list-table:: Static IR drop at 0.70 V, run ``rel1``
+.. list-table:: Static IR drop at 0.70 V, run ``rel5``
    :header-rows: 1
    :widths: 12 30 28 30
 
@@ -418,13 +418,13 @@ chip's grid, bumps and package up to those points.
      - At 1.25 times
      - Left for the chip
    * - VDD
-     - 1.64% (11.5 mV)
-     - 2.05%
-     - 0.95% (6.6 mV)
+     - 1.68% (11.8 mV)
+     - 2.10%
+     - 0.90% (6.3 mV)
    * - VSS
-     - 1.92% (13.4 mV)
-     - 2.40%
-     - 0.60% (4.2 mV)
+     - 2.03% (14.2 mV)
+     - 2.54%
+     - 0.46% (3.2 mV)
 
 Each rail's bumps lie on a 50 um grid, the VSS grid offset from the VDD
 grid by half a pitch in both directions, and each bump feeds the M9
@@ -435,7 +435,7 @@ the straps. The IR figures hold for this pattern only. A copy whose bumps
 land elsewhere over it, a mirrored copy among them, is not covered by
 them.
 
-.. list-table:: Bumps over the block in R0, layout of run ``rel1``
+.. list-table:: Bumps over the block in R0, layout of run ``rel5``
    :header-rows: 1
    :widths: 12 12 46 30
 
@@ -628,7 +628,7 @@ lockup latch (``DLLx1``, or ``DLLx2`` where timing repair sized it up),
 transparent while ``clk`` is low, sits wherever a chain passes between
 the core clock tree and the TAP data-register branch. The flop order of each chain is given in ``halley_scan.tsv``.
 
-.. list-table:: Chains of the final netlist of run ``rel1``, traced by ``make scan-sim``
+.. list-table:: Chains of the final netlist of run ``rel5``, traced by ``make scan-sim``
    :header-rows: 1
    :widths: 16 14 36 34
 
@@ -639,14 +639,14 @@ the core clock tree and the TAP data-register branch. The flop order of each cha
    * - 0 to 20
      - 523
      - inverted
-     - two on each of chains 2 to 6, 8, 10 to 12, 18 and 19
+     - two on each of chains 2 to 8, 10 to 12, 18 and 19
    * - 21 to 23
      - 522
      - not inverted
      - two on chain 21
 
-The chains hold 12,549 flops and 24 lockup latches in all (20 ``DLLx1``,
-4 ``DLLx2``). The flops that
+The chains hold 12,549 flops and 26 lockup latches in all (23 ``DLLx1``,
+3 ``DLLx2``). The flops that
 are not scan flops are listed in the specification (Scan).
 
 Estimates
@@ -670,4 +670,4 @@ block's 392 windows, and the SRAMs entered DRC and LVS as black boxes with
 their LEF pins. The kit has no LVS deck, so LVS traced the metal and vias
 to the cells' pins and extracted no device. The kit has no antenna rules,
 so no antenna check was run. These notes are from the sign-off report of
-run ``rel1``.
+run ``rel5``.

@@ -163,6 +163,51 @@ standard-cell area without fill, taps or macros.
      - 1 (first route 5)
      - 0
      - 8,484
+   * - S, R, G, GM, M, GR (22 draws)
+     - ea0e8dd, seeds 1 to 4
+     - global route
+     - +7.65 to +20.38 (estimate)
+     - 
+     - 
+     - 0 to 20 (``closure.rst``)
+     - 
+     - 
+   * - rel4
+     - fe701e9
+     - whole sign-off, SIGNOFF FAIL (clocks), own clock check failed
+     - +17.8
+     - 0
+     - +10.3
+     - 0 (first route 2)
+     - 0
+     - 8,488
+   * - G3, F3
+     - ea0e8dd with the grid, seed 3; 950d4fa
+     - routed, own clock check
+     - +10.59 (global route estimate)
+     - 
+     - 
+     - 0 (first route 3)
+     - 0
+     - 
+   * - rel5
+     - 950d4fa
+     - whole sign-off, SIGNOFF PASS
+     - +20.8
+     - 0
+     - +11.8
+     - 0 (first route 3)
+     - 0
+     - 8,480
+   * - rel6
+     - 741df1d
+     - whole sign-off with ``--release``, SIGNOFF PASS, layout of rel5
+     - +20.8
+     - 0
+     - +11.8
+     - 0 (first route 3)
+     - 0
+     - 8,480
 
 Records: ``sizing.rst`` (the choice of ``SLICES``), ``pass1.rst`` (the
 first sign-off of the routed design), ``freeze.rst`` (the clock tree, the
@@ -170,9 +215,9 @@ hold ECO and the outline of the RTL freeze), ``signoff.rst`` (the whole
 sign-off runs), ``netlist_sim.rst`` (scan, reset and BIST on the final
 netlist), ``checks.rst`` (the own checks on bad input), ``views.rst``
 (the hand-off views and the check of the models) and ``closure.rst``
-(the changes after the sign-off reading, the overflow trials and the
-release run). Runs marked as
-a working copy ran on scripts that were changed again before they were
+(the changes after the sign-off reading, the overflow trials and
+placement draws, and the runs of releases 1.0 and 1.1). Runs marked as a
+working copy ran on scripts that were changed again before they were
 committed; their records give the change. Slack of the routed runs is the
 landing gate's, or sign-off's where the stage is a whole sign-off;
 overflow is the count of gcell edges over their adjusted capacity at the

@@ -397,18 +397,6 @@ grid with fewer stacks gave up 0.23 points of IR margin for that, so it
 was reverted (commit 650f010), and the flow, the layout and release 1.0
 stay as in run ``rel1``.
 
-What the trials show: every edge left over capacity lies where the
-horizontal capacity of a 0.57 um routing cell dips below the band's 24
-tracks, on a strap column (M4 pads of the rail stacks, 20), under an M6
-strap pair (15 to 18) or among flops and large cells whose M2 shapes
-take tracks (16 to 18), inside the band north of the upper SRAMs or at
-the rows beside an SRAM row, where the demand runs at 18 to 22 tracks.
-Removing one kind of dip moves the last edge to another. Not tried, each
-for its cost: a taller north band at the expense of the middle band
-beyond ``T8``'s 2.16 um, fewer or narrower M6 straps (IR margin 0.48
-points on VSS in ``rel1``), and the global router's layer adjustments or
-cell size, which would change the count rather than the routing.
-
 After the revert, ``make final`` at commit 650f010 (run ``main-final``,
 8 threads, from the synthesized netlist of ``rel1``) gave a final DEF and
 netlist identical to those of ``rel1`` (netlist MD5
@@ -417,9 +405,99 @@ the second congestion report (commit 9639ed7) changes no result. It
 lists the one edge left: x 147.06 um, y 129.39 um, capacity 20, usage
 21, the edge found before from the first route of ``T1``.
 
-The item stays open: the detailed route of release 1.0 starts with 1
-edge over its adjusted capacity by one track, with free tracks, and ends
-with no violation.
+Placement draws
+~~~~~~~~~~~~~~~
+
+Since a single trial could not tell a fix from a fortunate placement,
+each candidate was run again over four draws of the global placer
+(seeds 1 to 4; seed 1 is the placer's default), from
+the flow of commit ea0e8dd and the same synthesized netlist, to the end
+of global routing. "Final" is the count of edges over capacity after the
+repairs, as in the run table; setup is the estimate there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Flow
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - release 1.0 (``S1`` to ``S4``)
+     - 1
+     - 14
+     - 20
+     - 7
+   * - placement aimed at 0.9 of the capacity (``R1`` to ``R4``)
+     - 1
+     - 9
+     - 6
+     - 1
+   * - grid of M3 straps and one stack in four, commit 0e85243
+       (``rel3``, ``G2`` to ``G4``)
+     - 2
+     - 5
+     - 0
+     - 1
+   * - that grid with the M6 VDD and VSS straps 2.7 um apart in place
+       of a pair (``GM1`` to ``GM4``)
+     - 2
+     - 7
+     - 4
+     - 1
+   * - the M6 straps 2.7 um apart alone (``M1``, ``M2``)
+     - 1
+     - 18
+     - 
+     - 
+   * - the grid and the 0.9 target (``GR1`` to ``GR4``)
+     - 0
+     - 7
+     - 1
+     - 1
+
+Setup at global route: ``S`` +7.65 to +20.12 ps, ``R`` +10.12 to +19.88,
+``G`` +7.85 to +11.95, ``GM`` +9.98 to +19.94, ``GR`` +8.31 to +20.38.
+
+The single edge of release 1.0 was a fortunate draw: the same flow
+leaves 7 to 20 edges in the three other draws. Most of those lie on the
+strap columns (14 of the 18 that the report of ``S3`` lists, at x = 1.38
++ 5.4 k um), and the
+grid that takes the M4 pads off the columns cuts the count to 0 to 5 in
+every draw. The edges left with that grid lie under the M6 strap pairs
+(``G2``: four in the cells from y 65.55 um, over the pair at 65.31 to
+65.99 um), where a strap column meets the west edge of an SRAM column
+(x 76.95 um) and in the table SRAM channel (``GR3``: x 26.79 um, y 47.31
+um, capacity 8). Spreading the M6
+pairs (``GM``) did not lower the count further. Aiming the placement at
+0.9 of the capacity helps on the old grid (1 to 9 against 1 to 20) and
+changes little on the new one (0 to 7 against 0 to 5).
+
+The flow first took the grid and the 0.9 target (commit fe701e9), whose
+own draw, seed 1, ends global routing with no edge over capacity (first
+route 2). Its whole run ``rel4`` (``make signoff SIGNOFF_ARGS=--record``
+from a clean checkout, 20 min 2 s) failed on the clock tree instead: the
+own clock check read 67.2 ps of skew at the slow corner (insertion 347.0
+ps; ``u_front_ing.gen_slot[4].pred_q[9]`` at 347.0 ps under tap 6,
+``gen_slice[2].u_slice.word[63]`` at 279.8 ps under tap 4), and sign-off
+failed its clocks check with ``clock_skew`` 63.4 ps and port skew 35.5
+ps against 34 (``u_front_ing.f0_tag[11]`` at 327.2 ps, mean 291.7 ps, 11
+of 1,986 port registers over). Every other own check and sign-off check
+passed, IR drop 2.07 %, setup +17.8 ps, hold +10.3 ps.
+
+Of the draws with no edge over capacity, ``G3`` (the grid, the full
+target, seed 3) was taken to the final layout and the clock check:
+skew 52.4 ps at the slow corner (38.3 typical, 32.6 fast), insertion
+333.9 ps. The flow now takes the grid and that draw, with the seed set in
+the tool layer (commits c9f1281 and 950d4fa); run ``F3`` of that flow
+gave ``G3``'s final netlist bit for bit (MD5 ``c4709b55``). The draw was
+chosen among four, and the other three draws of the same flow end with
+1 to 5 edges, so the zero is not robust to a change of draw or of
+netlist; the causes left are the M6 strap rows and the SRAM channels.
+Not tried: narrower M6 straps or fewer of them, which cost IR margin,
+and the global router's layer adjustments or cell size, which would
+change the count rather than the routing.
 
 SRAM power in the README
 ------------------------
@@ -550,3 +628,126 @@ with ``release`` true in its report. Its figures equal those of ``rel1``
 (setup +23.5 ps, hold +10.4 ps, ``clock_skew`` 51.7 ps, 108.97 mW, IR
 1.92 %, mutants 96.7 %). Commit ddff899 is release 1.0
 (``doc/release.rst``).
+
+Release 1.1
+-----------
+
+Run ``rel5``: ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout
+of commit 950d4fa (the grid of M3 straps and one stack in four, the
+placer's draw 3) in an empty build folder inside the project's working
+folder, 20 min 29 s in all. Its final netlist is that of ``F3`` and
+``G3`` (MD5 ``c4709b55dd9aeef878206ebf05a02a27``), and global routing
+ended with no edge over capacity (first route 3)::
+
+  groute: 0 gcell edges over the adjusted capacity
+
+Every own check passed: the landing gate in each mode (12, 4 and 4
+checks), the clock check in each mode (13 each), the floorplan and scan
+check (28), scan shift, the six capture runs, reset from X, both BIST
+runs, the abstract (14) and the six models (18 each). The sign-off
+command then gave::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  slack        63 of 63 items passed, 190 s
+  PASS  gatesim      22 of 22 items passed, 483 s
+  PASS  drc          3 of 3 items passed, 538 s
+  PASS  mutants      2 of 2 items passed, 581 s
+  PASS  ir           2 of 2 items passed, 643 s
+  PASS  clocks       24 of 24 items passed, 782 s
+  PASS  goals        4 of 4 items passed, 0 s
+  SIGNOFF PASS halley: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and wrote ``runs/signoff.csv`` (commit 741df1d). Sign-off's
+``clock_skew`` of 54.7 ps runs from 265.5 ps at
+``gen_slice[10].u_slice.r3_thread`` to 317.1 ps at the lockup latch
+``scan_lockup_6_258`` (``sta.tsv`` sink lines, mode func, SS); the own
+check reads 52.4 ps from the late arrivals with the latches at their
+falling edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``rel1`` (a48238c)
+     - ``rel5`` (950d4fa)
+   * - global-route edges over capacity, final (first route)
+     - 1 (5)
+     - 0 (3)
+   * - setup slack, func and mbist, SS (sign-off)
+     - +23.5 ps
+     - +20.8 ps
+   * - setup slack, shift, SS (sign-off)
+     - +454.6 ps
+     - +438.8 ps
+   * - hold slack, every mode, FF (sign-off)
+     - +10.4 ps
+     - +11.8 ps
+   * - landing gate, setup and hold (own)
+     - +23.10 ps, +11.47 ps
+     - +16.22 ps, +12.49 ps
+   * - own clock skew, SS, TT, FF
+     - 54.0, 41.1, 35.8 ps
+     - 52.4, 38.3, 32.6 ps (shift FF 38.8 ps)
+   * - clock insertion, SS (own)
+     - 333.2 ps
+     - 333.9 ps
+   * - sign-off ``clock_skew``
+     - 51.7 ps
+     - 54.7 ps
+   * - port skew of ``clk``, SS
+     - 27.2 ps
+     - 24.1 ps
+   * - clock-pin slew, TT (sign-off)
+     - 33.9 ps
+     - 30.8 ps at ``scan_lockup_3_273/CLK``
+   * - IR drop, VDD and VSS
+     - 1.64 %, 1.92 %
+     - 1.68 %, 2.03 %
+   * - power at the workload, TT
+     - 108.97 mW
+     - 108.63 mW
+   * - SRAMs' share, clock network
+     - 43.98 mW, 23.67 mW
+     - 44.03 mW, 23.07 mW
+   * - cell area without fill and taps
+     - 8,484 um2
+     - 8,480 um2
+   * - routed utilization, SLVT share
+     - 62.95 %, 12.5 %
+     - 62.93 %, 12.9 %
+   * - lockup latches
+     - 24 (20 DLLx1, 4 DLLx2)
+     - 26 (23 DLLx1, 3 DLLx2)
+   * - models, largest difference slow and fast
+     - 1.06 ps, 0.62 ps
+     - 1.05 ps, 0.56 ps
+   * - mutants, control mutants
+     - 96.7 %, 100 %
+     - 96.7 %, 100 % (same survivor)
+
+Run ``rel6``: ``make signoff SIGNOFF_ARGS=--release`` from a clean
+checkout of commit 741df1d (``rel5``'s record committed) in an empty
+build folder inside the project's working folder, 19 min 22 s in all.
+The final netlist came out bit for bit that of ``rel5``, global routing
+again ended with no edge over capacity, the checkout stayed clean with
+``signoff/bumps.toml`` unchanged, and every own check passed. The sign-off
+command gave::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  slack        63 of 63 items passed, 183 s
+  PASS  gatesim      22 of 22 items passed, 408 s
+  PASS  drc          3 of 3 items passed, 533 s
+  PASS  mutants      2 of 2 items passed, 556 s
+  PASS  ir           2 of 2 items passed, 609 s
+  PASS  clocks       24 of 24 items passed, 724 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS halley: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with ``release`` true in its report and the figures of ``rel5`` (setup
++20.8 ps, hold +11.8 ps, ``clock_skew`` 54.7 ps, 108.63 mW, IR 2.03 %).
+Commit 741df1d is release 1.1 (``doc/release.rst``).
+
+Open after ``rel6``: the zero overflow holds for the flow's draw only,
+and the mutant survives with the reason above.

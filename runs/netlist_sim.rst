@@ -223,6 +223,15 @@ caught every bad input: the swapped chain in the chain trace and in the
 shift run, the long chain, the reset run without ``rst_n``, and the two
 capture inputs below.
 
+Run ``rel5`` (commit 950d4fa, record Closure, the layout of release
+1.1) ran the same targets on its final netlist (MD5
+``c4709b55dd9aeef878206ebf05a02a27``), and every one passed:
+``scan-sim`` (24 chains of 522 and 523 flops, 26 lockup latches),
+``reset-sim`` and both BIST runs (12 s and 5 s). ``make netlist-sim-bad``
+on that build caught every bad input: the swapped chain in the chain
+trace and in the shift run, the long chain, the reset run without
+``rst_n``, and the two capture inputs (398 and 2,036 unload mismatches).
+
 Scan capture
 ------------
 
@@ -340,6 +349,11 @@ on the layout of run ``freeze5`` so that the run bit's capture changes
 changed). ``rst_n`` was low in three runs. On the layout of run
 ``freeze5``, with 30 lockup latches, the same six runs had passed as
 well (0 mismatches each).
+
+In run ``rel5`` the six runs passed again with 0 mismatches (12,549
+flops compared in three runs, 11,269, 11,233 and 11,805 in the others,
+where the reference leaves the rest unknown), 26 lockup latches and the
+same 235 flops behind them, and every SRAM word (5,632) equal.
 
 ``make scan-capture-bad``, folded into ``netlist-sim-bad``, on the same
 build of run ``rel1``:

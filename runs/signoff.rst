@@ -149,9 +149,11 @@ record among them::
   PASS  record       19 of 19 items passed, 0 s
   SIGNOFF PASS halley: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Runs rel1 and rel2
-------------------
+Later runs
+----------
 
 The whole sign-off runs after the changes for the sign-off reading, run
-``rel1`` (commit a48238c, with ``--record``) and the release run ``rel2``,
-are recorded in ``closure.rst``.
+``rel1`` (commit a48238c, with ``--record``) and the release run ``rel2``
+of release 1.0, and after the grid and placement changes, the failed run
+``rel4``, run ``rel5`` (commit 950d4fa, with ``--record``) and the release
+run ``rel6`` of release 1.1, are recorded in ``closure.rst``.

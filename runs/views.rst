@@ -35,6 +35,21 @@ because the port budgets name the register nearest the mean clock arrival,
 which only the extracted wires give. Both SPEF files hold the same
 parasitics, since the kit has a single set of RC rules.
 
+Run ``rel5``
+------------
+
+``make signoff`` from a clean checkout of commit 950d4fa (record
+Closure, release 1.1) built the views of its final layout (final netlist
+MD5 ``c4709b55dd9aeef878206ebf05a02a27``). The abstract passed 14 of 14
+checks, and each of the six models passed 18 of 18 against the flat
+block, with the largest difference at one port 1.05 ps at the slow
+corner and 0.56 ps at the fast corner (``scan_out`` in both). The scan
+description holds 12,549 flops in 24 chains with 26 lockup latches (23
+``DLLx1``, 3 ``DLLx2``). ``make views-bad`` on the same build failed 12
+of 18 checks of the slow func model against the fast block (``tap, in``:
+largest difference 348.81 ps) and 1 of 14 checks of the abstract with
+the moved pin, both with exit 1.
+
 Run ``rel1``
 ------------
 
