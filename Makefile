@@ -1,6 +1,23 @@
 DESIGN = halley
 SLICES ?= 20
-BUILD = build/$(DESIGN)
+
+# CHANGE=stop builds release 1.2, the stop-flag change made as an ECO on
+# release 1.1's final layout, in a folder of its own. Its sources are a
+# copy of rtl/, tb/ and model/ with eco/stop.patch applied.
+CHANGE ?=
+RELEASE = build/$(DESIGN)
+ifeq ($(CHANGE),stop)
+CONFIG = halley_stop
+BUILD = build/halley_stop
+SRC = $(BUILD)/src
+SOURCE = $(SRC)/
+else ifeq ($(CHANGE),)
+CONFIG = $(DESIGN)
+BUILD = $(RELEASE)
+SOURCE =
+else
+$(error CHANGE is empty or stop)
+endif
 
 export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM = $(FLOW_HOME)/platforms/asap7
@@ -9,12 +26,12 @@ SYNTH_THREADS ?= 4
 PNR_THREADS ?= 4
 
 # sources
-RTL_FILES = $(wildcard rtl/*.v)
+RTL_FILES = $(addprefix $(SOURCE),$(wildcard rtl/*.v))
 SDC_FUNC = constraints/func.sdc
 SDC_SHIFT = constraints/shift.sdc
 SDC_MBIST = constraints/mbist.sdc
 SDC_FILES = $(SDC_FUNC) $(SDC_SHIFT) $(SDC_MBIST) constraints/interface.sdc
-BENCH_FILES = model/halley_model_pkg.sv tb/halley_bench_pkg.sv tb/halley_tb.sv $(wildcard tb/models/*.v)
+BENCH_FILES = $(addprefix $(SOURCE),model/halley_model_pkg.sv tb/halley_bench_pkg.sv tb/halley_tb.sv $(wildcard tb/models/*.v))
 
 # kit views at the slow corner
 # LVT comes first, since the first library gives the units, the flops and
@@ -60,7 +77,7 @@ KIT_LIBS = $(foreach macro,$(MACROS),build/kit/$(macro).lib)
 OWN_CHECKS = flow-check check-clock check-floorplan scan-sim reset-sim bist-netlist scan-capture views
 
 .DELETE_ON_ERROR:
-.PHONY: all synth synth-timing equiv equiv-route sim $(STAGES) signoff early ci clean force $(OWN_CHECKS)
+.PHONY: all synth synth-timing equiv equiv-route sim $(STAGES) signoff signoff-config early ci clean force $(OWN_CHECKS)
 
 all: final
 
@@ -83,38 +100,70 @@ build/kit/%.lib: $(PLATFORM)/lib/NLDM/%.lib scripts/macro_liberty.py
 	@mkdir -p $(@D)
 	python3 scripts/macro_liberty.py $< $@
 
-# make signoff runs every own check and the sign-off command, and fails
-# where any of them fails. The bump feed points are written again from
-# the final grid first, since sign-off's IR analysis reads them.
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(KIT_LIBS) signoff/bumps.toml
+# make signoff signs off release 1.1 (halley) and release 1.2
+# (halley_stop), each with every own check and the sign-off command, and
+# fails where any of them fails.
+signoff:
+	@status=0; \
+	$(MAKE) CHANGE= signoff-config || status=1; \
+	$(MAKE) CHANGE=stop signoff-config || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; exit $$status
+
+# The bump feed points are written again from the final grid first, since
+# sign-off's IR analysis reads them.
+signoff-config: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(KIT_LIBS) signoff/bumps.toml $(SIGNOFF_INPUTS)
 	@status=0; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
-	signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
-	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; exit $$status
+	signoff run signoff/$(CONFIG).toml $(SIGNOFF_ARGS) || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a check of $(CONFIG) failed"; fi; exit $$status
 
 # constraints and taps before routing, on the placed design or the netlist
 EARLY_INPUT ?= $(SYNTH_NETLIST)
 early: $(EARLY_INPUT) $(KIT_LIBS)
-	signoff run signoff/$(DESIGN).toml --early $(EARLY_INPUT)
+	signoff run signoff/$(CONFIG).toml --early $(EARLY_INPUT)
 
+ifeq ($(CHANGE),stop)
+ci: $(KIT_LIBS) $(SIGNOFF_INPUTS)
+	signoff run signoff/$(CONFIG).toml --only lock,design,bench,coverage,mutants
+	$(MAKE) flow-check
+else
 ci: $(KIT_LIBS)
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 	$(MAKE) flow-check
 	$(MAKE) equiv-route
 	$(MAKE) early EARLY_INPUT=$(call stage_def,place)
 	$(MAKE) check-floorplan
+	$(MAKE) CHANGE=stop ci
+endif
 
 clean:
 	rm -rf $(BUILD)
 
+# the patched copy of the sources
+ifeq ($(CHANGE),stop)
+$(SRC)/applied: $(wildcard rtl/*.v tb/*.sv tb/models/*.v tb/netlist/*) model/halley_model_pkg.sv eco/stop.patch
+	rm -rf $(SRC)
+	mkdir -p $(SRC)
+	cp -r rtl tb model $(SRC)/
+	patch -s -p1 -d $(SRC) < eco/stop.patch
+	touch $@
+$(RTL_FILES) $(BENCH_FILES): $(SRC)/applied ;
+SIGNOFF_INPUTS = $(SRC)/applied signoff/halley_stop_frozen.toml
+endif
+
 # bump feed points for IR, from the routed grid
-signoff/bumps.toml: $(FINAL_DEF) scripts/bumps.tcl
-	BUMPS_DEF=$(FINAL_DEF) BUMPS_OUT=$@ $(PNR) scripts/bumps.tcl > $(BUILD)/final/bumps.log 2>&1 \
+signoff/bumps.toml: $(RELEASE)/final/$(DESIGN).def scripts/bumps.tcl
+	BUMPS_DEF=$< BUMPS_OUT=$@ $(PNR) scripts/bumps.tcl > $(RELEASE)/final/bumps.log 2>&1 \
 	    || { tail -n 20 $(BUILD)/final/bumps.log; exit 1; }
 	@grep -h "^bumps:" $(BUILD)/final/bumps.log
 bumps: signoff/bumps.toml
 
 # the README's picture, from the layout's picture after global routing
 # (ImageMagick)
+ifeq ($(CHANGE),)
 doc/layout.png: $(LAYOUT_PICTURE)
 	convert $< -resize 800x -colors 64 $@
+else
+doc/layout_stop.png: $(LAYOUT_PICTURE)
+	convert $< -resize 800x -colors 64 $@
+endif

@@ -25,9 +25,10 @@ define run_stage
 	FLOW_SDC=$(FLOW_SDC) FLOW_REPORTS=$(@D) FLOW_OUT=$(call stage_def,$(1)) $(3) \
 	    $(PNR) flow/$(2).tcl > $(@D)/$(1).log 2>&1 \
 	    || { tail -n 40 $(@D)/$(1).log; exit 1; }
-	@grep -h "^floorplan:\|^scan:\|^cts:\|^groute:\|^eco:\|^final:\|^worst slack\|^tns" $(@D)/$(1).log || true
+	@grep -h "^floorplan:\|^scan:\|^cts:\|^groute:\|^eco:\|^stop:\|^final:\|^worst slack\|^tns" $(@D)/$(1).log || true
 endef
 
+ifeq ($(CHANGE),)
 $(call stage_def,floorplan): $(SYNTH_NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS)
 	$(call run_stage,floorplan,floorplan,FLOW_IN= FLOW_NETLIST=$(SYNTH_NETLIST))
 
@@ -53,6 +54,29 @@ eco: $(call stage_def,eco)
 
 $(FINAL_DEF) $(FINAL_NETLIST) &: $(call stage_def,eco) flow/final.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS)
 	$(call run_stage,final,final,FLOW_IN=$< FLOW_CLOCK_TREE_BUILT=1 FLOW_OUT_NETLIST=$(FINAL_NETLIST))
+
+else
+# Release 1.2 starts from release 1.1's final layout and its global route
+# guides, which the release build makes. Its ECO stage takes the name of
+# release 1.1's last routed stage, so that the landing gate reads it alike.
+RELEASE_FINAL_DEF = $(RELEASE)/final/$(DESIGN).def
+RELEASE_GUIDES = $(RELEASE)/groute/$(DESIGN).guide
+$(RELEASE_FINAL_DEF) $(RELEASE_GUIDES): force
+	$(MAKE) CHANGE= $@
+
+$(call stage_def,eco) $(ECO_NETLIST) &: $(RELEASE_FINAL_DEF) $(RELEASE_GUIDES) flow/stop.tcl flow/stop_edit.tcl flow/scan.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS)
+	$(call run_stage,eco,stop,FLOW_IN=$(RELEASE_FINAL_DEF) FLOW_IN_GUIDES=$(RELEASE_GUIDES) \
+	    FLOW_CLOCK_TREE_BUILT=1 FLOW_OUT_NETLIST=$(ECO_NETLIST))
+eco: $(call stage_def,eco)
+
+$(FINAL_DEF) $(FINAL_NETLIST) &: $(call stage_def,eco) flow/stop_final.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS)
+	$(call run_stage,final,stop_final,FLOW_IN=$< FLOW_CLOCK_TREE_BUILT=1 FLOW_OUT_NETLIST=$(FINAL_NETLIST))
+
+# the frozen check's exceptions, from the ECO stage's own record
+signoff/halley_stop_frozen.toml: $(call stage_def,eco)
+	cp $(BUILD)/eco/frozen.toml $@
+
+endif
 
 # GDS merge of the final DEF with the cell layouts, where the fakeram macros
 # stay empty because the kit has no layout of them
@@ -86,12 +110,20 @@ $(BUILD)/$(STAGE)/$(DESIGN).png: $(call stage_def,$(STAGE)) flow/picture.tcl
 picture: $(BUILD)/$(STAGE)/$(DESIGN).png
 
 # the README's picture: the placed design after global routing, which has
-# every cell but the fillers and no wires yet
+# every cell but the fillers and no wires yet. Release 1.2's picture
+# shows the cells that the change added, with the macros.
 LAYOUT_PICTURE = $(BUILD)/final/$(DESIGN)_layout.png
-$(LAYOUT_PICTURE): $(call stage_def,groute) flow/picture.tcl
+ifeq ($(CHANGE),)
+PICTURE_DEF = $(call stage_def,groute)
+PICTURE_SCRIPT = flow/picture.tcl
+else
+PICTURE_DEF = $(FINAL_DEF)
+PICTURE_SCRIPT = flow/stop_picture.tcl
+endif
+$(LAYOUT_PICTURE): $(PICTURE_DEF) $(PICTURE_SCRIPT)
 	@mkdir -p $(@D)
 	FLOW_IN=$< FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
-	    $(OPENROAD) -no_splash -exit flow/picture.tcl > $(@D)/layout_picture.log 2>&1 \
+	    $(OPENROAD) -no_splash -exit $(PICTURE_SCRIPT) > $(@D)/layout_picture.log 2>&1 \
 	    || { tail -n 20 $(@D)/layout_picture.log; exit 1; }
 final: $(LAYOUT_PICTURE)
 
@@ -213,11 +245,19 @@ $(BUILD)/final/clock_%.txt: $(FINAL_DEF) scripts/check_clock.tcl constraints/%.s
 	    if [ $$status -ne 0 ]; then tail -n 5 $@.log; exit 1; fi; mv $@.log $@
 check-clock: $(CLOCK_CHECKS)
 
-# the floorplan and scan targets on the placed design
+# the floorplan and scan targets on the placed design, and for release
+# 1.2 on the ECO's final layout, whose chains the ECO stage changed
+ifeq ($(CHANGE),stop)
+check-floorplan: $(FINAL_DEF)
+	FLOOR_DEF=$(RELEASE)/floorplan/$(DESIGN).def PLACED_DEF=$(FINAL_DEF) \
+	    SCAN_REPORT=$(BUILD)/eco/scan_chains.tsv ROUTED_DEF=$(FINAL_DEF) \
+	    $(PNR) scripts/check_floorplan.tcl
+else
 check-floorplan: $(call stage_def,floorplan) $(call stage_def,place)
 	FLOOR_DEF=$(call stage_def,floorplan) PLACED_DEF=$(call stage_def,place) \
 	    SCAN_REPORT=$(BUILD)/place/scan_chains.tsv ROUTED_DEF=$(wildcard $(call stage_def,eco)) \
 	    $(PNR) scripts/check_floorplan.tcl
+endif
 
 .PHONY: eco timing picture check-floorplan groute flow-check check-clock views views-bad
 groute: $(call stage_def,groute)
