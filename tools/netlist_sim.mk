@@ -15,9 +15,9 @@ BAD_SWAP_POSITION ?= 100
 # edge, and the cleared flops then changed on that edge.
 CLOCK_TO_Q ?= 0.001
 NETSIM_CELLS = $(NETSIM)/cells_$(CLOCK_TO_Q).v
-NETSIM_MACROS = model/halley_model_pkg.sv tb/halley_bench_pkg.sv $(wildcard tb/models/*.v)
-NETSIM_RUN = timeout $(NETSIM_TIMEOUT) $(SIM) -nospecify --threads $(NETSIM_THREADS) -I tb/netlist $(NETSIM_CELLS) $(NETSIM_MACROS)
-TRACE_MODELS = --models "$(PLATFORM)/verilog/stdcell/*.v" "tb/models/*.v"
+NETSIM_MACROS = $(addprefix $(SOURCE),model/halley_model_pkg.sv tb/halley_bench_pkg.sv $(wildcard tb/models/*.v))
+NETSIM_RUN = timeout $(NETSIM_TIMEOUT) $(SIM) -nospecify --threads $(NETSIM_THREADS) -I $(SOURCE)tb/netlist $(NETSIM_CELLS) $(NETSIM_MACROS)
+TRACE_MODELS = --models "$(PLATFORM)/verilog/stdcell/*.v" "$(SOURCE)tb/models/*.v"
 
 $(NETSIM_CELLS): scripts/cell_models.py
 	@mkdir -p $(@D)
@@ -70,7 +70,7 @@ endef
 scan-sim: $(NETSIM_CELLS)
 	$(netsim_netlist)
 	$(call netsim_trace,$(NETSIM))
-	$(call netsim_run,$(NETSIM)/scan_shift.log,SCAN SHIFT PASS,$(NETLIST),tb/netlist/scan_shift_tb.sv,scan_shift_tb +chains=$(NETSIM)/scan_chains.txt)
+	$(call netsim_run,$(NETSIM)/scan_shift.log,SCAN SHIFT PASS,$(NETLIST),$(SOURCE)tb/netlist/scan_shift_tb.sv,scan_shift_tb +chains=$(NETSIM)/scan_chains.txt)
 
 # two SI pins traded between chains 0 and 1, which the trace and the shift
 # must each reject, and chain 5 expected one flop longer than traced
@@ -85,23 +85,23 @@ scan-sim-bad: $(NETSIM_CELLS)
 	else \
 	    echo "scan_chains_swapped.log: NOT caught, exit $$status"; exit 1; \
 	fi
-	$(call netsim_expect_fail,$(NETSIM)/bad/scan_swapped.log,SCAN SHIFT FAIL,$(NETSIM)/bad/$(DESIGN)_swapped.v,tb/netlist/scan_shift_tb.sv,scan_shift_tb +chains=$(NETSIM)/bad/scan_chains.txt)
+	$(call netsim_expect_fail,$(NETSIM)/bad/scan_swapped.log,SCAN SHIFT FAIL,$(NETSIM)/bad/$(DESIGN)_swapped.v,$(SOURCE)tb/netlist/scan_shift_tb.sv,scan_shift_tb +chains=$(NETSIM)/bad/scan_chains.txt)
 	awk '$$1 == 5 { $$2 = $$2 + 1 } { print }' $(NETSIM)/bad/scan_chains.txt > $(NETSIM)/bad/scan_chains_long.txt
-	$(call netsim_expect_fail,$(NETSIM)/bad/scan_long.log,SCAN SHIFT FAIL,$(NETLIST),tb/netlist/scan_shift_tb.sv,scan_shift_tb +chains=$(NETSIM)/bad/scan_chains_long.txt)
+	$(call netsim_expect_fail,$(NETSIM)/bad/scan_long.log,SCAN SHIFT FAIL,$(NETLIST),$(SOURCE)tb/netlist/scan_shift_tb.sv,scan_shift_tb +chains=$(NETSIM)/bad/scan_chains_long.txt)
 
 # reset from X
 reset-sim: $(NETSIM_CELLS)
 	$(netsim_netlist)
-	$(call netsim_run,$(NETSIM)/reset.log,RESET PASS,$(NETLIST),tb/netlist/reset_tb.sv,reset_tb)
+	$(call netsim_run,$(NETSIM)/reset.log,RESET PASS,$(NETLIST),$(SOURCE)tb/netlist/reset_tb.sv,reset_tb)
 
 reset-sim-bad: $(NETSIM_CELLS)
 	$(netsim_netlist)
-	$(call netsim_expect_fail,$(NETSIM)/bad/reset_no_rst_n.log,RESET FAIL,$(NETLIST),tb/netlist/reset_tb.sv,reset_tb +skip=rst_n)
+	$(call netsim_expect_fail,$(NETSIM)/bad/reset_no_rst_n.log,RESET FAIL,$(NETLIST),$(SOURCE)tb/netlist/reset_tb.sv,reset_tb +skip=rst_n)
 
 # memory BIST through the TAP, in the bench with the netlist for the RTL;
 # the second run goes ahead whatever the first gives
 define netsim_bench
-	$(call netsim_run,$(NETSIM)/bench_$(1).log,BENCH PASS,$(NETLIST),tb/halley_tb.sv,halley_tb --seed $(NETSIM_SEED) +seed=$(NETSIM_SEED) +test=$(1),keep going)
+	$(call netsim_run,$(NETSIM)/bench_$(1).log,BENCH PASS,$(NETLIST),$(SOURCE)tb/halley_tb.sv,halley_tb --seed $(NETSIM_SEED) +seed=$(NETSIM_SEED) +test=$(1),keep going)
 endef
 
 bist-netlist: $(NETSIM_CELLS)
@@ -132,13 +132,13 @@ define capture_map
 	@test -f $(REFERENCE_NETLIST) || { echo "no reference netlist $(REFERENCE_NETLIST)"; exit 1; }
 	@echo "reference $(REFERENCE_NETLIST), $$(stat -c %y $(REFERENCE_NETLIST) | cut -d. -f1)"
 	python3 scripts/scan_capture_map.py $(NETLIST) $(REFERENCE_NETLIST) $(TRACE_MODELS) \
-	    --macro-models "tb/models/*.v" --out-dir $(1) > $(1)/capture_map.log 2>&1 \
+	    --macro-models "$(SOURCE)tb/models/*.v" --out-dir $(1) > $(1)/capture_map.log 2>&1 \
 	    || { cat $(1)/capture_map.log; exit 1; }
 	@cat $(1)/capture_map.log
 endef
 
 # the reference and the bench, with the map of folder $(1)
-capture_sources = $(1)/$(DESIGN)_reference.v -I $(1) tb/netlist/scan_capture_tb.sv
+capture_sources = $(1)/$(DESIGN)_reference.v -I $(1) $(SOURCE)tb/netlist/scan_capture_tb.sv
 capture_top = scan_capture_tb +map=$(1)/capture_map.txt
 
 # run(name, plusargs), going on whatever it gives
