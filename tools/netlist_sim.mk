@@ -61,7 +61,7 @@ endef
 
 # chain lengths and polarity traced from the netlist
 define netsim_trace
-	python3 scripts/scan_chains.py $(NETLIST) --out $(1)/scan_chains.txt $(TRACE_MODELS) \
+	python3 scripts/scan_chains.py $(NETLIST) --lengths $(SCAN_LENGTHS) --out $(1)/scan_chains.txt $(TRACE_MODELS) \
 	    $(if $(SCAN_REPORT),--report $(SCAN_REPORT)) $(2) > $(1)/scan_chains.log 2>&1 \
 	    || { cat $(1)/scan_chains.log; exit 1; }
 	@cat $(1)/scan_chains.log
@@ -77,7 +77,7 @@ scan-sim: $(NETSIM_CELLS)
 scan-sim-bad: $(NETSIM_CELLS)
 	$(netsim_netlist)
 	$(call netsim_trace,$(NETSIM)/bad,--swap $(BAD_SWAP_POSITION) --swap-out $(NETSIM)/bad/$(DESIGN)_swapped.v)
-	@python3 scripts/scan_chains.py $(NETSIM)/bad/$(DESIGN)_swapped.v $(TRACE_MODELS) \
+	@python3 scripts/scan_chains.py $(NETSIM)/bad/$(DESIGN)_swapped.v --lengths $(SCAN_LENGTHS) $(TRACE_MODELS) \
 	    --out $(NETSIM)/bad/scan_chains_swapped.txt > $(NETSIM)/bad/scan_chains_swapped.log 2>&1; \
 	status=$$?; cat $(NETSIM)/bad/scan_chains_swapped.log; \
 	if [ $$status -ne 0 ] && grep -q "^scan chains: FAIL" $(NETSIM)/bad/scan_chains_swapped.log; then \
