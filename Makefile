@@ -11,10 +11,12 @@ CONFIG = halley_stop
 BUILD = build/halley_stop
 SRC = $(BUILD)/src
 SOURCE = $(SRC)/
+SCAN_LENGTHS = 524,525
 else ifeq ($(CHANGE),)
 CONFIG = $(DESIGN)
 BUILD = $(RELEASE)
 SOURCE =
+SCAN_LENGTHS = 522,523
 else
 $(error CHANGE is empty or stop)
 endif
@@ -77,7 +79,7 @@ KIT_LIBS = $(foreach macro,$(MACROS),build/kit/$(macro).lib)
 OWN_CHECKS = flow-check check-clock check-floorplan scan-sim reset-sim bist-netlist scan-capture views
 
 .DELETE_ON_ERROR:
-.PHONY: all synth synth-timing equiv equiv-route sim $(STAGES) signoff signoff-config early ci clean force $(OWN_CHECKS)
+.PHONY: all synth synth-timing equiv equiv-route sim $(STAGES) signoff signoff-config early ci clean force handoff handoff-commit $(OWN_CHECKS)
 
 all: final
 
@@ -148,7 +150,29 @@ $(SRC)/applied: $(wildcard rtl/*.v tb/*.sv tb/models/*.v tb/netlist/*) model/hal
 	patch -s -p1 -d $(SRC) < eco/stop.patch
 	touch $@
 $(RTL_FILES) $(BENCH_FILES): $(SRC)/applied ;
-SIGNOFF_INPUTS = $(SRC)/applied signoff/halley_stop_frozen.toml
+
+# Hand-off files of release 1.2, compressed without names or dates. The GDS
+# is written again without its timestamps, so that a rebuild gives the same
+# bytes, and sign-off's rebuilt check compares them with the committed ones.
+HANDOFF = $(BUILD)/handoff
+HANDOFF_FILES = $(HANDOFF)/$(DESIGN).v.gz $(HANDOFF)/$(DESIGN).gds.gz
+$(HANDOFF)/$(DESIGN).v.gz: $(FINAL_DEF)
+	@mkdir -p $(@D)
+	gzip -n -9 -c $(FINAL_NETLIST) > $@
+$(HANDOFF)/$(DESIGN).gds.gz: $(FINAL_GDS) scripts/handoff_gds.py
+	@mkdir -p $(@D)
+	$(KLAYOUT) -b -r scripts/handoff_gds.py -rd in_gds=$(FINAL_GDS) -rd out_gds=$(HANDOFF)/$(DESIGN).gds
+	gzip -n -9 -f $(HANDOFF)/$(DESIGN).gds
+$(HANDOFF)/MD5SUMS: $(HANDOFF_FILES)
+	cd $(HANDOFF) && { echo "# written by make CHANGE=stop handoff from the build of release 1.2"; \
+	    gzip -dc $(DESIGN).v.gz | md5sum | sed 's/-$$/$(DESIGN).v/'; \
+	    gzip -dc $(DESIGN).gds.gz | md5sum | sed 's/-$$/$(DESIGN).gds/'; \
+	    md5sum $(DESIGN).v.gz $(DESIGN).gds.gz; } > MD5SUMS
+handoff: $(HANDOFF)/MD5SUMS
+handoff-commit: $(HANDOFF)/MD5SUMS
+	mkdir -p handoff/release-1.2
+	cp $(HANDOFF_FILES) $(HANDOFF)/MD5SUMS handoff/release-1.2/
+SIGNOFF_INPUTS = $(SRC)/applied signoff/halley_stop_frozen.toml $(HANDOFF)/MD5SUMS
 endif
 
 # bump feed points for IR, from the routed grid

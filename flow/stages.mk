@@ -141,7 +141,7 @@ VIEW_FILES = $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEW_SPEF) $(VIEWS)/$
     $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc) $(VIEWS)/$(DESIGN)_scan.tsv
 VIEW_WORK = $(VIEWS)/work
 VIEW_CHECK = $(VIEWS)/check
-SCAN_MODELS = --models "$(PLATFORM)/verilog/stdcell/*.v" "tb/models/*.v"
+SCAN_MODELS = --models "$(PLATFORM)/verilog/stdcell/*.v" "$(SOURCE)tb/models/*.v"
 
 # view(log, kind, constraints, corners, environment)
 define run_view
@@ -179,7 +179,7 @@ $(VIEWS)/$(DESIGN).gds: $(FINAL_GDS)
 # scan chains element by element, from the hand-off netlist
 $(VIEWS)/$(DESIGN)_scan.tsv: $(VIEWS)/$(DESIGN).v scripts/scan_chains.py constraints/shift.sdc
 	@mkdir -p $(VIEW_WORK)
-	python3 scripts/scan_chains.py $< $(SCAN_MODELS) --describe $@ \
+	python3 scripts/scan_chains.py $< $(SCAN_MODELS) --lengths $(SCAN_LENGTHS) --describe $@ \
 	    --shift-period "$$(sed -n 's/^set clk_period //p' constraints/shift.sdc)" > $(VIEW_WORK)/scan.log 2>&1 \
 	    || { cat $(VIEW_WORK)/scan.log; exit 1; }
 	@cat $(VIEW_WORK)/scan.log
