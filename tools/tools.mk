@@ -92,5 +92,19 @@ CELL_MODELS = $(foreach group,AO_RVT_TT_201020 INVBUF_RVT_TT_201020 SEQ_RVT_TT_2
 sim:
 	$(SIM) $(CELL_MODELS) $(BENCH_FILES) $(RTL_FILES) --top halley_tb --seed $(SEED) +test=$(TEST) +seed=$(SEED)
 
+# release 1.2's stop-flag run on release 1.1's frozen RTL, which must fail
+stop-frozen: $(BENCH_FILES)
+	@mkdir -p $(BUILD)
+	@$(SIM) $(CELL_MODELS) $(BENCH_FILES) $(wildcard rtl/*.v) --top halley_tb --seed 1 +test=stop +seed=1 \
+	    > $(BUILD)/stop_frozen.log 2>&1; status=$$?; \
+	grep -h "^ERROR\|checks of its own\|^BENCH" $(BUILD)/stop_frozen.log | head -n 6; \
+	if [ $$status -ne 0 ] && grep -q "^BENCH FAIL" $(BUILD)/stop_frozen.log; then \
+	    echo "stop run on the frozen RTL: fails, exit $$status"; \
+	else \
+	    echo "stop run on the frozen RTL: did not fail, exit $$status; see $(BUILD)/stop_frozen.log"; exit 1; \
+	fi
+
+.PHONY: stop-frozen
+
 # netlist simulations of the final layout
 include tools/netlist_sim.mk
