@@ -77,6 +77,9 @@ KIT_LIBS = $(foreach macro,$(MACROS),build/kit/$(macro).lib)
 # the scan shift and capture, reset and BIST simulations of the final
 # netlist, and the hand-off views with the check of their models.
 OWN_CHECKS = flow-check check-clock check-floorplan scan-sim reset-sim bist-netlist scan-capture views
+ifeq ($(CHANGE),stop)
+OWN_CHECKS += stop-frozen
+endif
 
 .DELETE_ON_ERROR:
 .PHONY: all synth synth-timing equiv equiv-route sim $(STAGES) signoff signoff-config early ci clean force handoff handoff-commit $(OWN_CHECKS)
@@ -127,6 +130,7 @@ early: $(EARLY_INPUT) $(KIT_LIBS)
 ifeq ($(CHANGE),stop)
 ci: $(KIT_LIBS) $(SIGNOFF_INPUTS)
 	signoff run signoff/$(CONFIG).toml --only lock,design,bench,coverage,mutants
+	$(MAKE) stop-frozen
 	$(MAKE) flow-check
 else
 ci: $(KIT_LIBS)
