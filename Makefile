@@ -182,8 +182,8 @@ endif
 # bump feed points for IR, from the routed grid
 signoff/bumps.toml: $(RELEASE)/final/$(DESIGN).def scripts/bumps.tcl
 	BUMPS_DEF=$< BUMPS_OUT=$@ $(PNR) scripts/bumps.tcl > $(RELEASE)/final/bumps.log 2>&1 \
-	    || { tail -n 20 $(BUILD)/final/bumps.log; exit 1; }
-	@grep -h "^bumps:" $(BUILD)/final/bumps.log
+	    || { tail -n 20 $(RELEASE)/final/bumps.log; exit 1; }
+	@grep -h "^bumps:" $(RELEASE)/final/bumps.log
 bumps: signoff/bumps.toml
 
 # the README's picture, from the layout's picture after global routing
