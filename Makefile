@@ -12,6 +12,8 @@ BUILD = build/halley_stop
 SRC = $(BUILD)/src
 SOURCE = $(SRC)/
 SCAN_LENGTHS = 524,525
+HANDOFF = $(BUILD)/handoff
+SIGNOFF_INPUTS = $(SRC)/applied signoff/halley_stop_frozen.toml $(HANDOFF)/MD5SUMS
 else ifeq ($(CHANGE),)
 CONFIG = $(DESIGN)
 BUILD = $(RELEASE)
@@ -158,7 +160,6 @@ $(RTL_FILES) $(BENCH_FILES): $(SRC)/applied ;
 # Hand-off files of release 1.2, compressed without names or dates. The GDS
 # is written again without its timestamps, so that a rebuild gives the same
 # bytes, and sign-off's rebuilt check compares them with the committed ones.
-HANDOFF = $(BUILD)/handoff
 HANDOFF_FILES = $(HANDOFF)/$(DESIGN).v.gz $(HANDOFF)/$(DESIGN).gds.gz
 $(HANDOFF)/$(DESIGN).v.gz: $(FINAL_DEF)
 	@mkdir -p $(@D)
@@ -176,7 +177,6 @@ handoff: $(HANDOFF)/MD5SUMS
 handoff-commit: $(HANDOFF)/MD5SUMS
 	mkdir -p handoff/release-1.2
 	cp $(HANDOFF_FILES) $(HANDOFF)/MD5SUMS handoff/release-1.2/
-SIGNOFF_INPUTS = $(SRC)/applied signoff/halley_stop_frozen.toml $(HANDOFF)/MD5SUMS
 endif
 
 # bump feed points for IR, from the routed grid
