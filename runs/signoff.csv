@@ -16,3 +16,20 @@ halley,setup_slack_ns,0.02075
 halley,synth_cells,39520
 halley,timed_endpoints,98020
 halley,wire_length_um,554557
+halley_stop,bench_conflict_throughput,1
+halley_stop,bench_throughput,2
+halley_stop,bench_workload_end_ns,1335.18
+halley_stop,bench_workload_start_ns,519.18
+halley_stop,cell_area_um2,8519.65
+halley_stop,core_area_um2,37182.1
+halley_stop,die_area_um2,38071.4
+halley_stop,excepted_endpoints,1440
+halley_stop,exceptions,12
+halley_stop,hold_slack_ns,0.011754
+halley_stop,max_delays_ns,5.68
+halley_stop,period_ns,0.68
+halley_stop,power_mw,108.907
+halley_stop,setup_slack_ns,0.02075
+halley_stop,synth_cells,39715
+halley_stop,timed_endpoints,98300
+halley_stop,wire_length_um,560510
