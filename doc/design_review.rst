@@ -1,10 +1,11 @@
 Design review
 =============
 
-The plan was read against the requirements by reviewers who had no part in
-it, working concrete cases through it. Each fault below was shown with a
-failing case, and the plan was changed as the table says. A second reading
-of the plan gave the cases S1 to S5. The last column names the bench run
+The plan was read against the requirements with concrete cases worked
+through it. Each fault below was shown with a failing case, and the plan
+was changed as the table says. A second reading of the plan gave the cases
+S1 to S5, and the reading of the stop-flag change (release 1.2) the cases
+L1 to L4. L5 and L6 were met while the change's ECO stage was built. The last column names the bench run
 (``+test=NAME``) or the flow run that covers the case, and says where the
 cover is still missing.
 
@@ -148,3 +149,77 @@ cover is still missing.
      - ``trst_n`` clears the controller and the instruction register
        directly, and ``tms`` must be 1 at the first edge after release.
      - ``trst``: release with ``tms`` 1, then 0, 1, 1, 0, 0 into Shift-IR
+   * - L1
+     - The change's configuration includes ``halley.limits.toml``, which
+       fails the lock check (it wants the locked limits of its own name),
+       and including both files repeats every key.
+     - high
+     - ``signoff/halley_stop.limits.toml`` (equal to the block's) in the
+       lock, and ``halley_stop.toml`` includes it with ``bumps.toml`` and
+       the frozen table only.
+     - ``signoff run signoff/halley_stop.toml --only lock``: LOCK pass
+       (2 of 2). With ``halley.limits.toml`` in its place: FAIL, "locked
+       limits files of this name are not included". With the include
+       taken out: SIGNOFF ERROR, the configuration names no kind. Runs
+       ``lock1`` to ``lock3``
+   * - L2
+     - 40 new flops make 12,589, so the 24 chains must hold 524 or 525;
+       stitching the new flops into nearby chains leaves chains of 523,
+       and a check that traces the place-stage database does not see it.
+     - high
+     - The ECO stage assigns the new flops to chain slots as one
+       minimum-cost matching, every chain taking one to three, and routes
+       every rewired scan net again. Release 1.2's floorplan and scan
+       check traces the ECO's final database, and the scan description
+       is written again.
+     - ``make CHANGE=stop check-floorplan scan-sim scan-capture views``:
+       24 chains of 524 (11) or 525 (13), 12,589 flops, 26 lockup
+       latches, shift and six capture runs pass on the final netlist, run
+       ``rel8``
+   * - L3
+     - A new flop on a clock gate's own net arrives a buffer delay before
+       the earliest sink, with 5.3 ps of the skew budget left.
+     - medium
+     - Each new flop takes the clock net of its group's nearest register
+       after legalization, which is a leaf of the tree (an ICG clone or a
+       leaf buffer).
+     - ``make CHANGE=stop check-clock`` on the final layout, every mode
+       and corner: skew 52.4 ps, insertion 334.1 ps, clock-pin slew
+       53.1 ps, run ``rel8``; sign-off's clocks check passes. Before
+       routing, the same check with estimated wires gives release 1.1's
+       figures exactly (375.9 ps, 59.4 ps, and 66.4 ps of slew at
+       ``scan_lockup_3_273``, which the estimate also gives release 1.1),
+       run ``est1``
+   * - L4
+     - The final database has filler or decap in every free site, and a
+       legalization with no cell fixed moves existing cells.
+     - medium
+     - Fillers and decaps are taken out, every other cell is held while
+       the new ones are legalized, and the fill is put back under its own
+       name and place wherever no new cell stands. The IDCODE change
+       swaps the data inputs of two capture gates and removes no gate.
+     - sign-off's frozen check (ports, placement, pins, pin order,
+       outline, clock tree with the 40 new sinks listed): 331 cells
+       added, 0 removed, resized or moved, 627 nets routed again, 437
+       fill cells taken out under new cells, run ``rel8``
+   * - L5
+     - Joining the stop select straight to the QN of each
+       ``r4_candidate`` flop loads the flop that also drives the existing
+       winner logic. Without a buffer the worst path at the ECO stage ran
+       from a candidate through the stop select at -3.3 ps, with 171.6 ps
+       of clock-to-QN (run ``nobuf1``).
+     - high
+     - A BUFx2 beside each candidate flop drives the stop select, so the
+       existing winner logic sees one more pin only (120.4 ps of
+       clock-to-QN).
+     - ECO stage timing and sign-off's slack check: +20.75 ps setup and
+       +11.75 ps hold, the figures of release 1.1, run ``rel8``
+   * - L6
+     - A new gate's output net took the gate's own name, and the netlist
+       written from the layout then declares a wire and a cell of one
+       name, which sign-off's netlist reader rejects.
+     - medium
+     - The ECO's output nets take the suffix ``_net``.
+     - sign-off's rtl and structure checks read the final netlist, run
+       ``rel8``
+

@@ -8,6 +8,11 @@ Bus widths are given for ``SLICES`` = 20. A per-slice bus is packed with
 slice 0 in the low bits, so slice ``s`` of ``slice_req_table`` is
 ``slice_req_table[4*s+3:4*s]``.
 
+This page describes release 1.2. Release 1.1 differs in two points only:
+bit 63 of the action word is reserved (stored and read back, with no
+function), and the IDCODE is ``0x14854001`` (version 1). Ports, timing
+and latency are the same in both.
+
 Clocks and cycles
 -----------------
 
@@ -236,7 +241,9 @@ A context of thread ``X`` with next-table ID ``N`` and predication vector
    of several with that table the lowest slice. The context leaves with
    ``next_table`` set to the winner's next-table ID, or to ``D`` if no
    slice hit, ``hit`` set if any slice hit, ``pred = P & ~M`` and its
-   tag unchanged.
+   tag unchanged. If the winner's action word has the stop flag (bit 63)
+   set, ``pred`` is 0 instead. The stop flag of a slice that hits but
+   does not win has no effect.
 8. In the same cycle, every slice that hit for the context drives its
    pointer lane with ``out_ptr_valid`` high and ``out_ptr_thread`` set to
    the thread.
@@ -272,8 +279,8 @@ leaves at the same rate, two contexts a cycle.
      - meter base, shift
      - ``out_ptr_meter = ((base << 2) + (entry << shift)) mod 2^14``
    * - 63
-     - reserved
-     - stored and read back, no function
+     - stop flag
+     - ``pred`` of the context is 0 when the winning slice has it set
 
 ``entry`` is the slice's 14-bit entry index. Ingress uses action words 0 to
 127 of each slice and egress words 128 to 255.
@@ -530,7 +537,7 @@ rising edge of ``tck`` that leaves Update-IR or Update-DR.
    * - 0001
      - IDCODE
      - identification
-     - 32, captures ``0x14854001``; selected in Test-Logic-Reset
+     - 32, captures ``0x24854001``; selected in Test-Logic-Reset
    * - 0010
      - SAMPLE/PRELOAD
      - bypass
@@ -555,7 +562,7 @@ Bits ``1+9*m`` and ``9*m+9:9*m+2`` are the fail bit and the first failing
 address of macro ``m`` (0 for a macro that passed), where macro 0 is the ingress table SRAM, macro 1
 the egress table SRAM and macro ``2+s`` the action SRAM of slice ``s``.
 
-The IDCODE is ``0x14854001``: version 1, part number ``0x4854`` and a
+The IDCODE is ``0x24854001``: version 2, part number ``0x4854`` and a
 manufacturer field of 0. The value is fixed in the netlist when the block
 is hardened, so every copy in the chip returns the same code.
 

@@ -8,6 +8,13 @@ at the slow corner (SS, 0.63 V, 100 C, 5% OCV), with hold also closed at
 the fast corner. The ports, registers and their behaviour are given in the
 interface page. This page gives the structure that implements them.
 
+This page describes release 1.2. Release 1.1 has no stop flag (bit 63 of
+the action word is stored and read back with no function, and the slices
+have no ``r3_stop`` and ``r4_stop``) and its IDCODE is ``0x14854001``
+(version 1). The ports, pipeline and layout are otherwise those of
+release 1.1, whose final layout release 1.2 changes by an ECO (see the
+release notes).
+
 Parameters
 ----------
 
@@ -26,8 +33,8 @@ Parameters
      - cycles from a slice request to its result, a fixed property of the
        stage's match memories
    * - ``IDCODE``
-     - ``0x14854001``
-     - TAP identification code
+     - ``0x24854001``
+     - TAP identification code, version 2
 
 Units
 -----
@@ -52,7 +59,8 @@ Units
      - one per slice: request and result registers, expected-result
        line, action SRAM, action word, pointers and the lane registers
    * - ``halley_resolve``
-     - one per thread: first hit in table order and the output registers
+     - one per thread: first hit in table order, the winner's stop flag
+       and the output registers
    * - ``halley_config``
      - configuration packets, staging register, map and error registers
    * - ``halley_tap``
@@ -128,7 +136,13 @@ the output is fixed.
      - lowest hit table and slice per thread, next-table select
    * - R5
      - output (south band)
-     - pins
+     - winner's next-table ID and stop flag, pins
+
+The stop flag (action word bit 63) follows the next-table ID through the
+slice, in ``r3_stop`` of the R3 pointer group and ``r4_stop`` of the R4
+lane, on the same gated clocks. Each resolve selects the winner's flag with
+the one-hot winner that selects its next-table ID, and a context that hits
+a stopping winner loads 0 into ``out_pred_q``.
 
 From result to output the block takes 6 register stages, within the 7 that
 are allowed. A context leaves 10 cycles after its issue cycle F4: 4 of
