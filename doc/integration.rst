@@ -7,21 +7,32 @@ the copies from the hand-off views and the figures on this page, and does
 not run the block's flow again. Ports and behaviour are given in the
 interface page and the structure in the specification.
 
-The figures are those of release 1.1 (commit 741df1d, release note
-``doc/release.rst``). They come from run ``rel5``, which built the block
-from a clean checkout of commit 950d4fa, ran every own check and the
-sign-off command with ``--record``; the release run ``rel6`` rebuilt the
-same layout (final netlist MD5 ``c4709b55dd9aeef878206ebf05a02a27``) and
-compared its figures with that record. Sign-off figures are those of
-the sign-off report of ``rel5``, and the clock and scan figures come from
-the project's own checks in ``rel5``. Each table names the run beside its
-figures, and a new whole sign-off run replaces them there.
+The figures are those of release 1.2 (release note ``doc/release.rst``).
+They come from run ``rel8``, which built release 1.1 and release 1.2's
+ECO on it from a clean checkout of commit d24170a, and ran every own check
+and the sign-off command of both with ``--record`` (release 1.2's final
+netlist MD5 ``b64b74c239c3169d41276f2f93c6a412``). Sign-off figures are
+those of the sign-off report of ``halley_stop`` in ``rel8``, and the clock
+and scan figures come from the project's own checks in ``rel8``. Each
+table names the run beside its figures, and a new whole sign-off run
+replaces them there.
+
+Release 1.2 differs from release 1.1 in two points that the chip sees.
+Bit 63 of the action word is the stop flag: a context whose winning
+slice's action word has it set leaves with ``pred`` 0 (interface page,
+Processing a context). Software that wrote bit 63 under release 1.1, where
+it had no function, must clear it. The IDCODE is ``0x24854001``. Ports,
+pins, outline, clocks, budgets and the power grid are those of release
+1.1, and so is the placement of every cell of release 1.1. Release 1.1's
+views are still built by ``make views``.
 
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/halley/views`` from the
-final layout. One set serves all 80 copies.
+``make CHANGE=stop views`` writes release 1.2's views into
+``build/halley_stop/views`` from its final layout. One set serves all 80
+copies. The final netlist and GDS of release 1.2 are also committed in
+``handoff/release-1.2``.
 
 .. list-table::
    :header-rows: 1
@@ -191,7 +202,7 @@ SYMMETRY, so the chip's placer must be allowed a mirrored orientation
 explicitly. A mirrored copy also moves the M9 straps against the chip's
 bumps, which the IR figures do not cover (see Power).
 
-.. list-table:: Pins of the abstract in R0, layout of run ``rel5``
+.. list-table:: Pins of the abstract in R0, layout of run ``rel5``, unchanged in release 1.2
    :header-rows: 1
    :widths: 10 8 42 12 28
 
@@ -291,14 +302,14 @@ hold or removal check.
      - Slack
      - Run
    * - setup, func and mbist, slow corner (680 ps)
-     - +20.8 ps
-     - ``rel5``
+     - +20.75 ps
+     - ``rel8``
    * - setup, shift, slow corner (5 ns)
-     - +438.8 ps
-     - ``rel5``
+     - +438.4 ps
+     - ``rel8``
    * - hold, every mode, worst at the fast corner
-     - +11.8 ps
-     - ``rel5``
+     - +11.75 ps
+     - ``rel8``
 
 Clock
 -----
@@ -314,16 +325,16 @@ every sink, late arrivals against late and early against early, with the
 5% derates. A sink is every sequential clock pin: flops, SRAM clock pins
 and lockup latches, each latch at its falling edge, at which it opens.
 The chip balances neighbouring stages to the same insertion delay with
-these ranges. ``clk`` reaches the same sinks in func and mbist (12,351,
+these ranges. ``clk`` reaches the same sinks in func and mbist (12,391,
 13 lockup latches among them) and in shift also the TAP data-register
-branch (12,599 with 26 lockup latches), whose 248 sinks arrive within the
-ranges below but at the fast corner, where they come as early as 185.6
-ps (late) and 157.9 ps (early), for a skew of 38.8 ps. ``tck`` reaches
+branch (12,639 with 26 lockup latches), whose 248 sinks arrive within the
+ranges below but at the fast corner, where they come as early as 185.8
+ps (late) and 158.1 ps (early), for a skew of 38.8 ps. ``tck`` reaches
 263 sinks in func and mbist, the other 13 lockup latches among them, and
 in shift only its own 15 (controller, instruction register, run bit and
 ``tdo`` flops).
 
-.. list-table:: Clock arrival, clock check (``make check-clock``) in run ``rel5``
+.. list-table:: Clock arrival, clock check (``make CHANGE=stop check-clock``) in run ``rel8``
    :header-rows: 1
    :widths: 20 20 20 13 27
 
@@ -333,42 +344,42 @@ in shift only its own 15 (controller, instruction register, run bit and
      - Skew
      - Worst slew at a tree pin
    * - ``clk``, slow
-     - 281.5 to 333.9 ps
-     - 242.5 to 290.8 ps
+     - 281.7 to 334.1 ps
+     - 242.7 to 290.9 ps
      - 52.4 ps
      - 53.1 ps
    * - ``clk``, typical
-     - 222.4 to 260.7 ps
-     - 192.4 to 226.5 ps
+     - 222.6 to 260.8 ps
+     - 192.6 to 226.6 ps
      - 38.3 ps
      - 41.9 ps
    * - ``clk``, fast
-     - 191.8 to 224.4 ps
-     - 166.6 to 195.0 ps
+     - 191.9 to 224.5 ps
+     - 166.7 to 195.1 ps
      - 32.6 ps
-     - 41.2 ps
+     - 41.3 ps
    * - ``tck``, slow (func, mbist)
-     - 245.3 to 280.6 ps
-     - 207.8 to 243.3 ps
+     - 245.9 to 281.3 ps
+     - 208.3 to 243.9 ps
      - 35.5 ps
      - 35.3 ps
    * - ``tck``, typical (func, mbist)
-     - 181.5 to 215.4 ps
-     - 154.5 to 187.6 ps
-     - 33.9 ps
+     - 182.0 to 215.9 ps
+     - 155.0 to 188.1 ps
+     - 33.8 ps
      - 30.4 ps
    * - ``tck``, fast (func, mbist)
-     - 147.5 to 180.1 ps
-     - 126.2 to 157.3 ps
+     - 147.9 to 180.5 ps
+     - 126.6 to 157.7 ps
      - 32.6 ps
      - 28.6 ps
 
 The skew target holds for ``clk``; ``tck``'s spread counts the lockup
 latches that sit on it in func and mbist at their falling edge. Sign-off's
-own ``clock_skew`` figure reads 54.7 ps (run ``rel5``), from 265.5 ps at
-``gen_slice[10].u_slice.r3_thread$_DFF_P_/CLK`` to 317.1 ps at the lockup
-latch ``scan_lockup_6_258/CLK`` at the slow corner. Its port skew of
-``clk`` is 24.1 ps (at most 34) at the slow corner.
+own ``clock_skew`` figure reads 54.0 ps (run ``rel8``; 54.7 ps in release
+1.1), and its port skew of ``clk`` is 23.9 ps (at most 34) at the slow
+corner. The 40 flops that release 1.2 adds each hang on the leaf net of
+their group's nearest register.
 
 Power
 -----
@@ -388,19 +399,19 @@ analysed.
      - Value
      - Run
    * - total, peak workload
-     - 108.63 mW
-     - ``rel5``
+     - 108.91 mW
+     - ``rel8``
    * - of it, booked to the SRAMs (estimate): the specification's 20 x
        2.0 and 2 x 1.2 mW, and 1.63 mW switching the nets that their
        read-data outputs drive
      - 44.03 mW
-     - ``rel5``
+     - ``rel8``
    * - of it, the clock network
-     - 23.07 mW
-     - ``rel5``
+     - 23.09 mW
+     - ``rel8``
    * - leakage, standard cells
-     - 0.151 mW
-     - ``rel5``
+     - 0.153 mW
+     - ``rel8``
 
 The specification limits the static IR drop to 3% of the supply at 1.25
 times the peak workload. Static drop scales with current, so the block is
@@ -409,7 +420,7 @@ times its measured drop. Sign-off computes the drop from ideal supplies
 at the bump feed points to every cell. The rest of the 3% is left for the
 chip's grid, bumps and package up to those points.
 
-.. list-table:: Static IR drop at 0.70 V, run ``rel5``
+.. list-table:: Static IR drop at 0.70 V, run ``rel8``
    :header-rows: 1
    :widths: 12 30 28 30
 
@@ -435,7 +446,7 @@ the straps. The IR figures hold for this pattern only. A copy whose bumps
 land elsewhere over it, a mirrored copy among them, is not covered by
 them.
 
-.. list-table:: Bumps over the block in R0, layout of run ``rel5``
+.. list-table:: Bumps over the block in R0, layout of run ``rel5``, unchanged in release 1.2
    :header-rows: 1
    :widths: 12 12 46 30
 
@@ -540,7 +551,7 @@ changes on the falling edge of ``tck``, and keeps its last value while
      - IDCODE
      - identification
      - 32
-     - ``0x14854001``
+     - ``0x24854001``
    * - ``0010``
      - SAMPLE/PRELOAD
      - bypass
@@ -565,8 +576,9 @@ changes on the falling edge of ``tck``, and keeps its last value while
 IDCODE is selected in Test-Logic-Reset. The block has no device pins, so
 EXTEST and SAMPLE/PRELOAD select the bypass register.
 
-All 80 copies return the same IDCODE, ``0x14854001`` (version 1, part
-number ``0x4854``, manufacturer field 0). The value is that of the RTL
+All 80 copies return the same IDCODE, ``0x24854001`` (version 2, part
+number ``0x4854``, manufacturer field 0). Release 1.1 returns
+``0x14854001`` (version 1). The value is that of the RTL
 parameter ``IDCODE`` when the block was hardened, and it is fixed in the
 netlist and the layout. The chip can therefore give no copy another value
 or its own manufacturer field. Another code needs the block hardened
@@ -628,7 +640,7 @@ lockup latch (``DLLx1``, or ``DLLx2`` where timing repair sized it up),
 transparent while ``clk`` is low, sits wherever a chain passes between
 the core clock tree and the TAP data-register branch. The flop order of each chain is given in ``halley_scan.tsv``.
 
-.. list-table:: Chains of the final netlist of run ``rel5``, traced by ``make scan-sim``
+.. list-table:: Chains of the final netlist of run ``rel8``, traced by ``make CHANGE=stop scan-sim``
    :header-rows: 1
    :widths: 16 14 36 34
 
@@ -636,17 +648,18 @@ the core clock tree and the TAP data-register branch. The flop order of each cha
      - Flops each
      - ``scan_out`` against ``scan_in``
      - Lockup latches
-   * - 0 to 20
-     - 523
+   * - 6 to 14, 16 to 19
+     - 525
      - inverted
-     - two on each of chains 2 to 8, 10 to 12, 18 and 19
-   * - 21 to 23
-     - 522
+     - two on each of chains 6 to 8, 10 to 12, 18 and 19
+   * - 0 to 5, 15, 20 to 23
+     - 524
      - not inverted
-     - two on chain 21
+     - two on each of chains 2 to 5 and 21
 
-The chains hold 12,549 flops and 26 lockup latches in all (23 ``DLLx1``,
-3 ``DLLx2``). The flops that
+The chains hold 12,589 flops and 26 lockup latches in all (23 ``DLLx1``,
+3 ``DLLx2``). Release 1.1's chains hold 522 or 523 flops, so a pattern set
+of release 1.1 does not fit release 1.2. The flops that
 are not scan flops are listed in the specification (Scan).
 
 Estimates
@@ -670,4 +683,4 @@ block's 392 windows, and the SRAMs entered DRC and LVS as black boxes with
 their LEF pins. The kit has no LVS deck, so LVS traced the metal and vias
 to the cells' pins and extracted no device. The kit has no antenna rules,
 so no antenna check was run. These notes are from the sign-off report of
-run ``rel5``.
+``halley_stop`` in run ``rel8``.

@@ -1,5 +1,148 @@
+Releases
+========
+
+Release 1.2
+-----------
+
+Release 1.2 of Halley-NTR is commit d1e4831. It is release 1.1 with two
+changes of function, made as an ECO on release 1.1's final layout:
+
+* Bit 63 of the action word is the stop flag. A context whose winning
+  slice's action word has it set leaves with ``pred`` 0 in place of
+  ``P & ~M``. ``hit``, ``next_table``, the tag and the pointer lanes are
+  unchanged, and so are a context without a hit and a configuration
+  reply. Bit 63 is written and read back as before.
+* The IDCODE is ``0x24854001`` (version 2).
+
+Ports, pins, pin order, outline, latency and throughput are those of
+release 1.1. ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout
+of that commit in an empty build folder (run ``rel9``) rebuilt release 1.1 to
+GDS, made the ECO, ran every own check on both layouts and gave ``SIGNOFF
+PASS`` from ``signoff run signoff/halley.toml --release`` and ``signoff
+run signoff/halley_stop.toml --release``. The figures come from run
+``rel8`` (``make signoff`` with ``--record`` from a clean checkout of
+commit d24170a), whose records in ``runs/signoff.csv`` the release run
+compared its own figures with. The ECO is recorded in
+``runs/stop_eco.rst``.
+
+How release 1.2 is built
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL, constraints and flow scripts of release 1.1 stay as they are.
+The change to the RTL, the model and the bench is ``eco/stop.patch``,
+which ``make CHANGE=stop`` applies to a copy in ``build/halley_stop/src``.
+Its design description is ``eco/halley_stop.json`` and its sign-off
+configuration ``signoff/halley_stop.toml``, whose frozen table
+(``signoff/halley_stop_frozen.toml``) the ECO stage writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Command
+     - Result
+   * - ``make CHANGE=stop final``
+     - release 1.1's final layout where it is missing, then the ECO stage
+       and its final stage in ``build/halley_stop/eco`` and ``final``
+   * - ``make CHANGE=stop views``
+     - release 1.2's hand-off views in ``build/halley_stop/views``
+   * - ``make CHANGE=stop handoff``
+     - the final netlist and GDS, compressed, with their MD5s, in
+       ``build/halley_stop/handoff``
+   * - ``make CHANGE=stop stop-frozen``
+     - the stop run of the patched bench on release 1.1's RTL, which must
+       fail
+   * - ``make signoff``
+     - both releases, each with every own check and the sign-off command
+
+The final netlist and GDS of release 1.2 are committed in
+``handoff/release-1.2``, compressed, with their MD5s in ``MD5SUMS`` (final
+netlist ``b64b74c239c3169d41276f2f93c6a412``, GDS without timestamps
+``5554d73348f1cd6bdaf3e3165f19712a``). Sign-off's rebuilt check compares
+them with the files of its own build, and passed in run ``rel9``. In run
+``rel8`` make had not built the files, and the check failed for that
+reason (``runs/stop_eco.rst``).
+
+Targets of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+The limits are those of release 1.1. Every figure is from run ``rel8``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 42
+
+   * - Target
+     - Limit
+     - Measured
+   * - clock, func and mbist, slow corner
+     - 680 ps
+     - +20.75 ps setup slack
+   * - scan shift on ``clk``
+     - 5 ns
+     - +438.4 ps setup slack
+   * - hold, every mode and corner
+     - 8 ps uncertainty
+     - +11.75 ps (fast corner)
+   * - clock insertion delay
+     - 380 ps
+     - 334.1 ps (own check, slow corner)
+   * - clock skew
+     - 60 ps
+     - 52.4 ps (own check), 54.0 ps (sign-off)
+   * - clock-pin slew
+     - 60 ps
+     - 53.1 ps slow (own check), 30.8 ps typical (sign-off)
+   * - DRC, LVS
+     - none
+     - router 0, kit deck 0, LVS pass
+   * - static IR drop at the peak workload
+     - 2.4 %
+     - 1.68 % VDD, 2.03 % VSS (estimate)
+   * - power at the workload
+     - 
+     - 108.91 mW (estimate)
+   * - utilization
+     - 63 %
+     - 63.04 %
+   * - scan chains
+     - 24, within one flop
+     - 24 of 524 or 525 flops, 26 lockup latches
+   * - bench, coverage, mutants
+     - every run, 90 %, 85 % and 70 %
+     - 12 of 12 runs, 100 % of lines and branches, 96.7 % and 100 %
+   * - gate-level simulation
+     - every run on both netlists
+     - pass from four starts
+   * - scan shift and capture, reset from X, BIST on the final netlist
+     - every bit, no unknown control output, every macro
+     - pass
+   * - timing models against the block
+     - 2 ps at every port group
+     - six models of 18 checks each, pass
+   * - the change's size (goals of ``halley_stop.toml``)
+     - at most 400 cells added and 750 nets routed again, no start
+       cell removed, resized or moved
+     - 331, 627, 0
+
+Rebuilding release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is built from the same checkout without ``CHANGE``: ``make
+final`` gives its layout in ``build/halley`` with the final netlist MD5
+``c4709b55dd9aeef878206ebf05a02a27`` (runs ``rel8`` and ``rel9``), ``make
+views`` its views, and ``make CHANGE= signoff-config`` its own checks and
+sign-off alone. Its IDCODE is ``0x14854001`` and bit 63 has no function.
+
+Open in release 1.2
+~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's pending list is empty. The points left open in
+release 1.1 stand (below), and ``runs/stop_eco.rst`` lists what the
+change's checks do not cover.
+
 Release 1.1
-===========
+-----------
 
 Release 1.1 of Halley-NTR is commit 741df1d. It was built by ``make
 signoff SIGNOFF_ARGS=--release`` from a clean checkout of that commit in
@@ -18,8 +161,8 @@ a draw set in the tool layer, so that global routing ends with no gcell
 edge over its adjusted capacity (1 in release 1.0). The layout, and with
 it every view, is new.
 
-What the release holds
-----------------------
+What release 1.1 holds
+~~~~~~~~~~~~~~~~~~~~~~
 
 * The RTL in ``rtl/`` (frozen at commit db62142, ``SLICES`` = 20: 20
   match slices, 22 SRAMs), the bench in ``tb/`` and its reference model
@@ -35,8 +178,8 @@ What the release holds
 * The test and BIST simulation results of the README, with the record
   ``runs/netlist_sim.rst``.
 
-Targets
--------
+Targets of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off figures are those of run ``rel5``, which run ``rel6`` repeated
 on the same layout; own-check figures are those of ``make signoff`` in
@@ -132,7 +275,7 @@ on the same layout; own-check figures are those of ``make signoff`` in
      - ``rel5``
 
 Estimates
----------
+~~~~~~~~~
 
 The kit's SRAM views are abstracts with typical-only timing. Paths into
 and out of the SRAMs are timed at every corner with the typical arcs and
@@ -141,8 +284,8 @@ SRAM paths, the power (108.63 mW at the workload, 44.03 mW of it booked
 to the SRAMs) and the IR drop are estimates. The activity for power
 comes from a bench run without cell delays, so glitch power is left out.
 
-Open
-----
+Open in release 1.1
+~~~~~~~~~~~~~~~~~~~
 
 The sign-off command's pending list is empty. Two points stay open
 outside it:

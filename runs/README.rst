@@ -208,8 +208,40 @@ standard-cell area without fill, taps or macros.
      - 0 (first route 3)
      - 0
      - 8,480
+   * - nobuf1
+     - (working copy) d24170a without the candidate buffers
+     - release 1.2 ECO stage
+     - -3.3
+     - 
+     - +12.5
+     - 
+     - 0
+     - 
+   * - rel8
+     - d24170a
+     - whole sign-off of releases 1.1 and 1.2 with ``--record``
+     - +20.75
+     - 0
+     - +11.75
+     - 0 (release 1.1), incremental
+     - 0
+     - 8,520
+   * - rel9
+     - d1e4831
+     - whole sign-off of releases 1.1 and 1.2 with ``--release``
+     - +20.75
+     - 0
+     - +11.75
+     - 0 (release 1.1), incremental
+     - 0
+     - 8,520
 
-Records: ``sizing.rst`` (the choice of ``SLICES``), ``pass1.rst`` (the
+Runs ``lock1`` to ``lock3`` and ``est1`` checked single points of the
+stop-flag change and are described in ``stop_eco.rst``. The rows of
+``rel8`` and ``rel9`` give release 1.2; their release 1.1 figures are
+those of ``rel5``.
+
+Records: ``stop_eco.rst`` (release 1.2's ECO), ``sizing.rst`` (the choice of ``SLICES``), ``pass1.rst`` (the
 first sign-off of the routed design), ``freeze.rst`` (the clock tree, the
 hold ECO and the outline of the RTL freeze), ``signoff.rst`` (the whole
 sign-off runs), ``netlist_sim.rst`` (scan, reset and BIST on the final
