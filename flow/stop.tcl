@@ -20,7 +20,17 @@ dict for {name net} $touched_nets {
   incr routed_again
 }
 puts "stop: $routed_again nets routed again"
-global_route -end_incremental
+
+# The router reports the edges left over their adjusted capacity only
+# when there are some, so the count is read from its messages and
+# written once, zero included.
+with_output_to_variable route_messages {global_route -end_incremental -congestion_report_file $reports/congestion.rpt}
+puts -nonewline $route_messages
+set overflow 0
+if {[regexp {GRT-9010\] ([0-9]+) gcell edges} $route_messages -> edges]} {
+  set overflow $edges
+}
+puts "stop: $overflow gcell edges over the adjusted capacity"
 
 detailed_route \
   -output_drc $reports/eco_drc.rpt \
