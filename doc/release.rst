@@ -4,7 +4,7 @@ Releases
 Release 1.2
 -----------
 
-Release 1.2 of Halley-NTR is commit d1e4831. It is release 1.1 with two
+Release 1.2 of Halley-NTR is commit 895a5b7. It is release 1.1 with two
 changes of function, made as an ECO on release 1.1's final layout:
 
 * Bit 63 of the action word is the stop flag. A context whose winning
@@ -16,7 +16,7 @@ changes of function, made as an ECO on release 1.1's final layout:
 
 Ports, pins, pin order, outline, latency and throughput are those of
 release 1.1. ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout
-of that commit in an empty build folder (run ``rel9``) rebuilt release 1.1 to
+of that commit in an empty build folder (run ``rel10``) rebuilt release 1.1 to
 GDS, made the ECO, ran every own check on both layouts and gave ``SIGNOFF
 PASS`` from ``signoff run signoff/halley.toml --release`` and ``signoff
 run signoff/halley_stop.toml --release``. The figures come from run
@@ -59,7 +59,7 @@ The final netlist and GDS of release 1.2 are committed in
 ``handoff/release-1.2``, compressed, with their MD5s in ``MD5SUMS`` (final
 netlist ``b64b74c239c3169d41276f2f93c6a412``, GDS without timestamps
 ``5554d73348f1cd6bdaf3e3165f19712a``). Sign-off's rebuilt check compares
-them with the files of its own build, and passed in run ``rel9``. In run
+them with the files of its own build, and passed in runs ``rel9`` and ``rel10``. In run
 ``rel8`` make had not built the files, and the check failed for that
 reason (``runs/stop_eco.rst``).
 
@@ -130,7 +130,7 @@ Rebuilding release 1.1
 
 Release 1.1 is built from the same checkout without ``CHANGE``: ``make
 final`` gives its layout in ``build/halley`` with the final netlist MD5
-``c4709b55dd9aeef878206ebf05a02a27`` (runs ``rel8`` and ``rel9``), ``make
+``c4709b55dd9aeef878206ebf05a02a27`` (runs ``rel8`` to ``rel10``), ``make
 views`` its views, and ``make CHANGE= signoff-config`` its own checks and
 sign-off alone. Its IDCODE is ``0x14854001`` and bit 63 has no function.
 

@@ -235,10 +235,19 @@ standard-cell area without fill, taps or macros.
      - 0 (release 1.1), incremental
      - 0
      - 8,520
+   * - rel10
+     - 895a5b7
+     - whole sign-off of releases 1.1 and 1.2 with ``--release``
+     - +20.75
+     - 0
+     - +11.75
+     - 0 (release 1.1), 0 (ECO's incremental route)
+     - 0
+     - 8,520
 
 Runs ``lock1`` to ``lock3`` and ``est1`` checked single points of the
 stop-flag change and are described in ``stop_eco.rst``. The rows of
-``rel8`` and ``rel9`` give release 1.2; their release 1.1 figures are
+``rel8`` to ``rel10`` give release 1.2; their release 1.1 figures are
 those of ``rel5``.
 
 Records: ``stop_eco.rst`` (release 1.2's ECO), ``sizing.rst`` (the choice of ``SLICES``), ``pass1.rst`` (the

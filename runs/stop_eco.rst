@@ -44,7 +44,16 @@ its group's nearest register. For 33 of the 40 that net is the output of an
 ICG clone of the tree (``u_icg_clock_tap_N``), which drives its cluster
 directly as the leaf, and 7 take a leaf buffer's net. The stage destroys the
 wires of every net whose pins changed and routes them again from the
-release's guides. The router ended with no violation.
+release's guides. The incremental global route ended with no gcell edge
+over its adjusted capacity (``stop: 0 gcell edges over the adjusted
+capacity``, reported since commit 895a5b7) and the detailed route with
+no violation (180 after the first pass, 0 after the seventh).
+
+The stage has no timing repair step. Setup and hold are met without one
+(+16.1 ps and +12.5 ps in the stage's own report, +20.75 ps and +11.75
+ps at sign-off), and the landing gate fails the stage on any miss. A
+repair would have had to add cells only, since the frozen check allows
+no resized start cell.
 
 .. list-table:: Frozen check, sign-off of ``halley_stop`` in run ``rel8``
    :header-rows: 1
@@ -271,4 +280,11 @@ and so did both sign-off runs, whose figures equal those of ``rel8``::
 The rebuilt check found each committed hand-off file
 (``handoff/release-1.2/halley.v.gz``, ``halley.gds.gz`` and ``MD5SUMS``)
 equal to the one of the build.
+
+Commit 895a5b7 then added the overflow report to the ECO stage. Run
+``rel10``, the same command from a clean checkout of that commit, took 32
+minutes and gave both ``SIGNOFF PASS`` lines again, with every own check
+passing, the same final netlists (MD5s above), 0 gcell edges over
+capacity in the ECO's global route and the figures of ``rel8``. Release
+1.2 is commit 895a5b7.
 
