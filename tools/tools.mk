@@ -9,7 +9,7 @@ SIM = poppy sim
 GATESYN_LIBS = $(foreach lib,$(LIBERTY_FILES),--lib $(lib))
 
 # synthesis
-$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FUNC) constraints/interface.sdc tools/synth.tcl $(SYNTH_DIR)/settings.txt
+$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FUNC) $(CONSTRAINTS)/interface.sdc tools/synth.tcl $(SYNTH_DIR)/settings.txt
 	rm -rf $(SYNTH_DIR)/stages
 	SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=$(SDC_FUNC) SYNTH_THREADS=$(SYNTH_THREADS) SLICES=$(SLICES) \
 	    gatesyn tools/synth.tcl $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
@@ -20,8 +20,8 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FUNC) constraints/interface.sdc tools/synth
 # each mode timed on the netlist with ideal clocks
 SYNTH_TIMING = $(foreach mode,func shift mbist,$(SYNTH_DIR)/timing_$(mode).txt)
 synth-timing: $(SYNTH_TIMING)
-$(SYNTH_DIR)/timing_%.txt: $(SYNTH_NETLIST) constraints/%.sdc constraints/interface.sdc constraints/timing.tcl
-	MODE=$* NETLIST=$(SYNTH_NETLIST) $(PNR) constraints/timing.tcl > $@ 2>&1 || { tail -n 20 $@; exit 1; }
+$(SYNTH_DIR)/timing_%.txt: $(SYNTH_NETLIST) $(CONSTRAINTS)/%.sdc $(CONSTRAINTS)/interface.sdc constraints/timing.tcl
+	MODE=$* SDC=$(CONSTRAINTS)/$*.sdc NETLIST=$(SYNTH_NETLIST) $(PNR) constraints/timing.tcl > $@ 2>&1 || { tail -n 20 $@; exit 1; }
 	@grep -h -A1 "^worst slack\|^mode" $@
 
 # equivalence against the RTL
