@@ -2,25 +2,50 @@ DESIGN = halley
 SLICES ?= 20
 
 # CHANGE=stop builds release 1.2, the stop-flag change made as an ECO on
-# release 1.1's final layout, in a folder of its own. Its sources are a
-# copy of rtl/, tb/ and model/ with eco/stop.patch applied.
+# release 1.1's final layout, and CHANGE=fast the 1.6 GHz speed grade of
+# release 1.2, each in a folder of its own. tb/ holds release 1.2's bench.
+# Release 1.2's sources are a copy of rtl/ and model/ with eco/stop.patch
+# applied. Release 1.1 builds from rtl/ in place, and its bench is a copy
+# of tb/ with eco/stop_bench.patch taken back out.
 CHANGE ?=
 RELEASE = build/$(DESIGN)
+CONSTRAINTS = constraints
 ifeq ($(CHANGE),stop)
 CONFIG = halley_stop
 BUILD = build/halley_stop
 SRC = $(BUILD)/src
 SOURCE = $(SRC)/
+RTL_SOURCE = $(SOURCE)
+SOURCE_PATCHES = eco/stop.patch
 SCAN_LENGTHS = 524,525
+FINAL_MD5 = b64b74c239c3169d41276f2f93c6a412
 HANDOFF = $(BUILD)/handoff
 SIGNOFF_INPUTS = $(SRC)/applied signoff/halley_stop_frozen.toml $(HANDOFF)/MD5SUMS
+else ifeq ($(CHANGE),fast)
+CONFIG = halley_fast
+BUILD = build/halley_fast
+SRC = $(BUILD)/src
+SOURCE = $(SRC)/
+RTL_SOURCE = $(SOURCE)
+# The speed grade keeps release 1.2's RTL, since its layout closes at 625 ps
+# without a change in the logic (run record Speed grade, Timing study). A
+# restructuring would go into a patch of its own after eco/stop.patch.
+SOURCE_PATCHES = eco/stop.patch
+CONSTRAINTS = $(BUILD)/constraints
+CLK_PERIOD = 625
+SCAN_LENGTHS = 524,525
+SIGNOFF_INPUTS = $(SRC)/applied $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc $(CONSTRAINTS)/mbist.sdc
 else ifeq ($(CHANGE),)
 CONFIG = $(DESIGN)
 BUILD = $(RELEASE)
-SOURCE =
+SRC = $(BUILD)/src
+SOURCE = $(SRC)/
+RTL_SOURCE =
 SCAN_LENGTHS = 522,523
+FINAL_MD5 = c4709b55dd9aeef878206ebf05a02a27
+SIGNOFF_INPUTS = $(SRC)/applied
 else
-$(error CHANGE is empty or stop)
+$(error CHANGE is empty, stop or fast)
 endif
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -30,11 +55,11 @@ SYNTH_THREADS ?= 4
 PNR_THREADS ?= 4
 
 # sources
-RTL_FILES = $(addprefix $(SOURCE),$(wildcard rtl/*.v))
-SDC_FUNC = constraints/func.sdc
-SDC_SHIFT = constraints/shift.sdc
-SDC_MBIST = constraints/mbist.sdc
-SDC_FILES = $(SDC_FUNC) $(SDC_SHIFT) $(SDC_MBIST) constraints/interface.sdc
+RTL_FILES = $(addprefix $(RTL_SOURCE),$(wildcard rtl/*.v))
+SDC_FUNC = $(CONSTRAINTS)/func.sdc
+SDC_SHIFT = $(CONSTRAINTS)/shift.sdc
+SDC_MBIST = $(CONSTRAINTS)/mbist.sdc
+SDC_FILES = $(SDC_FUNC) $(SDC_SHIFT) $(SDC_MBIST) $(CONSTRAINTS)/interface.sdc
 BENCH_FILES = $(addprefix $(SOURCE),model/halley_model_pkg.sv tb/halley_bench_pkg.sv tb/halley_tb.sv $(wildcard tb/models/*.v))
 
 # kit views at the slow corner
@@ -107,14 +132,26 @@ build/kit/%.lib: $(PLATFORM)/lib/NLDM/%.lib scripts/macro_liberty.py
 	@mkdir -p $(@D)
 	python3 scripts/macro_liberty.py $< $@
 
-# make signoff signs off release 1.1 (halley) and release 1.2
-# (halley_stop), each with every own check and the sign-off command, and
-# fails where any of them fails.
+# make signoff signs off release 1.1 (halley), release 1.2 (halley_stop)
+# and the speed grade (halley_fast), each with every own check and the
+# sign-off command, and fails where any of them fails.
 signoff:
 	@status=0; \
 	$(MAKE) CHANGE= signoff-config || status=1; \
 	$(MAKE) CHANGE=stop signoff-config || status=1; \
+	$(MAKE) CHANGE=fast signoff-config || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; exit $$status
+
+# Releases 1.1 and 1.2 are rebuilt bit for bit, so each build compares
+# its final netlist with the released one.
+ifneq ($(FINAL_MD5),)
+$(BUILD)/final/released.md5: $(FINAL_DEF)
+	@echo "$(FINAL_MD5)  $(FINAL_NETLIST)" > $@.new
+	@md5sum -c --quiet $@.new || { echo "$(FINAL_NETLIST) differs from the released netlist, MD5 $(FINAL_MD5)"; rm -f $@.new; exit 1; }
+	@echo "$(FINAL_NETLIST): MD5 $(FINAL_MD5), as released"
+	@mv $@.new $@
+SIGNOFF_INPUTS += $(BUILD)/final/released.md5
+endif
 
 # The bump feed points are written again from the final grid first, since
 # sign-off's IR analysis reads them.
@@ -135,7 +172,7 @@ ci: $(KIT_LIBS) $(SIGNOFF_INPUTS)
 	$(MAKE) stop-frozen
 	$(MAKE) flow-check
 else
-ci: $(KIT_LIBS)
+ci: $(KIT_LIBS) $(SRC)/applied
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
 	$(MAKE) flow-check
 	$(MAKE) equiv-route
@@ -147,16 +184,44 @@ endif
 clean:
 	rm -rf $(BUILD)
 
-# the patched copy of the sources
-ifeq ($(CHANGE),stop)
-$(SRC)/applied: $(wildcard rtl/*.v tb/*.sv tb/models/*.v tb/netlist/*) model/halley_model_pkg.sv eco/stop.patch
+# the copies of the sources
+ifeq ($(CHANGE),)
+$(SRC)/applied: $(wildcard tb/*.sv tb/models/*.v tb/netlist/*) model/halley_model_pkg.sv eco/stop_bench.patch
+	rm -rf $(SRC)
+	mkdir -p $(SRC)
+	cp -r tb model $(SRC)/
+	rm -f $(SRC)/tb/pending
+	patch -R -s -p1 -d $(SRC) < eco/stop_bench.patch
+	touch $@
+else
+$(SRC)/applied: $(wildcard rtl/*.v tb/*.sv tb/models/*.v tb/netlist/*) model/halley_model_pkg.sv $(SOURCE_PATCHES)
 	rm -rf $(SRC)
 	mkdir -p $(SRC)
 	cp -r rtl tb model $(SRC)/
-	patch -s -p1 -d $(SRC) < eco/stop.patch
+	rm -f $(SRC)/tb/pending
+	for patch in $(SOURCE_PATCHES); do patch -s -p1 -d $(SRC) < $$patch || exit 1; done
 	touch $@
-$(RTL_FILES) $(BENCH_FILES): $(SRC)/applied ;
+endif
+$(BENCH_FILES): $(SRC)/applied ;
+ifneq ($(CHANGE),)
+$(RTL_FILES): $(SRC)/applied ;
+endif
 
+ifeq ($(CHANGE),fast)
+# The speed grade's constraints are the block's with the core clock's
+# period of func and mbist changed, so that the two never drift apart.
+$(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/mbist.sdc: $(CONSTRAINTS)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	sed 's/^set clk_period 680$$/set clk_period $(CLK_PERIOD)/' $< > $@.new
+	@grep -q "^set clk_period $(CLK_PERIOD)$$" $@.new || { echo "$< sets no clk_period of 680"; rm -f $@.new; exit 1; }
+	mv $@.new $@
+$(CONSTRAINTS)/shift.sdc $(CONSTRAINTS)/interface.sdc: $(CONSTRAINTS)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+$(SDC_FUNC) $(SDC_SHIFT) $(SDC_MBIST): $(CONSTRAINTS)/interface.sdc
+endif
+
+ifeq ($(CHANGE),stop)
 # Hand-off files of release 1.2, compressed without names or dates. The GDS
 # is written again without its timestamps, so that a rebuild gives the same
 # bytes, and sign-off's rebuilt check compares them with the committed ones.
@@ -191,7 +256,10 @@ bumps: signoff/bumps.toml
 ifeq ($(CHANGE),)
 doc/layout.png: $(LAYOUT_PICTURE)
 	convert $< -resize 800x -colors 64 $@
-else
+else ifeq ($(CHANGE),stop)
 doc/layout_stop.png: $(LAYOUT_PICTURE)
+	convert $< -resize 800x -colors 64 $@
+else
+doc/layout_fast.png: $(LAYOUT_PICTURE)
 	convert $< -resize 800x -colors 64 $@
 endif

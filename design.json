@@ -46,9 +46,9 @@
   "bench": {
     "top": "halley_tb",
     "files": [
-      "model/halley_model_pkg.sv",
-      "tb/halley_bench_pkg.sv",
-      "tb/halley_tb.sv"
+      "build/halley/src/model/halley_model_pkg.sv",
+      "build/halley/src/tb/halley_bench_pkg.sv",
+      "build/halley/src/tb/halley_tb.sv"
     ],
     "inc": [],
     "data": [],

@@ -9,7 +9,7 @@ foreach lib $::env(LIBERTY_FILES) {
 
 read_verilog $::env(NETLIST)
 link_design halley
-read_sdc constraints/$mode.sdc
+read_sdc $::env(SDC)
 
 # ideal clocks and no wires: a first look at each mode before layout
 puts "mode $mode"

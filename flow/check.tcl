@@ -1,14 +1,14 @@
 source [file dirname [info script]]/setup.tcl
 
 # One session checks one mode with its own SDC, and the mode func session
-# also checks the layout itself. A miss passes only where signoff/pending
-# lists its key with the figure.
+# also checks the layout itself. A miss passes only where tb/pending
+# lists its key, which starts with the level's name, with the figure.
 set mode [file rootname [file tail $::env(FLOW_SDC)]]
 set failures 0
 set checks 0
 
 set pending {}
-set pending_file signoff/pending
+set pending_file tb/pending
 if {[file exists $pending_file]} {
   set file [open $pending_file]
   foreach line [split [read $file] "\n"] {
@@ -21,8 +21,14 @@ if {[file exists $pending_file]} {
   close $file
 }
 
+set level halley
+if {[info exists ::env(FLOW_LEVEL)]} {
+  set level $::env(FLOW_LEVEL)
+}
+
 proc check {key ok message} {
   incr ::checks
+  set key $::level.$key
   if {[dict exists $::pending $key]} {
     set row [dict get $::pending $key]
     if {$ok} {

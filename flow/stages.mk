@@ -7,7 +7,8 @@ KLAYOUT ?= klayout
 
 FLOW_SCRIPTS = flow/setup.tcl
 FLOW_SDC = $(SDC_FUNC)
-FLOW_CONSTRAINTS = $(FLOW_SDC) constraints/interface.sdc
+# the flow reads the shift constraints beside those of the main mode
+FLOW_CONSTRAINTS = $(FLOW_SDC) $(SDC_SHIFT) $(CONSTRAINTS)/interface.sdc
 GROUTE_GUIDES = $(BUILD)/groute/$(DESIGN).guide
 FINAL_NETLIST = $(BUILD)/final/$(DESIGN).v
 
@@ -28,7 +29,7 @@ define run_stage
 	@grep -h "^floorplan:\|^scan:\|^cts:\|^groute:\|^eco:\|^stop:\|^final:\|^worst slack\|^tns" $(@D)/$(1).log || true
 endef
 
-ifeq ($(CHANGE),)
+ifneq ($(CHANGE),stop)
 $(call stage_def,floorplan): $(SYNTH_NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS)
 	$(call run_stage,floorplan,floorplan,FLOW_IN= FLOW_NETLIST=$(SYNTH_NETLIST))
 
@@ -64,17 +65,19 @@ RELEASE_GUIDES = $(RELEASE)/groute/$(DESIGN).guide
 $(RELEASE_FINAL_DEF) $(RELEASE_GUIDES): force
 	$(MAKE) CHANGE= $@
 
-$(call stage_def,eco) $(ECO_NETLIST) &: $(RELEASE_FINAL_DEF) $(RELEASE_GUIDES) flow/stop.tcl flow/stop_edit.tcl flow/scan.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS)
+# The frozen check's exceptions are a committed input, so the stage fails
+# where its own record of removed cells and new sinks differs from them.
+FROZEN_RECORD = signoff/halley_stop_frozen.toml
+$(call stage_def,eco) $(ECO_NETLIST) &: $(RELEASE_FINAL_DEF) $(RELEASE_GUIDES) flow/stop.tcl flow/stop_edit.tcl flow/scan.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) $(FROZEN_RECORD)
 	$(call run_stage,eco,stop,FLOW_IN=$(RELEASE_FINAL_DEF) FLOW_IN_GUIDES=$(RELEASE_GUIDES) \
 	    FLOW_CLOCK_TREE_BUILT=1 FLOW_OUT_NETLIST=$(ECO_NETLIST))
+	@diff $(FROZEN_RECORD) $(@D)/frozen.toml > $(@D)/frozen.diff \
+	    || { head -n 20 $(@D)/frozen.diff; echo "the ECO's record $(@D)/frozen.toml differs from $(FROZEN_RECORD)"; rm -f $(ECO_NETLIST); exit 1; }
+	@echo "eco: the record of removed cells and new sinks equals $(FROZEN_RECORD)"
 eco: $(call stage_def,eco)
 
 $(FINAL_DEF) $(FINAL_NETLIST) &: $(call stage_def,eco) flow/stop_final.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS)
 	$(call run_stage,final,stop_final,FLOW_IN=$< FLOW_CLOCK_TREE_BUILT=1 FLOW_OUT_NETLIST=$(FINAL_NETLIST))
-
-# the frozen check's exceptions, from the ECO stage's own record
-signoff/halley_stop_frozen.toml: $(call stage_def,eco)
-	cp $(BUILD)/eco/frozen.toml $@
 
 endif
 
@@ -96,8 +99,8 @@ $(FINAL_GDS): $(FINAL_DEF) $(BUILD)/final/klayout.lyt
 # timing of a stage in each mode, and a picture of it
 STAGE ?= place
 MODE ?= func
-$(BUILD)/$(STAGE)/timing_$(MODE).txt: $(call stage_def,$(STAGE)) flow/report.tcl constraints/$(MODE).sdc constraints/interface.sdc
-	FLOW_SDC=constraints/$(MODE).sdc FLOW_MODE_REPORT=1 FLOW_REPORTS=$(@D) FLOW_IN=$< \
+$(BUILD)/$(STAGE)/timing_$(MODE).txt: $(call stage_def,$(STAGE)) flow/report.tcl $(CONSTRAINTS)/$(MODE).sdc $(CONSTRAINTS)/interface.sdc
+	FLOW_SDC=$(CONSTRAINTS)/$(MODE).sdc FLOW_MODE_REPORT=1 FLOW_REPORTS=$(@D) FLOW_IN=$< \
 	    FLOW_CLOCK_TREE_BUILT=$(if $(filter floorplan place,$(STAGE)),0,1) \
 	    $(PNR) flow/report.tcl > $@ 2>&1 || { tail -n 20 $@; exit 1; }
 	@grep -h "^mode\|^worst slack\|^tns" $@
@@ -113,7 +116,7 @@ picture: $(BUILD)/$(STAGE)/$(DESIGN).png
 # every cell but the fillers and no wires yet. Release 1.2's picture
 # shows the cells that the change added, with the macros.
 LAYOUT_PICTURE = $(BUILD)/final/$(DESIGN)_layout.png
-ifeq ($(CHANGE),)
+ifneq ($(CHANGE),stop)
 PICTURE_DEF = $(call stage_def,groute)
 PICTURE_SCRIPT = flow/picture.tcl
 else
@@ -161,11 +164,11 @@ $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEW_SPEF) &: $(FINAL_DEF) flow/vi
 # each model from its mode's constraints without the outside drivers, at
 # one corner a session
 $(VIEWS)/$(DESIGN)_%.lib: $(VIEW_SPEF) $(FINAL_DEF) flow/views.tcl $(FLOW_SCRIPTS) $(SDC_FILES)
-	$(call run_view,model_$*,model,constraints/$(word 1,$(subst _, ,$*)).sdc,$(word 2,$(subst _, ,$*)),FLOW_TIMING_VIEW=1)
+	$(call run_view,model_$*,model,$(CONSTRAINTS)/$(word 1,$(subst _, ,$*)).sdc,$(word 2,$(subst _, ,$*)),FLOW_TIMING_VIEW=1)
 
 # The constraints are written as the timer read them, and must name no
 # file, so that each stands alone.
-$(VIEWS)/$(DESIGN)_%.sdc: constraints/%.sdc constraints/interface.sdc $(VIEW_SPEF) $(FINAL_DEF) flow/views.tcl $(FLOW_SCRIPTS)
+$(VIEWS)/$(DESIGN)_%.sdc: $(CONSTRAINTS)/%.sdc $(CONSTRAINTS)/interface.sdc $(VIEW_SPEF) $(FINAL_DEF) flow/views.tcl $(FLOW_SCRIPTS)
 	$(call run_view,constraints_$*,constraints,$<,$(VIEW_CORNERS),FLOW_TIMING_VIEW=1)
 	@if grep -v "^#" $@ | grep -nE "(^|[[:space:][;])(source|open|exec|file|read_[a-z_]+)([[:space:]]|$$)"; then \
 	    echo "$@ reads a file"; exit 1; fi
@@ -177,10 +180,10 @@ $(VIEWS)/$(DESIGN).gds: $(FINAL_GDS)
 	cp $< $@
 
 # scan chains element by element, from the hand-off netlist
-$(VIEWS)/$(DESIGN)_scan.tsv: $(VIEWS)/$(DESIGN).v scripts/scan_chains.py constraints/shift.sdc
+$(VIEWS)/$(DESIGN)_scan.tsv: $(VIEWS)/$(DESIGN).v scripts/scan_chains.py $(CONSTRAINTS)/shift.sdc
 	@mkdir -p $(VIEW_WORK)
 	python3 scripts/scan_chains.py $< $(SCAN_MODELS) --lengths $(SCAN_LENGTHS) --describe $@ \
-	    --shift-period "$$(sed -n 's/^set clk_period //p' constraints/shift.sdc)" > $(VIEW_WORK)/scan.log 2>&1 \
+	    --shift-period "$$(sed -n 's/^set clk_period //p' $(CONSTRAINTS)/shift.sdc)" > $(VIEW_WORK)/scan.log 2>&1 \
 	    || { cat $(VIEW_WORK)/scan.log; exit 1; }
 	@cat $(VIEW_WORK)/scan.log
 
@@ -188,14 +191,14 @@ $(VIEWS)/$(DESIGN)_scan.tsv: $(VIEWS)/$(DESIGN).v scripts/scan_chains.py constra
 $(VIEW_CHECK)/block_%.tsv: $(FINAL_DEF) $(VIEW_SPEF) scripts/check_models.tcl $(SDC_FILES)
 	@mkdir -p $(@D)
 	MODEL_SIDE=flat MODEL_MODE=$(word 1,$(subst _, ,$*)) MODEL_CORNER=$(word 2,$(subst _, ,$*)) \
-	    MODEL_SDC=constraints/$(word 1,$(subst _, ,$*)).sdc MODEL_DEF=$(FINAL_DEF) \
+	    MODEL_SDC=$(CONSTRAINTS)/$(word 1,$(subst _, ,$*)).sdc MODEL_DEF=$(FINAL_DEF) \
 	    MODEL_SPEF=$(VIEWS)/$(DESIGN)_$(word 2,$(subst _, ,$*)).spef MODEL_TABLE=$@ \
 	    $(PNR) scripts/check_models.tcl > $(@D)/block_$*.log 2>&1 \
 	    || { tail -n 20 $(@D)/block_$*.log; exit 1; }
 
 # model check(table, log, mode, corner, model, block table)
 define check_model
-	MODEL_SIDE=model MODEL_MODE=$(3) MODEL_CORNER=$(4) MODEL_SDC=constraints/$(3).sdc \
+	MODEL_SIDE=model MODEL_MODE=$(3) MODEL_CORNER=$(4) MODEL_SDC=$(CONSTRAINTS)/$(3).sdc \
 	    MODEL_LIB=$(5) MODEL_LEF=$(VIEWS)/$(DESIGN).lef MODEL_TABLE=$(6) MODEL_REPORT=$(1) \
 	    $(PNR) scripts/check_models.tcl > $(2) 2>&1
 endef
@@ -227,8 +230,8 @@ views-bad: $(VIEWS)/$(DESIGN)_func_slow.lib $(VIEW_CHECK)/block_func_fast.tsv $(
 
 # the landing gate on the routed design after its ECO, one mode a session
 FLOW_CHECKS = $(foreach mode,func shift mbist,$(BUILD)/eco/check_$(mode).txt)
-$(BUILD)/eco/check_%.txt: $(call stage_def,eco) flow/check.tcl $(FLOW_SCRIPTS) constraints/%.sdc constraints/interface.sdc $(wildcard signoff/pending)
-	FLOW_SDC=constraints/$*.sdc FLOW_MODE_REPORT=1 FLOW_CLOCK_TREE_BUILT=1 FLOW_REPORTS=$(@D) FLOW_IN=$< \
+$(BUILD)/eco/check_%.txt: $(call stage_def,eco) flow/check.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS)/%.sdc $(CONSTRAINTS)/interface.sdc $(wildcard tb/pending)
+	FLOW_SDC=$(CONSTRAINTS)/$*.sdc FLOW_MODE_REPORT=1 FLOW_CLOCK_TREE_BUILT=1 FLOW_REPORTS=$(@D) FLOW_IN=$< FLOW_LEVEL=$(CONFIG) \
 	    FLOW_SPEF=$(@D)/eco.spef FLOW_DRC_REPORT=$(@D)/eco_drc.rpt \
 	    $(PNR) flow/check.tcl > $@.log 2>&1; status=$$?; \
 	    grep -h "^pass\|^open\|^FAIL\|checks," $@.log; \
@@ -238,8 +241,8 @@ flow-check: $(FLOW_CHECKS)
 # insertion delay, skew and clock-pin slew on the final layout, one mode a
 # session, every corner in each
 CLOCK_CHECKS = $(foreach mode,func shift mbist,$(BUILD)/final/clock_$(mode).txt)
-$(BUILD)/final/clock_%.txt: $(FINAL_DEF) scripts/check_clock.tcl constraints/%.sdc constraints/interface.sdc
-	CLOCK_DEF=$< CLOCK_SDC=constraints/$*.sdc CLOCK_MODE=$* CLOCK_REPORT=$(@D)/clock_$*.tsv \
+$(BUILD)/final/clock_%.txt: $(FINAL_DEF) scripts/check_clock.tcl $(CONSTRAINTS)/%.sdc $(CONSTRAINTS)/interface.sdc
+	CLOCK_DEF=$< CLOCK_SDC=$(CONSTRAINTS)/$*.sdc CLOCK_MODE=$* CLOCK_REPORT=$(@D)/clock_$*.tsv \
 	    $(PNR) scripts/check_clock.tcl > $@.log 2>&1; status=$$?; \
 	    grep -h "^pass\|^FAIL\|^mode\|checks," $@.log; \
 	    if [ $$status -ne 0 ]; then tail -n 5 $@.log; exit 1; fi; mv $@.log $@
