@@ -744,7 +744,7 @@ close $file
 # The check counts no filler or decap, so only the new clock sinks are listed.
 set file [open $reports/frozen.toml w]
 puts $file "# Written by the stop-flag ECO stage (flow/stop_edit.tcl) from its own"
-puts $file "# record of the edits; make writes it again after each ECO run."
+puts $file "# record of the edits, and committed. The stage fails where its record differs."
 puts $file "\[frozen\]"
 puts $file "start = \"$::env(FLOW_IN)\""
 puts $file "keep = \[\"ports\", \"placement\", \"pins\", \"pin_order\", \"outline\", \"clock_tree\"\]"

@@ -1,5 +1,5 @@
 # Written by the stop-flag ECO stage (flow/stop_edit.tcl) from its own
-# record of the edits; make writes it again after each ECO run.
+# record of the edits, and committed. The stage fails where its record differs.
 [frozen]
 start = "build/halley/final/halley.def"
 keep = ["ports", "placement", "pins", "pin_order", "outline", "clock_tree"]
