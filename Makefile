@@ -155,7 +155,7 @@ endif
 
 # The bump feed points are written again from the final grid first, since
 # sign-off's IR analysis reads them.
-signoff-config: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(KIT_LIBS) signoff/bumps.toml $(SIGNOFF_INPUTS)
+signoff-config: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(KIT_LIBS) $(BUMPS) $(SIGNOFF_INPUTS)
 	@status=0; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	signoff run signoff/$(CONFIG).toml $(SIGNOFF_ARGS) || status=1; \
@@ -171,6 +171,13 @@ ci: $(KIT_LIBS) $(SIGNOFF_INPUTS)
 	signoff run signoff/$(CONFIG).toml --only lock,design,bench,coverage,mutants
 	$(MAKE) stop-frozen
 	$(MAKE) flow-check
+else ifeq ($(CHANGE),fast)
+# the speed grade's flow as far as the landing gate at placement
+ci: $(KIT_LIBS) $(SIGNOFF_INPUTS)
+	signoff run signoff/$(CONFIG).toml --only lock,design,bench,coverage,mutants
+	$(MAKE) place-check
+	$(MAKE) early EARLY_INPUT=$(call stage_def,place)
+	$(MAKE) check-floorplan
 else
 ci: $(KIT_LIBS) $(SRC)/applied
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
@@ -179,6 +186,7 @@ ci: $(KIT_LIBS) $(SRC)/applied
 	$(MAKE) early EARLY_INPUT=$(call stage_def,place)
 	$(MAKE) check-floorplan
 	$(MAKE) CHANGE=stop ci
+	$(MAKE) CHANGE=fast ci
 endif
 
 clean:
@@ -219,6 +227,23 @@ $(CONSTRAINTS)/shift.sdc $(CONSTRAINTS)/interface.sdc: $(CONSTRAINTS)/%.sdc: con
 	@mkdir -p $(@D)
 	cp $< $@
 $(SDC_FUNC) $(SDC_SHIFT) $(SDC_MBIST): $(CONSTRAINTS)/interface.sdc
+
+# Release 1.2's final layout, or another (STUDY_DEF), timed by path group
+# at the speed grade's period in func and mbist
+STOP_FINAL_DEF = build/halley_stop/final/$(DESIGN).def
+$(STOP_FINAL_DEF): force
+	$(MAKE) CHANGE=stop $@
+STUDY_DEF ?= $(STOP_FINAL_DEF)
+STUDY = $(BUILD)/study
+timing-study: $(STUDY_DEF) $(SDC_FILES) scripts/timing_study.tcl $(FLOW_SCRIPTS)
+	@for mode in func mbist; do \
+	    mkdir -p $(STUDY)/$$mode; \
+	    FLOW_IN=$(STUDY_DEF) FLOW_SDC=$(CONSTRAINTS)/$$mode.sdc FLOW_MODE_REPORT=1 FLOW_CLOCK_TREE_BUILT=1 \
+	        FLOW_REPORTS=$(STUDY)/$$mode $(PNR) scripts/timing_study.tcl > $(STUDY)/$$mode/study.log 2>&1 \
+	        || { tail -n 20 $(STUDY)/$$mode/study.log; exit 1; }; \
+	    echo "$(STUDY_DEF), mode $$mode"; grep -h "^study:" $(STUDY)/$$mode/study.log; \
+	done
+.PHONY: timing-study
 endif
 
 ifeq ($(CHANGE),stop)
@@ -244,12 +269,20 @@ handoff-commit: $(HANDOFF)/MD5SUMS
 	cp $(HANDOFF_FILES) $(HANDOFF)/MD5SUMS handoff/release-1.2/
 endif
 
-# bump feed points for IR, from the routed grid
-signoff/bumps.toml: $(RELEASE)/final/$(DESIGN).def scripts/bumps.tcl
-	BUMPS_DEF=$< BUMPS_OUT=$@ $(PNR) scripts/bumps.tcl > $(RELEASE)/final/bumps.log 2>&1 \
-	    || { tail -n 20 $(RELEASE)/final/bumps.log; exit 1; }
-	@grep -h "^bumps:" $(RELEASE)/final/bumps.log
-bumps: signoff/bumps.toml
+# bump feed points for IR, from the routed grid; release 1.2 keeps release
+# 1.1's grid and so its file
+ifeq ($(CHANGE),fast)
+BUMPS = signoff/bumps_fast.toml
+BUMPS_BUILD = $(BUILD)
+else
+BUMPS = signoff/bumps.toml
+BUMPS_BUILD = $(RELEASE)
+endif
+$(BUMPS): $(BUMPS_BUILD)/final/$(DESIGN).def scripts/bumps.tcl
+	BUMPS_DEF=$< BUMPS_OUT=$@ $(PNR) scripts/bumps.tcl > $(BUMPS_BUILD)/final/bumps.log 2>&1 \
+	    || { tail -n 20 $(BUMPS_BUILD)/final/bumps.log; exit 1; }
+	@grep -h "^bumps:" $(BUMPS_BUILD)/final/bumps.log
+bumps: $(BUMPS)
 
 # the README's picture, from the layout's picture after global routing
 # (ImageMagick)

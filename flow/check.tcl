@@ -25,10 +25,14 @@ set level halley
 if {[info exists ::env(FLOW_LEVEL)]} {
   set level $::env(FLOW_LEVEL)
 }
+set stage routed
+if {[info exists ::env(FLOW_STAGE)]} {
+  set stage $::env(FLOW_STAGE)
+}
 
 proc check {key ok message} {
   incr ::checks
-  set key $::level.$key
+  set key [expr {$::stage eq "place" ? "$::level.place_$key" : "$::level.$key"}]
   if {[dict exists $::pending $key]} {
     set row [dict get $::pending $key]
     if {$ok} {
@@ -53,20 +57,28 @@ proc finish {} {
   exit [expr {$::failures > 0 || $::checks == 0}]
 }
 
-# constraints of the mode as written, on the routed wires
+# The gate runs on the routed design after its ECO, or on the placed
+# design (FLOW_STAGE place) with estimated wires and ideal clocks, where
+# hold and the wiring are not judged yet.
 set block [ord::get_db_block]
-foreach name {FLOW_SPEF FLOW_DRC_REPORT} {
-  if {![info exists ::env($name)] || ![file exists $::env($name)]} {
-    check flow_inputs 0 "$name names a report that exists"
+if {$stage eq "place"} {
+  estimate_parasitics -placement
+  set kinds {setup max}
+} else {
+  foreach name {FLOW_SPEF FLOW_DRC_REPORT} {
+    if {![info exists ::env($name)] || ![file exists $::env($name)]} {
+      check flow_inputs 0 "$name names a report that exists"
+      finish
+    }
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(FLOW_SPEF)
+  }
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    check flow_inputs 0 "the clock tree is built (FLOW_CLOCK_TREE_BUILT)"
     finish
   }
-}
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(FLOW_SPEF)
-}
-if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
-  check flow_inputs 0 "the clock tree is built (FLOW_CLOCK_TREE_BUILT)"
-  finish
+  set kinds {setup max hold min}
 }
 set unmatched [regexp -all -line -inline {^.*(not found|matches nothing|no objects).*$} $::constraint_messages]
 foreach line $unmatched {
@@ -83,7 +95,7 @@ if {$setup_text ne ""} {
 check flow_unconstrained_$mode [expr {$setup_text eq ""}] "mode $mode: check_setup finds no unconstrained endpoint, unclocked register or loop"
 
 # worst slack of each kind at each corner
-foreach {kind delay} {setup max hold min} {
+foreach {kind delay} $kinds {
   set worst ""
   set where ""
   foreach corner {slow fast} {
@@ -169,6 +181,9 @@ foreach inst [$block getInsts] {
 check flow_supply [expr {$loose == 0}] "every supply pin is connected ($loose loose)"
 foreach net {VDD VSS} {
   check flow_supply_$net [expr {![catch {check_power_grid -net $net} message]}] "check_power_grid on $net"
+}
+if {$stage eq "place"} {
+  finish
 }
 
 # routing: every signal net with two or more pins has wires, and they close

@@ -228,15 +228,25 @@ views-bad: $(VIEWS)/$(DESIGN)_func_slow.lib $(VIEW_CHECK)/block_func_fast.tsv $(
 	    if [ $$status -ne 0 ] && grep -q "^FAIL" $(VIEW_CHECK)/bad/abstract.txt; then echo "abstract check: caught, exit $$status"; \
 	    else echo "abstract check: NOT caught, exit $$status"; exit 1; fi
 
-# the landing gate on the routed design after its ECO, one mode a session
-FLOW_CHECKS = $(foreach mode,func shift mbist,$(BUILD)/eco/check_$(mode).txt)
-$(BUILD)/eco/check_%.txt: $(call stage_def,eco) flow/check.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS)/%.sdc $(CONSTRAINTS)/interface.sdc $(wildcard tb/pending)
-	FLOW_SDC=$(CONSTRAINTS)/$*.sdc FLOW_MODE_REPORT=1 FLOW_CLOCK_TREE_BUILT=1 FLOW_REPORTS=$(@D) FLOW_IN=$< FLOW_LEVEL=$(CONFIG) \
-	    FLOW_SPEF=$(@D)/eco.spef FLOW_DRC_REPORT=$(@D)/eco_drc.rpt \
+# the landing gate, one mode a session
+define landing_gate
+	FLOW_SDC=$(CONSTRAINTS)/$*.sdc FLOW_MODE_REPORT=1 FLOW_REPORTS=$(@D) FLOW_IN=$< FLOW_LEVEL=$(CONFIG) $(1) \
 	    $(PNR) flow/check.tcl > $@.log 2>&1; status=$$?; \
 	    grep -h "^pass\|^open\|^FAIL\|checks," $@.log; \
 	    if [ $$status -ne 0 ]; then tail -n 5 $@.log; exit 1; fi; mv $@.log $@
+endef
+
+# on the routed design after its ECO
+FLOW_CHECKS = $(foreach mode,func shift mbist,$(BUILD)/eco/check_$(mode).txt)
+$(BUILD)/eco/check_%.txt: $(call stage_def,eco) flow/check.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS)/%.sdc $(CONSTRAINTS)/interface.sdc $(wildcard tb/pending)
+	$(call landing_gate,FLOW_CLOCK_TREE_BUILT=1 FLOW_SPEF=$(@D)/eco.spef FLOW_DRC_REPORT=$(@D)/eco_drc.rpt)
 flow-check: $(FLOW_CHECKS)
+
+# on the placed design, with estimated wires and ideal clocks
+PLACE_CHECKS = $(foreach mode,func shift mbist,$(BUILD)/place/check_$(mode).txt)
+$(BUILD)/place/check_%.txt: $(call stage_def,place) flow/check.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS)/%.sdc $(CONSTRAINTS)/interface.sdc $(wildcard tb/pending)
+	$(call landing_gate,FLOW_STAGE=place)
+place-check: $(PLACE_CHECKS)
 
 # insertion delay, skew and clock-pin slew on the final layout, one mode a
 # session, every corner in each
@@ -262,5 +272,5 @@ check-floorplan: $(call stage_def,floorplan) $(call stage_def,place)
 	    $(PNR) scripts/check_floorplan.tcl
 endif
 
-.PHONY: eco timing picture check-floorplan groute flow-check check-clock views views-bad
+.PHONY: eco timing picture check-floorplan groute flow-check place-check check-clock views views-bad
 groute: $(call stage_def,groute)

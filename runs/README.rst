@@ -244,13 +244,24 @@ standard-cell area without fill, taps or macros.
      - 0 (release 1.1), 0 (ECO's incremental route)
      - 0
      - 8,520
+   * - fast1
+     - working copy over 28a0c1a, files committed with its record
+     - speed grade, whole sign-off, SIGNOFF FAIL (record), own clock check failed
+     - +2.97
+     - 0
+     - +8.36
+     - 8
+     - 0
+     - 8,657
 
 Runs ``lock1`` to ``lock3`` and ``est1`` checked single points of the
 stop-flag change and are described in ``stop_eco.rst``. The rows of
 ``rel8`` to ``rel10`` give release 1.2; their release 1.1 figures are
 those of ``rel5``.
 
-Records: ``stop_eco.rst`` (release 1.2's ECO), ``sizing.rst`` (the choice of ``SLICES``), ``pass1.rst`` (the
+Records: ``speed_grade.rst`` (the speed grade's first full pass and RTL
+freeze), ``timing_study.rst`` (release 1.2's layout timed at 625 ps),
+``stop_eco.rst`` (release 1.2's ECO), ``sizing.rst`` (the choice of ``SLICES``), ``pass1.rst`` (the
 first sign-off of the routed design), ``freeze.rst`` (the clock tree, the
 hold ECO and the outline of the RTL freeze), ``signoff.rst`` (the whole
 sign-off runs), ``netlist_sim.rst`` (scan, reset and BIST on the final
