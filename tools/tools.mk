@@ -3,7 +3,8 @@ PNR = laypnr -exit -no_splash -threads $(PNR_THREADS)
 # The placer's draw. Of seeds 1 to 4 on this flow and netlist, seed 3 was
 # the one whose global route ended with no edge over capacity, and its
 # clock tree met the skew target (run record Closure, Placement draws).
-PLACER_DRAW = -random_seed 3
+PLACER_SEED ?= 3
+PLACER_DRAW = -random_seed $(PLACER_SEED)
 SIM = poppy sim
 
 GATESYN_LIBS = $(foreach lib,$(LIBERTY_FILES),--lib $(lib))
