@@ -19,8 +19,8 @@ RTL_SOURCE = $(SOURCE)
 SOURCE_PATCHES = eco/stop.patch
 SCAN_LENGTHS = 524,525
 FINAL_MD5 = b64b74c239c3169d41276f2f93c6a412
-HANDOFF = $(BUILD)/handoff
-SIGNOFF_INPUTS = $(SRC)/applied signoff/halley_stop_frozen.toml $(HANDOFF)/MD5SUMS
+HANDOFF_RELEASE = 1.2
+SIGNOFF_INPUTS = $(SRC)/applied signoff/halley_stop_frozen.toml $(BUILD)/handoff/MD5SUMS
 else ifeq ($(CHANGE),fast)
 CONFIG = halley_fast
 BUILD = build/halley_fast
@@ -34,7 +34,16 @@ SOURCE_PATCHES = eco/stop.patch
 CONSTRAINTS = $(BUILD)/constraints
 CLK_PERIOD = 625
 SCAN_LENGTHS = 524,525
-SIGNOFF_INPUTS = $(SRC)/applied $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc $(CONSTRAINTS)/mbist.sdc
+# Gates whose registers under one tap spread over 50 um (half perimeter)
+# are split, since at 625 ps a slot gate that drove ten leaf buffers over
+# 54 x 25 um read 63 ps of slew (run fast1), and the taps are aligned on
+# their latest sinks, since the trees below them ended up to 30 ps apart
+# (63.2 ps of skew in run fast3).
+CTS_SETTINGS = FLOW_CLOCK_GATE_SPAN=50 FLOW_CLOCK_ALIGN_TAPS=1
+ECO = flow/eco_fast.tcl
+HANDOFF_RELEASE = 2.0
+SIGNOFF_INPUTS = $(SRC)/applied $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc $(CONSTRAINTS)/mbist.sdc \
+    $(BUILD)/handoff/MD5SUMS
 else ifeq ($(CHANGE),)
 CONFIG = $(DESIGN)
 BUILD = $(RELEASE)
@@ -107,6 +116,9 @@ OWN_CHECKS = flow-check check-clock check-floorplan scan-sim reset-sim bist-netl
 ifeq ($(CHANGE),stop)
 OWN_CHECKS += stop-frozen
 endif
+ifeq ($(CHANGE),fast)
+OWN_CHECKS += check-pins
+endif
 
 .DELETE_ON_ERROR:
 .PHONY: all synth synth-timing equiv equiv-route sim $(STAGES) signoff signoff-config early ci clean force handoff handoff-commit $(OWN_CHECKS)
@@ -178,6 +190,7 @@ ci: $(KIT_LIBS) $(SIGNOFF_INPUTS)
 	$(MAKE) place-check
 	$(MAKE) early EARLY_INPUT=$(call stage_def,place)
 	$(MAKE) check-floorplan
+	$(MAKE) check-pins PINS_CHECKED=$(call stage_def,place)
 else
 ci: $(KIT_LIBS) $(SRC)/applied
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
@@ -210,9 +223,10 @@ $(SRC)/applied: $(wildcard rtl/*.v tb/*.sv tb/models/*.v tb/netlist/*) model/hal
 	for patch in $(SOURCE_PATCHES); do patch -s -p1 -d $(SRC) < $$patch || exit 1; done
 	touch $@
 endif
-$(BENCH_FILES): $(SRC)/applied ;
+# order only, since the copy is newer than its files
+$(BENCH_FILES): | $(SRC)/applied ;
 ifneq ($(CHANGE),)
-$(RTL_FILES): $(SRC)/applied ;
+$(RTL_FILES): | $(SRC)/applied ;
 endif
 
 ifeq ($(CHANGE),fast)
@@ -244,12 +258,22 @@ timing-study: $(STUDY_DEF) $(SDC_FILES) scripts/timing_study.tcl $(FLOW_SCRIPTS)
 	    echo "$(STUDY_DEF), mode $$mode"; grep -h "^study:" $(STUDY)/$$mode/study.log; \
 	done
 .PHONY: timing-study
+
+# another placer draw of the speed grade, laid out in a folder of its own
+# and judged for the margin table of the run record
+DRAW ?= 1
+margin:
+	$(MAKE) CHANGE=fast BUILD=build/fast_draw$(DRAW) PLACER_SEED=$(DRAW) final flow-check check-clock
+	signoff run signoff/halley_fast.toml -D build=build/fast_draw$(DRAW) --only clocks --out build/signoff/fast_draw$(DRAW)
+.PHONY: margin
 endif
 
-ifeq ($(CHANGE),stop)
-# Hand-off files of release 1.2, compressed without names or dates. The GDS
-# is written again without its timestamps, so that a rebuild gives the same
-# bytes, and sign-off's rebuilt check compares them with the committed ones.
+# Hand-off files of releases 1.2 and 2.0, compressed without names or
+# dates. The GDS is written again without its timestamps, so that a
+# rebuild gives the same bytes, and sign-off's rebuilt check compares them
+# with the committed ones.
+ifneq ($(HANDOFF_RELEASE),)
+HANDOFF = $(BUILD)/handoff
 HANDOFF_FILES = $(HANDOFF)/$(DESIGN).v.gz $(HANDOFF)/$(DESIGN).gds.gz
 $(HANDOFF)/$(DESIGN).v.gz: $(FINAL_DEF)
 	@mkdir -p $(@D)
@@ -259,14 +283,14 @@ $(HANDOFF)/$(DESIGN).gds.gz: $(FINAL_GDS) scripts/handoff_gds.py
 	$(KLAYOUT) -b -r scripts/handoff_gds.py -rd in_gds=$(FINAL_GDS) -rd out_gds=$(HANDOFF)/$(DESIGN).gds
 	gzip -n -9 -f $(HANDOFF)/$(DESIGN).gds
 $(HANDOFF)/MD5SUMS: $(HANDOFF_FILES)
-	cd $(HANDOFF) && { echo "# written by make CHANGE=stop handoff from the build of release 1.2"; \
+	cd $(HANDOFF) && { echo "# written by make CHANGE=$(CHANGE) handoff from the build of release $(HANDOFF_RELEASE)"; \
 	    gzip -dc $(DESIGN).v.gz | md5sum | sed 's/-$$/$(DESIGN).v/'; \
 	    gzip -dc $(DESIGN).gds.gz | md5sum | sed 's/-$$/$(DESIGN).gds/'; \
 	    md5sum $(DESIGN).v.gz $(DESIGN).gds.gz; } > MD5SUMS
 handoff: $(HANDOFF)/MD5SUMS
 handoff-commit: $(HANDOFF)/MD5SUMS
-	mkdir -p handoff/release-1.2
-	cp $(HANDOFF_FILES) $(HANDOFF)/MD5SUMS handoff/release-1.2/
+	mkdir -p handoff/release-$(HANDOFF_RELEASE)
+	cp $(HANDOFF_FILES) $(HANDOFF)/MD5SUMS handoff/release-$(HANDOFF_RELEASE)/
 endif
 
 # bump feed points for IR, from the routed grid; release 1.2 keeps release

@@ -8,6 +8,15 @@ set clock_mux_pattern {*u_dr_clock_mux.u_mux}
 set clock_mux_parts {*u_dr_clock_mux.*}
 set clock_gate_pattern {^ICG}
 
+# Registers of one gate under one tap that spread wider than this half
+# perimeter (um) are split in two along their longer side, each part with
+# a copy of the gate, so that no gate drives a long net. Unset, each tap
+# takes one copy.
+set clock_gate_span ""
+if {[info exists ::env(FLOW_CLOCK_GATE_SPAN)]} {
+  set clock_gate_span $::env(FLOW_CLOCK_GATE_SPAN)
+}
+
 proc clock_um {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
@@ -176,6 +185,29 @@ proc clock_trunk_and_taps {block clock_net levels} {
   return $taps
 }
 
+# a gate's registers in parts no wider than clock_gate_span
+proc clock_split_loads {loads} {
+  if {$::clock_gate_span eq "" || [llength $loads] < 2} {
+    return [list $loads]
+  }
+  set points {}
+  foreach load $loads {
+    lappend points [list $load {*}[clock_center [$load getInst]]]
+  }
+  set xs [lsort -real [lmap point $points {lindex $point 1}]]
+  set ys [lsort -real [lmap point $points {lindex $point 2}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {$width + $height <= $::clock_gate_span} {
+    return [list $loads]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lmap point [lsort -real -index $axis $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [clock_split_loads [lrange $sorted 0 [expr {$half - 1}]]] \
+    [clock_split_loads [lrange $sorted $half end]]]
+}
+
 # Each clock gate takes its clock from the tap of its registers. Where its
 # registers fall under several taps, each tap gets a copy of the gate with
 # the same enable, so that no gated net spans more than one tap. The gates
@@ -211,42 +243,49 @@ proc clock_gates_to_taps {block clock_net taps} {
         }
       }
       set tap_net [$block findNet [dict get $tap net]]
-      if {$first} {
-        set inst $gate
-        $inst swapMaster [[ord::get_db] findMaster $::clock_gate_master]
-        set net $output
-        [$inst findITerm CLK] disconnect
-        [$inst findITerm CLK] connect $tap_net
-        set first 0
-      } else {
-        set copy_name "[$gate getName]_$name"
-        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_gate_master] $copy_name]
-        foreach pin {ENA SE} {
-          [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      set part_index 0
+      foreach part [clock_split_loads [dict get $groups $name]] {
+        if {$first} {
+          set inst $gate
+          $inst swapMaster [[ord::get_db] findMaster $::clock_gate_master]
+          set net $output
+          [$inst findITerm CLK] disconnect
+          [$inst findITerm CLK] connect $tap_net
+          set first 0
+        } else {
+          set copy_name "[$gate getName]_$name"
+          if {$part_index > 0} {
+            append copy_name "_$part_index"
+          }
+          set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_gate_master] $copy_name]
+          foreach pin {ENA SE} {
+            [$inst findITerm $pin] connect [[$gate findITerm $pin] getNet]
+          }
+          [$inst findITerm CLK] connect $tap_net
+          set net [odb::dbNet_create $block "${copy_name}_gclk"]
+          $net setSigType CLOCK
+          [$inst findITerm GCLK] connect $net
+          foreach load $part {
+            $load disconnect
+            $load connect $net
+          }
+          incr copies
         }
-        [$inst findITerm CLK] connect $tap_net
-        set net [odb::dbNet_create $block "${copy_name}_gclk"]
-        $net setSigType CLOCK
-        [$inst findITerm GCLK] connect $net
-        foreach load [dict get $groups $name] {
-          $load disconnect
-          $load connect $net
+        # at the middle of its registers, so that the gated tree starts
+        # among them
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach load $part {
+          lassign [clock_center [$load getInst]] x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
         }
-        incr copies
+        set count [llength $part]
+        $inst setLocation [clock_dbu [expr {$sum_x / $count}]] [clock_dbu [expr {$sum_y / $count}]]
+        $inst setPlacementStatus PLACED
+        lappend gated $net
+        incr part_index
       }
-      # at the middle of its registers, so that the gated tree starts
-      # among them
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach load [dict get $groups $name] {
-        lassign [clock_center [$load getInst]] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-      }
-      set count [llength [dict get $groups $name]]
-      $inst setLocation [clock_dbu [expr {$sum_x / $count}]] [clock_dbu [expr {$sum_y / $count}]]
-      $inst setPlacementStatus PLACED
-      lappend gated $net
     }
   }
   puts "cts: $gates clock gates moved under the taps, $copies copies added"
@@ -438,6 +477,85 @@ proc clock_align_test_branch {block scene} {
     incr count
   }
   puts [format "cts: %d buffers ahead of the TAP clock mux, its registers then %.1f ps before the core registers in %s" $count $gap $scene]
+}
+
+# clock pins of registers and SRAMs below a net, through the tree's
+# buffers and gates; the lockup latches open on the other edge
+proc clock_sink_pins {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [clock_loads $net] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^BUF} $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[regexp $::clock_gate_pattern $master]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {![string match scan_lockup_* [$inst getName]]} {
+        lappend pins [get_pins -of_objects [get_cells [$inst getName]] -filter "name == [[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $pins
+}
+
+# latest arrival of clk at any of the pins in one scene
+proc clock_latest_arrival {pins scene} {
+  set latest ""
+  foreach pin $pins {
+    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+    if {[regexp {\(clk \^\) [rf] [-0-9.]+:([-0-9.]+)} $text -> late] && ($latest eq "" || $late > $latest)} {
+      set latest $late
+    }
+  }
+  if {$latest eq ""} {
+    error "no arrival of clk at the pins in scene $scene"
+  }
+  return $latest
+}
+
+# The H-tree balances the taps' inputs only, and the trees below the taps
+# end up to 30 ps apart. Each tap takes as many buffers ahead of its tap
+# buffer as bring its latest sink nearest to the latest tap's, at about
+# 23 ps each (a BUFx4 ahead of the BUFx24 tap buffer at the slow corner).
+proc clock_align_taps {block taps scene} {
+  set step 23.0
+  set sinks {}
+  set latest {}
+  estimate_parasitics -placement
+  foreach tap $taps {
+    set name [dict get $tap name]
+    dict set sinks $name [clock_sink_pins [$block findNet [dict get $tap net]]]
+    dict set latest $name [clock_latest_arrival [dict get $sinks $name] $scene]
+  }
+  set target [tcl::mathfunc::max {*}[dict values $latest]]
+  set first [tcl::mathfunc::min {*}[dict values $latest]]
+  set added 0
+  foreach tap $taps {
+    set name [dict get $tap name]
+    set count [expr {int(floor(($target - [dict get $latest $name]) / $step + 0.5))}]
+    set tap_buffer [$block findInst $name]
+    lassign [$tap_buffer getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set input [[$tap_buffer findITerm A] getNet]
+      set buffer [clock_buffer $block BUFx4_ASAP7_75t_SL ${name}_delay_$index $input \
+        [clock_um $x] [clock_um [expr {$y - 270 * ($index + 1)}]]]
+      unset_dont_touch [get_cells $name]
+      [$tap_buffer findITerm A] disconnect
+      [$tap_buffer findITerm A] connect [[$buffer findITerm Y] getNet]
+      set_dont_touch [get_cells [list $name [$buffer getName]]]
+      incr added
+    }
+  }
+  estimate_parasitics -placement
+  foreach tap $taps {
+    set name [dict get $tap name]
+    dict set latest $name [clock_latest_arrival [dict get $sinks $name] $scene]
+  }
+  puts [format "cts: %d buffers ahead of the taps, latest sinks of the taps from %.1f to %.1f ps in %s, before from %.1f to %.1f ps" \
+    $added [tcl::mathfunc::min {*}[dict values $latest]] [tcl::mathfunc::max {*}[dict values $latest]] $scene $first $target]
 }
 
 # late arrival of one edge of clk at a pin in one scene, from the clock's

@@ -66,6 +66,9 @@ foreach {nets distance buffer_list} [list $branch_nets 60 $strong_buffers $gated
     {*}$options
 }
 
+if {[info exists ::env(FLOW_CLOCK_ALIGN_TAPS)] && $::env(FLOW_CLOCK_ALIGN_TAPS)} {
+  clock_align_taps $block $taps slow
+}
 clock_align_test_branch $block shift_slow
 
 # Each SRAM gets a buffer of its own on the input net of the nearest leaf

@@ -238,7 +238,60 @@ set test [concat [bits tck] [bits tms] [bits tdi] [bits trst_n] [bits tdo] [bits
   [bits scan_en] [bits test_mode] [bits scan_in*] [bits scan_out*]]
 set_io_pin_constraint -pin_names $test -region [format "right:%.3f-%.3f" $core_y0 $core_y1]
 
-place_pins -hor_layers $side_layers -ver_layers $top_layers -corner_avoidance 1.0
+# The speed grade takes release 1.1's pins, layer and box each, from that
+# release's floorplan (FLOW_PINS_FROM), so that both grades fit the same
+# place in the chip. Pins placed by their netlist alone moved up to 35 um.
+proc copy_pins {def} {
+  set block [ord::get_db_block]
+  set file [open $def]
+  set text [read $file]
+  close $file
+  if {![regexp {\nUNITS DISTANCE MICRONS ([0-9]+) ;} $text -> units] || $units != [$block getDbUnitsPerMicron]} {
+    error "$def has other units than the design"
+  }
+  set die [$block getDieArea]
+  if {![regexp {\nDIEAREA \( 0 0 \) \( ([0-9]+) ([0-9]+) \) ;} $text -> width height]
+      || $width != [$die xMax] || $height != [$die yMax]} {
+    error "$def has another die than the design"
+  }
+  if {![regexp {\nPINS [0-9]+ ;\n(.*?)\nEND PINS} $text -> section]} {
+    error "$def has no pins"
+  }
+  set copied 0
+  foreach entry [lrange [split [string map [list "\n    - " "\x01"] "\n$section"] "\x01"] 1 end] {
+    set name [lindex $entry 0]
+    if {[string match "*+ SPECIAL*" $entry]} {
+      continue
+    }
+    if {![regexp {\+ LAYER (\S+) \( (-?[0-9]+) (-?[0-9]+) \) \( (-?[0-9]+) (-?[0-9]+) \)} $entry -> layer x0 y0 x1 y1]
+        || ![regexp {\+ (?:PLACED|FIXED) \( (-?[0-9]+) (-?[0-9]+) \) N ;} $entry -> x y]} {
+      error "pin $name of $def cannot be read"
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "pin $name of $def is no port of the design"
+    }
+    if {[llength [$bterm getBPins]] > 0} {
+      continue
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+    $bpin setPlacementStatus PLACED
+    incr copied
+  }
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+      error "port [$bterm getName] has no pin in $def"
+    }
+  }
+  puts "floorplan: $copied pins copied from $def"
+}
+
+if {[info exists ::env(FLOW_PINS_FROM)] && $::env(FLOW_PINS_FROM) ne ""} {
+  copy_pins $::env(FLOW_PINS_FROM)
+} else {
+  place_pins -hor_layers $side_layers -ver_layers $top_layers -corner_avoidance 1.0
+}
 
 # scan flops replace the plain ones before placement
 scan_swap

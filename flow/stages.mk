@@ -30,14 +30,20 @@ define run_stage
 endef
 
 ifneq ($(CHANGE),stop)
-$(call stage_def,floorplan): $(SYNTH_NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS)
-	$(call run_stage,floorplan,floorplan,FLOW_IN= FLOW_NETLIST=$(SYNTH_NETLIST))
+# the speed grade takes release 1.1's pins from that release's floorplan
+ifeq ($(CHANGE),fast)
+PINS_DEF = $(RELEASE)/floorplan/$(DESIGN).def
+$(PINS_DEF): force
+	$(MAKE) CHANGE= $@
+endif
+$(call stage_def,floorplan): $(SYNTH_NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) $(PINS_DEF)
+	$(call run_stage,floorplan,floorplan,FLOW_IN= FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_PINS_FROM=$(PINS_DEF))
 
-$(call stage_def,place) $(PLACE_NETLIST) &: $(call stage_def,floorplan) flow/place.tcl flow/scan.tcl tools/tools.mk $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS)
+$(call stage_def,place) $(PLACE_NETLIST) &: $(call stage_def,floorplan) flow/place.tcl flow/scan.tcl tools/tools.mk $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) $(BUILD)/layout_settings.txt
 	$(call run_stage,place,place,FLOW_IN=$< FLOW_OUT_NETLIST=$(PLACE_NETLIST) FLOW_PLACER_DRAW="$(PLACER_DRAW)")
 
 $(call stage_def,cts): $(call stage_def,place) flow/cts.tcl flow/clock.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS)
-	$(call run_stage,cts,cts,FLOW_IN=$<)
+	$(call run_stage,cts,cts,FLOW_IN=$< $(CTS_SETTINGS))
 
 $(call stage_def,groute) $(GROUTE_GUIDES) &: $(call stage_def,cts) flow/groute.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS)
 	$(call run_stage,groute,groute,FLOW_IN=$< FLOW_CLOCK_TREE_BUILT=1 FLOW_OUT_GUIDES=$(GROUTE_GUIDES))
@@ -80,6 +86,12 @@ $(FINAL_DEF) $(FINAL_NETLIST) &: $(call stage_def,eco) flow/stop_final.tcl $(FLO
 	$(call run_stage,final,stop_final,FLOW_IN=$< FLOW_CLOCK_TREE_BUILT=1 FLOW_OUT_NETLIST=$(FINAL_NETLIST))
 
 endif
+
+# the level's layout settings, rewritten only when they change
+LAYOUT_SETTINGS = PLACER_DRAW=$(PLACER_DRAW) $(CTS_SETTINGS)
+$(BUILD)/layout_settings.txt: force
+	@mkdir -p $(@D)
+	@echo "$(LAYOUT_SETTINGS)" | cmp -s - $@ || echo "$(LAYOUT_SETTINGS)" > $@
 
 # GDS merge of the final DEF with the cell layouts, where the fakeram macros
 # stay empty because the kit has no layout of them
@@ -272,5 +284,22 @@ check-floorplan: $(call stage_def,floorplan) $(call stage_def,place)
 	    $(PNR) scripts/check_floorplan.tcl
 endif
 
-.PHONY: eco timing picture check-floorplan groute flow-check place-check check-clock views views-bad
+# the speed grade's pins against release 1.1's, shape by shape, on the
+# final layout (on the placed design in CI)
+ifeq ($(CHANGE),fast)
+PINS_CHECKED ?= $(FINAL_DEF)
+PIN_SECTION = awk '/^PINS /{found=1} found && !/LAYER M[89] /{print} /^END PINS/{exit}'
+check-pins: $(PINS_CHECKED) $(PINS_DEF)
+	@mkdir -p $(BUILD)/pins
+	@$(PIN_SECTION) $(PINS_DEF) > $(BUILD)/pins/release.txt
+	@$(PIN_SECTION) $(PINS_CHECKED) > $(BUILD)/pins/checked.txt
+	@test -s $(BUILD)/pins/release.txt && test -s $(BUILD)/pins/checked.txt || { echo "check-pins: a DEF has no pins"; exit 1; }
+	@if diff $(BUILD)/pins/release.txt $(BUILD)/pins/checked.txt > $(BUILD)/pins/pins.diff; then \
+	    echo "check-pins: $(PINS_CHECKED) has release 1.1's $$(grep -c '^    - ' $(BUILD)/pins/release.txt) pins, shape by shape"; \
+	else \
+	    head -n 8 $(BUILD)/pins/pins.diff; echo "check-pins: FAIL, $(PINS_CHECKED) differs from release 1.1's pins"; exit 1; \
+	fi
+endif
+
+.PHONY: eco timing picture check-floorplan check-pins groute flow-check place-check check-clock views views-bad
 groute: $(call stage_def,groute)
