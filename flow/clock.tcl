@@ -517,9 +517,10 @@ proc clock_latest_arrival {pins scene} {
 }
 
 # The H-tree balances the taps' inputs only, and the trees below the taps
-# end up to 30 ps apart. Each tap takes as many buffers ahead of its tap
-# buffer as bring its latest sink nearest to the latest tap's, at about
-# 23 ps each (a BUFx4 ahead of the BUFx24 tap buffer at the slow corner).
+# end up to 50 ps apart. Each tap takes buffers ahead of its tap buffer,
+# about 23 ps each (a BUFx4 ahead of the BUFx24 tap buffer at the slow
+# corner), as long as its latest sink stays at most 6 ps past the latest
+# tap's, because a tap that overshoots sets the skew.
 proc clock_align_taps {block taps scene} {
   set step 23.0
   set sinks {}
@@ -535,7 +536,7 @@ proc clock_align_taps {block taps scene} {
   set added 0
   foreach tap $taps {
     set name [dict get $tap name]
-    set count [expr {int(floor(($target - [dict get $latest $name]) / $step + 0.5))}]
+    set count [expr {int(floor(($target - [dict get $latest $name]) / $step + 0.25))}]
     set tap_buffer [$block findInst $name]
     lassign [$tap_buffer getLocation] x y
     for {set index 0} {$index < $count} {incr index} {

@@ -51,11 +51,16 @@ foreach tap $taps {
 }
 set buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set strong_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+# The speed grade aims the tap trees at a sharper edge (FLOW_CLOCK_TAP_SLEW,
+# ps), since one draw read 63.8 ps at a gate's clock pin under a tap.
 foreach {nets distance buffer_list} [list $branch_nets 60 $strong_buffers $gated_nets 0 $buffers \
     [list [$test_clock getName]] 40 $buffers $tap_nets 0 $buffers] {
   set options {}
   if {$distance > 0} {
     set options [list -distance_between_buffers $distance]
+  }
+  if {$nets eq $tap_nets && [info exists ::env(FLOW_CLOCK_TAP_SLEW)]} {
+    lappend options -max_slew $::env(FLOW_CLOCK_TAP_SLEW)
   }
   clock_tree_synthesis \
     -clk_nets $nets \

@@ -16,7 +16,14 @@ set block [ord::get_db_block]
 set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 set spine_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
-set spine_blockage [create_blockage -region [list 130.0 [expr {$spine_y - 5.0}] 212.0 [expr {$spine_y + 5.0}]] \
+# The speed grade starts the band further west (FLOW_SPINE_FROM), under
+# the trunk's run along the middle band as well, where its draws left 1 to
+# 8 edges over capacity.
+set spine_from 130.0
+if {[info exists ::env(FLOW_SPINE_FROM)]} {
+  set spine_from $::env(FLOW_SPINE_FROM)
+}
+set spine_blockage [create_blockage -region [list $spine_from [expr {$spine_y - 5.0}] 212.0 [expr {$spine_y + 5.0}]] \
   -max_density 50]
 
 # a first placement gives the scan order
