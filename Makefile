@@ -38,9 +38,9 @@ SCAN_LENGTHS = 524,525
 # are split, since at 625 ps a slot gate that drove ten leaf buffers over
 # 54 x 25 um read 63 ps of slew (run fast1). The taps are aligned on their
 # latest sinks, since the trees below them ended up to 50 ps apart (63.2
-# ps of skew in run fast3), and their trees aim at 40 ps of slew, since
-# draw 1 read 63.8 ps at a gate's clock pin under a tap.
-CTS_SETTINGS = FLOW_CLOCK_GATE_SPAN=50 FLOW_CLOCK_ALIGN_TAPS=1 FLOW_CLOCK_TAP_SLEW=40
+# ps of skew in run fast3), and their trees aim at 30 ps of slew, since
+# at the default and at 40 ps draws read 63 ps at a gate's clock pin.
+CTS_SETTINGS = FLOW_CLOCK_GATE_SPAN=50 FLOW_CLOCK_ALIGN_TAPS=1 FLOW_CLOCK_TAP_SLEW=30
 # the placer's half-density band under the clock spine from the trunk's
 # turn into the middle band, not from 130 um, since draws 1 and 2 left 2
 # edges each over capacity there

@@ -52,7 +52,8 @@ foreach tap $taps {
 set buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set strong_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 # The speed grade aims the tap trees at a sharper edge (FLOW_CLOCK_TAP_SLEW,
-# ps), since one draw read 63.8 ps at a gate's clock pin under a tap.
+# ps), since at the default one draw read 63.8 ps and at 40 ps another 63.1
+# ps at a clock gate's clock pin.
 foreach {nets distance buffer_list} [list $branch_nets 60 $strong_buffers $gated_nets 0 $buffers \
     [list [$test_clock getName]] 40 $buffers $tap_nets 0 $buffers] {
   set options {}
