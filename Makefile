@@ -41,6 +41,9 @@ SCAN_LENGTHS = 524,525
 # ps of skew in run fast3), and their trees aim at 30 ps of slew, since
 # at the default and at 40 ps draws read 63 ps at a gate's clock pin.
 CTS_SETTINGS = FLOW_CLOCK_GATE_SPAN=50 FLOW_CLOCK_ALIGN_TAPS=1 FLOW_CLOCK_TAP_SLEW=30
+# M7 straps at twice the density: the VSS drop in the north band, the
+# farthest from the VSS bumps, read 2.42% against 2.4% (run fast15)
+FLOORPLAN_SETTINGS = FLOW_M7_PITCH=5.4
 # the placer's half-density band under the clock spine from the trunk's
 # turn into the middle band, not from 130 um, since draws 1 and 2 left 2
 # edges each over capacity there

@@ -8,7 +8,13 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
+# The speed grade halves the M7 pitch (FLOW_M7_PITCH), since at 1.6 GHz
+# the VSS drop in the north band, farthest from the VSS bumps, read 2.42%.
+set m7_pitch 10.8
+if {[info exists ::env(FLOW_M7_PITCH)]} {
+  set m7_pitch $::env(FLOW_M7_PITCH)
+}
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch $m7_pitch -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 6.0 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 6.0 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}

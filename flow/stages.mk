@@ -36,8 +36,8 @@ PINS_DEF = $(RELEASE)/floorplan/$(DESIGN).def
 $(PINS_DEF): force
 	$(MAKE) CHANGE= $@
 endif
-$(call stage_def,floorplan): $(SYNTH_NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) $(PINS_DEF)
-	$(call run_stage,floorplan,floorplan,FLOW_IN= FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_PINS_FROM=$(PINS_DEF))
+$(call stage_def,floorplan): $(SYNTH_NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) $(PINS_DEF) $(BUILD)/layout_settings.txt
+	$(call run_stage,floorplan,floorplan,FLOW_IN= FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_PINS_FROM=$(PINS_DEF) $(FLOORPLAN_SETTINGS))
 
 $(call stage_def,place) $(PLACE_NETLIST) &: $(call stage_def,floorplan) flow/place.tcl flow/scan.tcl tools/tools.mk $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) $(BUILD)/layout_settings.txt
 	$(call run_stage,place,place,FLOW_IN=$< FLOW_OUT_NETLIST=$(PLACE_NETLIST) FLOW_PLACER_DRAW="$(PLACER_DRAW)" $(PLACE_SETTINGS))
@@ -88,7 +88,7 @@ $(FINAL_DEF) $(FINAL_NETLIST) &: $(call stage_def,eco) flow/stop_final.tcl $(FLO
 endif
 
 # the level's layout settings, rewritten only when they change
-LAYOUT_SETTINGS = PLACER_DRAW=$(PLACER_DRAW) $(PLACE_SETTINGS) $(CTS_SETTINGS)
+LAYOUT_SETTINGS = PLACER_DRAW=$(PLACER_DRAW) $(FLOORPLAN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS)
 $(BUILD)/layout_settings.txt: force
 	@mkdir -p $(@D)
 	@echo "$(LAYOUT_SETTINGS)" | cmp -s - $@ || echo "$(LAYOUT_SETTINGS)" > $@
