@@ -5,9 +5,10 @@ The plan was read against the requirements with concrete cases worked
 through it. Each fault below was shown with a failing case, and the plan
 was changed as the table says. A second reading of the plan gave the cases
 S1 to S5, and the reading of the stop-flag change (release 1.2) the cases
-L1 to L4. L5 and L6 were met while the change's ECO stage was built. The last column names the bench run
-(``+test=NAME``) or the flow run that covers the case, and says where the
-cover is still missing.
+L1 to L4. L5 and L6 were met while the change's ECO stage was built. The
+reading of the 1.6 GHz speed grade (release 2.0) gave the cases D1 to D5.
+The last column names the bench run (``+test=NAME``) or the flow run that
+covers the case, and says where the cover is still missing.
 
 .. list-table::
    :header-rows: 1
@@ -222,4 +223,64 @@ cover is still missing.
      - The ECO's output nets take the suffix ``_net``.
      - sign-off's rtl and structure checks read the final netlist, run
        ``rel8``
-
+   * - D1
+     - A seventh result stage for 625 ps. The locked bench fixes the
+       latency (its ``stop`` run checks ``ACCEPT_TO_EXIT`` = 15 cycles
+       from acceptance), so the bench, the gate-level simulation and the
+       mutants would fail.
+     - high
+     - The speed grade keeps release 1.2's cycle behaviour. Speed comes
+       from layout and from restructuring inside the stages, of which
+       none was needed.
+     - sign-off's bench, gatesim and mutants checks of ``halley_fast``:
+       bench 16 of 16 items (all 12 runs), gatesim 24 of 24, mutants
+       93.3% (28 of 30) and control mutants 100%, coverage 100% of lines
+       and branches, run ``fast16``
+   * - D2
+     - Release 1.1 derived from a newer tree loses its bit-for-bit
+       rebuild: reversing ``eco/stop.patch`` on RTL with timing fixes
+       fails or applies with fuzz.
+     - high
+     - ``rtl/`` and ``model/`` stay release 1.1's and release 1.2 is a
+       patched copy. Release 1.1's bench is the change's bench part
+       (``eco/stop_bench.patch``) reversed on a copy of the locked
+       ``tb/``.
+     - every build of release 1.1 or 1.2 compares its final netlist
+       with the released MD5, and the release run ``rel11`` builds and
+       signs off both from a clean checkout of e978c4c (outcome in the
+       README)
+   * - D3
+     - Port budgets scaled with the period are too kind. The neighbours'
+       delays and the wires to the spread match memories do not shrink
+       with this block's clock, and scaled budgets would let the block
+       take 312 ps inside on the north edge, which with the real 340 ps
+       outside needs 652 ps of a 625 ps cycle.
+     - high
+     - The locked budgets stay 270, 340 and 300 ps. The north port
+       registers are placed and clocked for 285 ps inside.
+     - sign-off's sdc, slack and clocks checks of ``halley_fast``, worst
+       at the north input (+6.57 ps), run ``fast16``. The worst path of
+       each edge in the flow's extraction of the same final layout
+       (``make CHANGE=fast timing-study``): north input +12.10 ps, north
+       output +23.13, west input +71.15, west output +42.85, south output
+       +37.80 and south credit inputs +68.57 ps
+   * - D4
+     - The cell ceiling of 84,000, which sign-off allows 1.5 times, lets
+       a synthesis blow-up pass.
+     - low, kept
+     - No change in the lock. The run record gives the synthesized count
+       against the plan's 42,000, and a count more than 10% over it is
+       explained before the flow goes on.
+     - size figure of each sign-off run of ``halley_fast``: 40,106 logic
+       cells, 4.5% under, run ``fast16``
+   * - D5
+     - The port-register window tightens to 31.25 ps, and release 1.1's
+       runs read 24.1 to 35.5 ps across placer draws.
+     - medium
+     - The port registers' clocking is designed to sit near the mean
+       arrival, and a margin record is kept at other placer draws.
+     - sign-off's window 15.6, 18.7 and 19.5 ps of 31.25 at draws 3
+       (run ``fast16``), 1 and 2, with hold, setup, skew and insertion
+       met at each. Global-route overflow misses at all three draws and
+       the clock-pin slew at draw 2 (run record Speed grade at 1.6 GHz,
+       section Margin over placer draws)

@@ -5,9 +5,11 @@ Halley-NTR is hardened once and placed 80 times, as every stage of four
 pipes of 20 stages. Chip integration places, connects, clocks and tests
 the copies from the hand-off views and the figures on this page, and does
 not run the block's flow again. Ports and behaviour are given in the
-interface page and the structure in the specification.
+interface page and the structure in the specification. The notes cover
+release 1.2 and its 1.6 GHz speed grade (release 2.0), and a chip can take
+either grade.
 
-The figures are those of release 1.2 (release note ``doc/release.rst``).
+The figures are those of release 1.2 (Releases, section Release 1.2).
 They come from run ``rel8``, which built release 1.1 and release 1.2's
 ECO on it from a clean checkout of commit d24170a, and ran every own check
 and the sign-off command of both with ``--record`` (release 1.2's final
@@ -15,7 +17,12 @@ netlist MD5 ``b64b74c239c3169d41276f2f93c6a412``). Sign-off figures are
 those of the sign-off report of ``halley_stop`` in ``rel8``, and the clock
 and scan figures come from the project's own checks in ``rel8``. Each
 table names the run beside its figures, and a new whole sign-off run
-replaces them there.
+replaces them there. The speed grade's figures come from run ``fast16``
+(``make CHANGE=fast signoff-config`` with ``--record`` on commit 2fa1fea,
+final netlist MD5 ``181245a5c6f0c9318fe772cd2f1e0ff0``), whose layout is
+the one handed off as release 2.0. They stand in tables of their own
+under Timing, Clock, Power and Scan. The release run is named in the
+release notes.
 
 Release 1.2 differs from release 1.1 in two points that the chip sees.
 Bit 63 of the action word is the stop flag: a context whose winning
@@ -26,13 +33,103 @@ pins, outline, clocks, budgets and the power grid are those of release
 1.1, and so is the placement of every cell of release 1.1. Release 1.1's
 views are still built by ``make views``.
 
+Speed grade
+-----------
+
+The speed grade runs release 1.2's RTL on a 625 ps ``clk`` in func and
+mbist. At its ports it behaves as release 1.2 cycle for cycle, with the
+same ports, registers, configuration, BIST, IDCODE (``0x24854001``) and
+latency: a context leaves 10 cycles after its issue cycle and 15 after
+its acceptance. Both grades return the same IDCODE, so the TAP does not
+tell them apart. Shift stays at 5 ns and ``tck`` at 20 ns. The speed grade
+is laid out in full from its own netlist, in release 1.2's outline, with
+release 1.2's pins and bump pattern. A chip can therefore place and
+connect a copy of either grade at the same site. Inside the block its M7
+power straps are twice as dense as release 1.2's (Power). The two grades
+compare as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Item
+     - Release 1.2
+     - Speed grade
+     - Section
+   * - ``clk`` period, func and mbist
+     - 680 ps
+     - 625 ps
+     - Clock
+   * - port-register window
+     - 34 ps
+     - 31.25 ps
+     - Clock
+   * - scan port budget, func and mbist
+     - 136 ps
+     - 125 ps
+     - Timing
+   * - other port budgets
+     - 270, 340 and 300 ps
+     - the same
+     - Timing
+   * - SRAM power, 256x64 and 256x32
+     - 2.0 and 1.2 mW
+     - 2.18 and 1.31 mW
+     - Power
+   * - pins, pin order and layers
+     - release 1.1's
+     - release 1.1's
+     - Placement
+   * - scan chains
+     - 24 of 524 or 525 flops
+     - 24 of 524 or 525 flops, in another order
+     - Scan
+   * - BIST run
+     - 12.19 us
+     - 11.21 us
+     - Memory BIST
+
+The port budgets are those of release 1.2 in picoseconds and are not
+scaled with the period, because the neighbouring stages' delays and the
+wires to the match memories do not shrink with this block's clock. The
+block's own share of each port path is therefore 55 ps smaller
+(specification, Speed grade).
+
 Hand-off views
 --------------
 
-``make CHANGE=stop views`` writes release 1.2's views into
-``build/halley_stop/views`` from its final layout. One set serves all 80
-copies. The final netlist and GDS of release 1.2 are also committed in
-``handoff/release-1.2``.
+Each grade has its own views, written from its own final layout under
+the same file names. One set serves all 80 copies of a grade. The pins are
+the same in both, but the views of the two grades must not be mixed,
+because their netlists, scan chains and timing differ. The final netlist
+and GDS of releases 1.2 and 2.0 are also committed, compressed, with their
+MD5s (Releases, sections Release 1.2 and Release 2.0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Release
+     - Views
+     - Folder
+     - Committed hand-off files
+   * - 1.2
+     - ``make CHANGE=stop views``
+     - ``build/halley_stop/views``
+     - ``handoff/release-1.2``, from ``make CHANGE=stop handoff``
+   * - 2.0 (speed grade)
+     - ``make CHANGE=fast views``
+     - ``build/halley_fast/views``
+     - ``handoff/release-2.0``, from ``make CHANGE=fast handoff``
+   * - 1.1
+     - ``make views``
+     - ``build/halley/views``
+     - none
+
+In a file name, ``slow`` and ``fast`` name the corner in either grade
+(``halley_fast.spef`` is the fast-corner parasitics of release 1.2 as well
+as of the speed grade). The speed grade's Liberty models and SDC files
+carry its 625 ps period.
 
 .. list-table::
    :header-rows: 1
@@ -202,7 +299,7 @@ SYMMETRY, so the chip's placer must be allowed a mirrored orientation
 explicitly. A mirrored copy also moves the M9 straps against the chip's
 bumps, which the IR figures do not cover (see Power).
 
-.. list-table:: Pins of the abstract in R0, layout of run ``rel5``, unchanged in release 1.2
+.. list-table:: Pins of the abstract in R0, layout of run ``rel5``, unchanged in releases 1.2 and 2.0
    :header-rows: 1
    :widths: 10 8 42 12 28
 
@@ -239,6 +336,11 @@ bumps, which the IR figures do not cover (see Power).
        to 2.1, 6 ``scan_in`` at y 136.6 to 136.8
 
 Signals use M1 to M7, and M8 and M9 carry only the block's power grid.
+
+The speed grade's floorplan copies release 1.1's pins, so the table holds
+for both grades. The own check ``make CHANGE=fast check-pins`` found the
+2,012 pins of its final layout equal to release 1.1's, shape by shape,
+in run ``fast16``.
 
 The previous stage abuts the west edge, where the context links and
 ``rst_n`` arrive. Two copies must not abut east edge to west edge. The
@@ -284,13 +386,16 @@ every output.
      - 300 ps
    * - ``scan_in*``, ``scan_en``, ``test_mode``, ``scan_out*``
      - ``clk``
-     - 136 ps in func and mbist, 1.0 ns in shift
+     - 136 ps in func and mbist (125 ps in the speed grade), 1.0 ns in
+       shift
      - as the inputs
    * - ``tms``, ``tdi``, ``tdo``, ``tdo_en``
      - ``tck``
      - 4 ns
      - 4 ns
 
+The speed grade keeps these budgets in picoseconds. Only the scan ports'
+budget in func and mbist, 20% of the period, follows its 625 ps period.
 ``rst_n`` and ``trst_n`` are bounded to one ``clk`` period and have no
 hold or removal check.
 
@@ -310,6 +415,31 @@ hold or removal check.
    * - hold, every mode, worst at the fast corner
      - +11.75 ps
      - ``rel8``
+
+.. list-table:: Slack of the speed grade
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Check
+     - Slack
+     - Run
+   * - setup, func and mbist, slow corner (625 ps), worst at the north
+       input ``slice_res_entry[251]``
+     - +6.57 ps
+     - ``fast16``
+   * - setup at the outputs, worst at the north output
+       ``slice_req_table[32]``
+     - +59.6 ps
+     - ``fast16``
+   * - setup, shift, slow corner (5 ns)
+     - +347.9 ps
+     - ``fast16``
+   * - hold, every mode, worst at the fast corner
+     - +12.69 ps
+     - ``fast16``
+   * - hold at the outputs
+     - +41.1 ps
+     - ``fast16``
 
 Clock
 -----
@@ -381,6 +511,65 @@ own ``clock_skew`` figure reads 54.0 ps (run ``rel8``; 54.7 ps in release
 corner. The 40 flops that release 1.2 adds each hang on the leaf net of
 their group's nearest register.
 
+The speed grade has the same limits on insertion delay, skew and
+clock-pin slew, and its port registers must lie within 31.25 ps of the
+mean arrival, 5% of its period. ``clk`` reaches 12,388 sinks in func and
+mbist, 10 lockup latches among them, and 12,633 in shift, with the TAP
+data-register branch and all 20 lockup latches. In shift the slow corner
+reads 354.8 ps of insertion and 41.7 ps of skew. ``tck`` reaches 260
+sinks in func and mbist, the other 10 lockup latches among them. The
+window figures are those of sign-off for ``clk`` in func. Sign-off's own
+``clock_skew`` reads 39.1 ps, its clock latency 311.3 ps at the slow
+corner and its clock slew 23.2 ps at the typical corner (run
+``fast16``).
+
+.. list-table:: Clock arrival of the speed grade, clock check (``make CHANGE=fast check-clock``) and sign-off's port-register window in run ``fast16``
+   :header-rows: 1
+   :widths: 18 18 18 11 17 18
+
+   * - Clock and corner
+     - Late arrivals
+     - Early arrivals
+     - Skew
+     - Worst slew at a tree pin
+     - Port-register window
+   * - ``clk``, slow (func, mbist)
+     - 313.1 to 354.9 ps
+     - 272.3 to 308.2 ps
+     - 41.8 ps
+     - 44.1 ps
+     - 15.6 ps
+   * - ``clk``, typical (func, mbist)
+     - 247.4 to 274.4 ps
+     - 215.0 to 237.6 ps
+     - 27.0 ps
+     - 34.4 ps
+     - 12.5 ps
+   * - ``clk``, fast (func, mbist)
+     - 212.8 to 234.0 ps
+     - 185.1 to 204.7 ps
+     - 21.2 ps
+     - 33.3 ps
+     - 10.8 ps
+   * - ``tck``, slow (func, mbist)
+     - 291.8 to 315.6 ps
+     - 248.3 to 277.1 ps
+     - 28.9 ps
+     - 30.0 ps
+     - 
+   * - ``tck``, typical (func, mbist)
+     - 218.0 to 244.5 ps
+     - 186.2 to 213.7 ps
+     - 27.5 ps
+     - 25.2 ps
+     - 
+   * - ``tck``, fast (func, mbist)
+     - 179.2 to 205.6 ps
+     - 153.6 to 179.8 ps
+     - 26.4 ps
+     - 23.9 ps
+     - 
+
 Power
 -----
 
@@ -437,6 +626,45 @@ chip's grid, bumps and package up to those points.
      - 2.54%
      - 0.46% (3.2 mV)
 
+The speed grade's figures below come from the same bench run at 625 ps,
+whose peak workload runs from 479.83 to 1231.03 ns, with the SRAMs
+counted at 2.18 and 1.31 mW, release 1.2's figures scaled with the clock
+frequency. Its drop on VSS is 2.399% at the peak workload, against the
+block's share of 2.4%. At 1.25 times the peak workload the block then
+takes the whole 3% of the specification on VSS, and the chip's grid,
+bumps and package have no drop left on VSS up to the feed points. The
+worst point is in the north band, at ``sram_clock_buffer_16`` (x 117.1,
+y 121.5 um).
+
+.. list-table:: Power and static IR drop of the speed grade, run ``fast16``
+   :header-rows: 1
+   :widths: 55 25 20
+
+   * - Figure
+     - Value
+     - Run
+   * - total, peak workload
+     - 123.85 mW
+     - ``fast16``
+   * - of it, booked to the SRAMs (estimate): 20 x 2.18 and 2 x 1.31 mW,
+       and 1.90 mW switching the nets that their read-data outputs drive
+     - 48.12 mW
+     - ``fast16``
+   * - of it, the clock network
+     - 28.39 mW
+     - ``fast16``
+   * - leakage, standard cells
+     - 0.178 mW
+     - ``fast16``
+   * - IR drop on VDD at the peak workload, at 1.25 times, and left for
+       the chip
+     - 1.83% (12.8 mV), 2.29%, 0.71% (5.0 mV)
+     - ``fast16``
+   * - IR drop on VSS at the peak workload, at 1.25 times, and left for
+       the chip
+     - 2.399% (16.8 mV), 3.0%, none
+     - ``fast16``
+
 Each rail's bumps lie on a 50 um grid, the VSS grid offset from the VDD
 grid by half a pitch in both directions, and each bump feeds the M9
 straps of its net under a 16 um pad (specification, Floorplan). The M8
@@ -444,9 +672,12 @@ and M9 straps are 1.6 um wide at a 6 um pitch. Sign-off fed the grid at
 the bumps below, which the sign-off configuration lists as feed points on
 the straps. The IR figures hold for this pattern only. A copy whose bumps
 land elsewhere over it, a mirrored copy among them, is not covered by
-them.
+them. The speed grade has the same bumps and M8 and M9 straps, with its
+M7 straps at a 5.4 um pitch in place of 10.8 um (specification, Speed
+grade). Its feed points, written from its own final grid to
+``signoff/bumps_fast.toml``, are the same.
 
-.. list-table:: Bumps over the block in R0, layout of run ``rel5``, unchanged in release 1.2
+.. list-table:: Bumps over the block in R0, layout of run ``rel5``, unchanged in releases 1.2 and 2.0
    :header-rows: 1
    :widths: 12 12 46 30
 
@@ -605,8 +836,9 @@ through the TAP as follows.
 
 A run takes 17,920 operations, one a cycle, and done follows 17,930
 cycles of ``clk`` after the synchronized run bit is first seen, which is
-12.19 us at 680 ps. The drain of the traffic before the run, the
-synchronizers of the run and done bits and the TAP scans come on top.
+12.19 us at 680 ps and 11.21 us in the speed grade at 625 ps. The drain
+of the traffic before the run, the synchronizers of the run and done bits
+and the TAP scans come on top.
 ``rst_n`` during a run starts it again after reset. ``trst_n`` stops it,
 and the links are free again within 8 cycles of ``clk``.
 
@@ -659,8 +891,32 @@ the core clock tree and the TAP data-register branch. The flop order of each cha
 
 The chains hold 12,589 flops and 26 lockup latches in all (23 ``DLLx1``,
 3 ``DLLx2``). Release 1.1's chains hold 522 or 523 flops, so a pattern set
-of release 1.1 does not fit release 1.2. The flops that
-are not scan flops are listed in the specification (Scan).
+of release 1.1 does not fit release 1.2. The flops that are not scan
+flops are listed in the specification (Scan).
+
+The speed grade's chains hold the same 12,589 flops, 524 or 525 to a
+chain, but they are stitched in its own placement order, with its own
+lockup latches. Its patterns must be made from its own
+``halley_scan.tsv``, and a pattern set of release 1.2 does not fit it.
+
+.. list-table:: Chains of the speed grade, scan description of the final netlist of run ``fast16``
+   :header-rows: 1
+   :widths: 16 14 36 34
+
+   * - Chains
+     - Flops each
+     - ``scan_out`` against ``scan_in``
+     - Lockup latches
+   * - 0 to 12
+     - 525
+     - inverted
+     - two on each of chains 1, 3, 5, 9 and 11
+   * - 13 to 23
+     - 524
+     - not inverted
+     - two on each of chains 13, 15, 17, 19 and 21
+
+The 20 lockup latches are all ``DLLx1``.
 
 Estimates
 ---------
@@ -669,9 +925,9 @@ The kit's SRAM views are abstracts with typical-only timing, so some
 figures rest on assumptions and are estimates.
 
 * SRAM power. Sign-off counts each SRAM at the specification's figure,
-  2.0 mW for a 256x64 action SRAM and 1.2 mW for a 256x32 table SRAM, in
-  place of a model of its own. The SRAM share and the total power above
-  are therefore estimates.
+  2.0 mW for a 256x64 action SRAM and 1.2 mW for a 256x32 table SRAM
+  (2.18 and 1.31 mW in the speed grade), in place of a model of its own.
+  The SRAM share and the total power above are therefore estimates.
 * IR drop. It rests on that power, and the SRAMs enter it as their LEF
   pins without an inner grid or current map.
 * SRAM timing. The SRAM Liberty is typical only, and sign-off uses it at

@@ -13,6 +13,14 @@ bit 63 of the action word is reserved (stored and read back, with no
 function), and the IDCODE is ``0x14854001`` (version 1). Ports, timing
 and latency are the same in both.
 
+The speed grade (release 2.0) has release 1.2's interface without a
+change. It runs release 1.2's RTL on a faster clock, and every behaviour
+on this page is counted in cycles of ``clk``, so it holds for both grades
+cycle for cycle. The ``clk`` period is 680 ps in release 1.2 and 625 ps in
+the speed grade (specification, sections Clocks and modes and Speed
+grade). The port budgets are given in the integration notes, section
+Timing.
+
 Clocks and cycles
 -----------------
 
@@ -172,8 +180,8 @@ Ports
 
 Every input but ``rst_n``, ``trst_n``, the test ports and ``tck`` must be
 stable around the rising edge of ``clk`` within the budgets of the
-specification's timing section. ``test_mode`` and ``scan_en`` must be low in
-functional operation.
+integration notes, section Timing. ``test_mode`` and ``scan_en`` must be
+low in functional operation.
 
 Context links
 -------------

@@ -1,6 +1,238 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 of Halley-NTR is the 1.6 GHz speed grade of release 1.2
+(level ``halley_fast``). It runs release 1.2's RTL on a 625 ps core clock
+in modes func and mbist, with shift at 5 ns and ``tck`` at 20 ns as
+before. Its function is release 1.2's cycle for cycle, with the same
+ports, registers, configuration, BIST, IDCODE (``0x24854001``) and
+latency, and release 1.2's bench in ``tb/`` judges it unchanged. It is not
+an ECO. Synthesis and layout run in full for 625 ps, in release 1.1's
+outline, macro placement and pins, so a chip can take either grade at the
+same site. The specification (section Speed grade) gives what differs,
+and the integration notes give the figures that the chip needs.
+
+Release 2.0 is built by ``make CHANGE=fast`` and signed off in the same
+``make signoff`` as releases 1.1 and 1.2. Release 2.0 is commit e978c4c,
+and its release run is ``rel11`` (``make signoff SIGNOFF_ARGS=--release``
+from a clean checkout of e978c4c). The outcome of ``rel11`` is given in
+the README.
+
+Its figures come from run ``fast16``, ``make CHANGE=fast signoff-config
+SIGNOFF_ARGS=--record`` on commit 2fa1fea, whose layout commit e978c4c
+hands off and whose records in ``runs/signoff.csv`` the release run
+compares its own figures with. In ``fast16`` every own check passed, and
+sign-off passed 28 checks and wrote its record. It failed only the
+rebuilt check, because the committed hand-off files were still those of
+an earlier layout. ``make CHANGE=fast handoff-commit`` replaced them with
+those of ``fast16`` in commit e978c4c.
+
+The final netlist and GDS of release 2.0 are committed in
+``handoff/release-2.0``, compressed, with their MD5s in ``MD5SUMS``
+(final netlist ``181245a5c6f0c9318fe772cd2f1e0ff0``, GDS without
+timestamps ``0300549c19cdd81d713caee52359c9cb``). Sign-off's rebuilt check
+compares them with the files of its own build.
+
+How release 2.0 is built
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make CHANGE=fast`` builds the speed grade in ``build/halley_fast`` from
+release 1.2's sources, a copy of ``rtl/``, ``model/`` and ``tb/`` with
+``eco/stop.patch`` applied (``build/halley_fast/src``). Its constraints
+are those of ``constraints/`` with ``set clk_period 625`` in ``func.sdc``
+and ``mbist.sdc``, which make writes to ``build/halley_fast/constraints``,
+so the two sets cannot drift apart. The flow scripts are release 1.1's,
+with the same placer draw, and the Makefile gives the speed grade the
+settings below. Releases 1.1 and 1.2 take none of them and keep their
+flow. The design description is ``eco/halley_fast.json``, and the
+sign-off configuration ``signoff/halley_fast.toml`` includes the locked
+limits ``signoff/halley_fast.limits.toml`` and the bump feed points
+``signoff/bumps_fast.toml``.
+
+.. list-table:: Settings of the speed grade
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Setting
+     - Effect
+   * - ``FLOW_PINS_FROM``, release 1.1's floorplan
+     - the floorplan copies release 1.1's pins, shape by shape
+   * - ``FLOW_M7_PITCH=5.4``
+     - M7 power straps at 5.4 um in place of 10.8 um
+   * - ``FLOW_SPINE_FROM=20``
+     - the placer's half-density band under the clock spine starts at
+       x 20 um in place of 130 um
+   * - ``FLOW_CLOCK_GATE_SPAN=50``
+     - a clock gate's registers under one tap are split into parts of at
+       most 50 um, each with a copy of the gate
+   * - ``FLOW_CLOCK_ALIGN_TAPS=1``
+     - ``BUFx4`` cells ahead of each tap buffer align the taps' latest
+       registers, to at most 6 ps past the latest
+   * - ``FLOW_CLOCK_TAP_SLEW=30``
+     - the trees below the taps aim at 30 ps of slew
+   * - ``ECO = flow/eco_fast.tcl``
+     - the ECO on the routed database reads the extracted routed wires,
+       repairs hold with 5 ps of margin and then setup with 12 ps of
+       margin, a few cells at a time
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Command
+     - Result
+   * - ``make CHANGE=fast final``
+     - synthesis and layout of the speed grade in ``build/halley_fast``
+   * - ``make CHANGE=fast views``
+     - its hand-off views in ``build/halley_fast/views``
+   * - ``make CHANGE=fast handoff``, ``make CHANGE=fast handoff-commit``
+     - the final netlist and GDS, compressed, with their MD5s, in
+       ``build/halley_fast/handoff``, and a copy of them in
+       ``handoff/release-2.0``
+   * - ``make CHANGE=fast check-pins``
+     - the pins of the final layout against release 1.1's, shape by shape
+   * - ``make CHANGE=fast timing-study``
+     - release 1.2's final layout, or ``STUDY_DEF``, timed by path group
+       at 625 ps
+   * - ``make CHANGE=fast margin DRAW=N``
+     - the speed grade laid out at placer draw ``N`` in
+       ``build/fast_drawN`` and judged by the flow check, the clock check
+       and sign-off's clocks check
+   * - ``make CHANGE=fast signoff-config``
+     - every own check and the sign-off command of the speed grade alone
+   * - ``make signoff``
+     - releases 1.1, 1.2 and 2.0, each with every own check and the
+       sign-off command (``halley``, ``halley_stop`` and ``halley_fast``)
+
+Targets of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure is from run ``fast16``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 22 42
+
+   * - Target
+     - Limit
+     - Measured
+   * - clock, func and mbist, slow corner
+     - 625 ps
+     - +6.57 ps setup slack
+   * - scan shift on ``clk``
+     - 5 ns
+     - +347.9 ps setup slack
+   * - hold, every mode and corner
+     - 8 ps uncertainty
+     - +12.69 ps (fast corner)
+   * - clock insertion delay
+     - 380 ps
+     - 354.9 ps (own check, slow corner), 311.3 ps latency (sign-off,
+       slow corner)
+   * - clock skew
+     - 60 ps
+     - 41.8 ps (own check), 39.1 ps (sign-off)
+   * - clock-pin slew
+     - 60 ps
+     - 44.1 ps slow (own check), 23.2 ps typical (sign-off)
+   * - port-register window
+     - 31.25 ps
+     - 15.6 ps slow, 12.5 ps typical, 10.8 ps fast
+   * - pins
+     - release 1.1's
+     - 2,012 pins equal, shape by shape (own check)
+   * - DRC, LVS
+     - none
+     - router 0, kit deck 0, LVS pass
+   * - static IR drop at the peak workload
+     - 2.4 %
+     - 1.83 % VDD, 2.399 % VSS (estimate)
+   * - power at the workload
+     - 
+     - 123.85 mW (estimate)
+   * - utilization
+     - 63 %, within one point
+     - 63.69 %
+   * - cells
+     - 84,000
+     - 40,106 logic cells (40,132 synthesized, 52,445 placed)
+   * - scan chains
+     - 24, within one flop
+     - 24 of 524 or 525 flops, 20 lockup latches
+   * - bench, coverage, mutants
+     - every run, 90 %, 85 % and 70 %
+     - 16 of 16 items (all 12 runs), 100 % of lines and branches, 93.3 %
+       and 100 %
+   * - gate-level simulation
+     - every run on both netlists
+     - 24 of 24
+
+Open in release 2.0
+~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's pending list ``tb/pending`` holds one row for the
+speed grade, ``halley_fast.margin_overflow``. Global routing left 1, 3
+and 3 gcell edges over capacity at placer draws 3 (the flow's, run
+``fast16``), 1 and 2 (runs ``draw1`` and ``draw2``), at SRAM channels,
+against a limit of 0 at every draw (run record Speed grade at 1.6 GHz,
+section Margin over placer draws). The router finished each draw with no
+violation. Three further points stay open:
+
+* At placer draw 2 the clock check reads 63.7 ps of clock-pin slew at the
+  root buffer of the TAP data-register branch (``clkbuf_0__14050_/A``, on
+  the clock mux's output net), against 60 ps. The flow's draw reads
+  44.1 ps.
+* The drop on VSS, 2.399% at the peak workload, leaves 0.001% of the
+  block's 2.4%. At 1.25 times the peak workload the block takes the whole
+  3%, and the chip has no room left on VSS (integration notes, Power).
+  The figure is an estimate on the SRAMs' abstract views.
+* Two mutants survive (28 of 30 caught, 93.3% against the bar of 85%):
+  the ingress table-word clock gate's enable held at 1, as in release
+  1.1, and ``gen_slot[1].table_q[25]`` of the ingress front end held at
+  1, which is bit 1 of slice 6's logical table number for a context held
+  in skid slot 1. The bench is locked, and both stand as weaknesses of
+  the bench.
+
+Rebuilding releases 1.1 and 1.2
+-------------------------------
+
+``rtl/`` and ``model/`` hold release 1.1's RTL and reference model, and
+``tb/`` holds release 1.2's bench. The stop-flag change is kept as two
+patches, ``eco/stop.patch`` for the RTL and the model and
+``eco/stop_bench.patch`` for the bench. Release 1.2's sources are a copy
+of ``rtl/``, ``model/`` and ``tb/`` with ``eco/stop.patch`` applied, in
+``build/halley_stop/src``. Release 1.1 is built from ``rtl/`` in place,
+and its bench is a copy of ``tb/`` with ``eco/stop_bench.patch``
+reversed, which make writes to ``build/halley/src``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Command
+     - Result
+   * - ``make final``
+     - release 1.1's layout in ``build/halley``, final netlist MD5
+       ``c4709b55dd9aeef878206ebf05a02a27``
+   * - ``make CHANGE=stop final``
+     - release 1.1's final layout where it is missing, then release 1.2's
+       ECO in ``build/halley_stop``, final netlist MD5
+       ``b64b74c239c3169d41276f2f93c6a412``
+   * - ``make views``, ``make CHANGE=stop views``
+     - the hand-off views of release 1.1 and of release 1.2
+   * - ``make CHANGE= signoff-config``, ``make CHANGE=stop signoff-config``
+     - every own check and the sign-off command of one release alone
+
+Each build of release 1.1 or 1.2 compares its final netlist with the
+released MD5 and stops with an error where they differ. Runs ``rel8`` to
+``rel10`` built both to these MD5s before the patch was split. Release
+1.2's ECO stage also stops when its record of removed cells and new clock
+sinks differs from the committed ``signoff/halley_stop_frozen.toml``.
+Release 1.1's IDCODE is ``0x14854001`` and its bit 63 has no function.
+
 Release 1.2
 -----------
 
@@ -22,18 +254,21 @@ PASS`` from ``signoff run signoff/halley.toml --release`` and ``signoff
 run signoff/halley_stop.toml --release``. The figures come from run
 ``rel8`` (``make signoff`` with ``--record`` from a clean checkout of
 commit d24170a), whose records in ``runs/signoff.csv`` the release run
-compared its own figures with. The ECO is recorded in
-``runs/stop_eco.rst``.
+compared its own figures with. The ECO is recorded in the run record
+Stop-flag ECO (release 1.2).
 
 How release 1.2 is built
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The RTL, constraints and flow scripts of release 1.1 stay as they are.
-The change to the RTL, the model and the bench is ``eco/stop.patch``,
-which ``make CHANGE=stop`` applies to a copy in ``build/halley_stop/src``.
+At commit 895a5b7 the change to the RTL, the model and the bench was one
+patch, ``eco/stop.patch``, which ``make CHANGE=stop`` applied to a copy in
+``build/halley_stop/src``, and the ECO stage wrote the frozen table
+(``signoff/halley_stop_frozen.toml``). Since then the patch has been split
+and the frozen table is a committed input (section Rebuilding releases
+1.1 and 1.2).
 Its design description is ``eco/halley_stop.json`` and its sign-off
-configuration ``signoff/halley_stop.toml``, whose frozen table
-(``signoff/halley_stop_frozen.toml``) the ECO stage writes.
+configuration ``signoff/halley_stop.toml``.
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +288,8 @@ configuration ``signoff/halley_stop.toml``, whose frozen table
      - the stop run of the patched bench on release 1.1's RTL, which must
        fail
    * - ``make signoff``
-     - both releases, each with every own check and the sign-off command
+     - both releases, each with every own check and the sign-off command,
+       and in the present tree also release 2.0
 
 The final netlist and GDS of release 1.2 are committed in
 ``handoff/release-1.2``, compressed, with their MD5s in ``MD5SUMS`` (final
@@ -61,7 +297,7 @@ netlist ``b64b74c239c3169d41276f2f93c6a412``, GDS without timestamps
 ``5554d73348f1cd6bdaf3e3165f19712a``). Sign-off's rebuilt check compares
 them with the files of its own build, and passed in runs ``rel9`` and ``rel10``. In run
 ``rel8`` make had not built the files, and the check failed for that
-reason (``runs/stop_eco.rst``).
+reason (run record Stop-flag ECO (release 1.2)).
 
 Targets of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -125,21 +361,12 @@ The limits are those of release 1.1. Every figure is from run ``rel8``.
        cell removed, resized or moved
      - 331, 627, 0
 
-Rebuilding release 1.1
-~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.1 is built from the same checkout without ``CHANGE``: ``make
-final`` gives its layout in ``build/halley`` with the final netlist MD5
-``c4709b55dd9aeef878206ebf05a02a27`` (runs ``rel8`` to ``rel10``), ``make
-views`` its views, and ``make CHANGE= signoff-config`` its own checks and
-sign-off alone. Its IDCODE is ``0x14854001`` and bit 63 has no function.
-
 Open in release 1.2
 ~~~~~~~~~~~~~~~~~~~
 
 The sign-off command's pending list is empty. The points left open in
-release 1.1 stand (below), and ``runs/stop_eco.rst`` lists what the
-change's checks do not cover.
+release 1.1 stand (below), and the run record Stop-flag ECO (release 1.2)
+lists what the change's checks do not cover.
 
 Release 1.1
 -----------
@@ -152,7 +379,8 @@ signoff/halley.toml --release``. The layout of ``rel6`` is bit for bit
 that of run ``rel5`` (commit 950d4fa, final netlist MD5
 ``c4709b55dd9aeef878206ebf05a02a27``), whose sign-off run with
 ``--record`` wrote ``runs/signoff.csv``; the release run compared its
-figures with that record. The runs are recorded in ``runs/closure.rst``.
+figures with that record. The runs are recorded in the run record Closure
+after the sign-off reading.
 
 Against release 1.0 (commit ddff899) the RTL, constraints and outline are
 unchanged. The power grid joins the rails to the M5 straps through M3
@@ -173,10 +401,9 @@ What release 1.1 holds
   ``make final`` writes the layout, and ``make views`` the abstract,
   netlist, SPEF at both corners, GDS, a Liberty model for each mode at the
   slow and fast corners, a standalone SDC for each mode and the scan
-  description. The integration notes (``doc/integration.rst``) say how
-  the chip uses each.
-* The test and BIST simulation results of the README, with the record
-  ``runs/netlist_sim.rst``.
+  description. The integration notes say how the chip uses each.
+* The test and BIST simulation results of the README, with the run record
+  Netlist simulation of the routed design.
 
 Targets of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -296,4 +523,4 @@ outside it:
 * One mutant survives (the ingress table-word clock gate's enable held at
   1), which no output shows; 29 of 30 against the bar of 26.
 
-Both are described in ``runs/closure.rst``.
+Both are described in the run record Closure after the sign-off reading.

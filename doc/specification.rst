@@ -13,7 +13,8 @@ the action word is stored and read back with no function, and the slices
 have no ``r3_stop`` and ``r4_stop``) and its IDCODE is ``0x14854001``
 (version 1). The ports, pipeline and layout are otherwise those of
 release 1.1, whose final layout release 1.2 changes by an ECO (see the
-release notes).
+release notes). The speed grade (release 2.0) has the same structure and
+runs at 1.6 GHz (625 ps). Section Speed grade gives what differs.
 
 Parameters
 ----------
@@ -168,7 +169,8 @@ Clocks and modes
      - Period
      - Reaches
    * - ``clk``
-     - 680 ps (``func``, ``mbist``), 5 ns (``shift``)
+     - 680 ps (``func``, ``mbist``; 625 ps in the speed grade), 5 ns
+       (``shift``)
      - every core register and SRAM, and in ``test_mode`` the TAP data
        registers
    * - ``tck``
@@ -360,6 +362,140 @@ column, so that the stacks' pads on M4 leave horizontal tracks free.
 Each rail's bumps lie on a 50 um grid, the VSS grid offset from the VDD
 grid by half a pitch in both directions, and each bump feeds the M9
 straps under a 16 um pad.
+
+Speed grade
+-----------
+
+The speed grade (release 2.0, level ``halley_fast``) is release 1.2 on a
+625 ps core clock in modes ``func`` and ``mbist``. It is built from
+release 1.2's RTL without a change, so its ports, registers,
+configuration, BIST and cycle behaviour are those of release 1.2. The
+result path keeps its 6 stages, and a context leaves 10 cycles after its
+issue cycle and 15 after its acceptance. Shift stays at 5 ns and ``tck``
+at 20 ns, and BIST runs at the ``clk`` rate, 625 ps. The outline, the
+macro placement, the pins and the bumps are those of release 1.2, and a
+chip can place a copy of either grade at the same site.
+
+.. list-table:: Speed grade against release 1.2
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Item
+     - Release 1.2
+     - Speed grade
+   * - ``clk`` period, ``func`` and ``mbist``
+     - 680 ps
+     - 625 ps
+   * - port-register window, 5% of the period
+     - 34 ps
+     - 31.25 ps
+   * - scan port budget in ``func`` and ``mbist``, 20% of the period
+     - 136 ps
+     - 125 ps
+   * - SRAM power, 256x64 and 256x32
+     - 2.0 and 1.2 mW
+     - 2.18 and 1.31 mW
+   * - pins, pin order and layers
+     - release 1.1's
+     - release 1.1's
+   * - M7 power strap pitch
+     - 10.8 um
+     - 5.4 um
+   * - clock gate copies
+     - one for each tap
+     - one for each tap and part of at most 50 um
+   * - delay buffers ahead of the tap buffers
+     - none
+     - as many as align the taps' latest registers
+   * - slew aim of the trees below the taps
+     - the tree builder's default
+     - 30 ps
+   * - half-density band of the placer under the clock spine
+     - from x 130 um
+     - from x 20 um
+
+The port-register window bounds the clock arrival at every register on a
+port against the mean arrival at the block's registers, from which the
+port budgets count. The SRAM power figures are scaled with the clock
+frequency (680/625).
+
+The port budgets are not scaled. The neighbouring stages' delays and the
+wires to the match memories do not shrink with this block's clock, so
+each edge keeps its budget outside the block in picoseconds, and the
+block's share is the period less that budget. Budgets scaled with the
+period would leave 312 ps outside on the north edge, and the block could
+then take 312 ps inside, which with the real 340 ps outside needs 652 ps
+of a 625 ps cycle.
+
+.. list-table:: Share of a port path inside the block
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Ports
+     - Outside
+     - Inside at 680 ps
+     - Inside at 625 ps
+   * - ``in_*`` (west), in and out
+     - 270 ps
+     - 410 ps
+     - 355 ps
+   * - ``slice_*`` (north), in and out
+     - 340 ps
+     - 340 ps
+     - 285 ps
+   * - ``out_*`` (south)
+     - 300 ps
+     - 380 ps
+     - 325 ps
+
+The setup uncertainty (20 ps) and the port register's clock offset from
+the mean arrival come out of the inside share. The north edge is the
+tightest, and its port registers are placed and clocked for 285 ps.
+
+The speed grade's RTL is frozen with release 1.2's: ``rtl/`` at commit
+db62142 with ``eco/stop.patch`` as split in commit b177cca, and
+``SLICES`` = 20. It is synthesized and laid out in full for 625 ps by the
+flow of release 1.1 with the settings below, in the unchanged outline
+(275.94 x 137.97 um), with the same macro placement and placer draw. A
+goal on ``die_area_um2`` in ``signoff/halley_fast.toml`` (38,000 to
+38,100 um2) fails sign-off if the outline moves. In place of placing the
+pins from the netlist, the floorplan copies release 1.1's pins from that
+release's floorplan, shape by shape (setting ``FLOW_PINS_FROM``), and
+``make CHANGE=fast check-pins`` compares the pins of the final layout
+with release 1.1's. A later change to the speed grade's RTL needs a
+reason from a report, a review or a failing test, and goes into a patch
+of its own after ``eco/stop.patch``.
+
+The clock tree has the structure given under Clock structure, with three
+further rules (``CTS_SETTINGS`` in the Makefile):
+
+* Where the registers of one clock gate under one tap spread wider than
+  50 um (half perimeter of their bounding box), the clock-tree stage
+  splits them into parts no wider than that, each with its own copy of
+  the gate on the same enable (``FLOW_CLOCK_GATE_SPAN=50``). The copies
+  share the enable, and each group still loads at the edges given under
+  Clock gating. At 625 ps a skid-slot gate that drove ten leaf buffers
+  over 54 x 25 um read 63 ps of clock slew at the slow corner (run
+  ``fast1``), against 60 ps.
+* The H-tree balances the inputs of the taps, not their latest registers.
+  Each tap takes ``BUFx4`` cells ahead of its tap buffer, about 23 ps each
+  at the slow corner, until its latest register comes near the latest
+  register of the latest tap, and at most 6 ps past it
+  (``FLOW_CLOCK_ALIGN_TAPS=1``). The taps are aligned before the TAP
+  data-register branch and the lockup latches are placed, and those
+  follow the registers' mean arrival.
+* The trees below the taps are built for 30 ps of slew
+  (``FLOW_CLOCK_TAP_SLEW=30``).
+
+Two layout settings differ as well. The placer holds the cells within
+5 um of the core's middle line at half density from x 20 um to 212 um
+(``FLOW_SPINE_FROM=20``), which takes in the clock trunk's run along the
+middle band. Release 1.1's flow starts the band at x 130 um. The M7 power
+straps are at a 5.4 um pitch in place of 10.8 um (``FLOW_M7_PITCH=5.4``).
+With release 1.2's grid the VSS drop in the north band, the part of the
+die farthest from the VSS bumps, read 2.42% against 2.4% at 1.6 GHz (run
+``fast15``). The other layers of the grid and the bumps are release
+1.2's.
 
 Resets
 ------

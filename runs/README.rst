@@ -253,6 +253,51 @@ standard-cell area without fill, taps or macros.
      - 8
      - 0
      - 8,657
+   * - fast3 to fast14, try12, try30, ch1, sl1, v1, v3
+     - working copies between a16545f and 60e7831, one change each
+     - routed, own clock check (``speed_grade.rst``, Closure)
+     - -4.08 to +16.42 (flow)
+     - 
+     - +4.10 to +14.47 (flow)
+     - 0 to 24
+     - 0
+     - 
+   * - fast9, fast11
+     - working copies of 04ef850 with ECO margins 3 and 8 ps
+     - whole sign-off, SIGNOFF FAIL (slack)
+     - -0.76, -0.80
+     - 
+     - +13.7
+     - 0
+     - 0
+     - 
+   * - fast15
+     - 60e7831
+     - whole sign-off, stopped after ir failed (VSS 2.42%)
+     - 
+     - 
+     - 
+     - 0
+     - 0
+     - 
+   * - fast16
+     - 2fa1fea
+     - whole sign-off with ``--record``, 28 passed, rebuilt failed against older hand-off files
+     - +6.57
+     - 0
+     - +12.69
+     - 1
+     - 0
+     - 8,760
+   * - draw1, draw2
+     - 2fa1fea, placer seeds 1 and 2
+     - routed, own checks, sign-off clocks (``speed_grade.rst``, Margin)
+     - +10.54, +12.14 (flow)
+     - 
+     - +13.35, +12.86 (flow)
+     - 3, 3
+     - 0
+     - 
 
 Runs ``lock1`` to ``lock3`` and ``est1`` checked single points of the
 stop-flag change and are described in ``stop_eco.rst``. The rows of

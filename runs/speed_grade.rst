@@ -141,5 +141,255 @@ Misses by class:
 The IR drop on VSS, 2.37% against 2.4%, passes with little room, and its
 worst point is at the north band above slice 6.
 
+Closure
+-------
+
+Each run below is ``make CHANGE=fast final`` on the flow of its row,
+judged by the own checks and, where named, by sign-off. Slack in the
+table is the flow's own extraction after the ECO stage unless the row
+says sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - Run
+     - Change
+     - Result
+   * - ``fast1``
+     - release 1.1's flow
+     - slew 63.4 ps, pins moved up to 35.3 um (1,904 of 2,010)
+   * - ``fast3``
+     - pins copied from release 1.1's floorplan; a gate's registers
+       under one tap split into parts of at most 50 um
+     - slew 54.7 ps, skew 63.2 ps (fails), overflow 2
+   * - ``fast5``
+     - taps aligned on their latest sinks after the lockup latches
+     - skew 53.7 ps in func but 70.5 ps in shift: the TAP data-register
+       branch had been aligned before the taps moved, and the lockup
+       latches set the target
+   * - ``fast6``
+     - taps aligned first, lockup latches left out
+     - skew 55.6 ps, insertion 365.6 ps, overflow 0, setup -4.08 ps after
+       the hold ECO on global-route estimates
+   * - ``fast7``
+     - ECO with a full setup repair after the hold repair
+     - 10,148 nets routed again, setup +0.17 ps, hold +4.10 ps
+   * - ``fast8``
+     - ECO setup repair a few cells at a time
+     - setup -1.38 ps
+   * - ``fast9``
+     - ECO on the extracted routed wires, setup margin 3 ps
+     - flow +2.88 ps; sign-off -0.76 ps at ``slice_res_entry[67]``, 5
+       endpoints, every other check passed
+   * - ``try12``, ``try30``
+     - north input registers held in a band under their pins, 12 or 30
+       um deep
+     - overflow 24 in both; dropped
+   * - ``fast11``
+     - setup margin 8 ps
+     - sign-off -0.80 ps at the same input, 1 endpoint
+   * - ``ch1``
+     - 60% density beside every SRAM pin edge, draw 1
+     - overflow 20; dropped
+   * - ``fast12``
+     - placer's band under the clock spine from 20 um, ECO setup margin
+       12 ps, tap alignment stopped 6 ps past the target
+     - utilization 64.12%, over the floorplan check's 64%: the ECO's 10 ps
+       of hold margin on extracted wires added 1,092 buffers
+   * - ``fast_e``
+     - ``fast12`` with 5 ps of ECO hold margin
+     - 98 hold buffers, utilization 63.92%; sign-off slack check setup
+       +14.2 ps, hold +11.8 ps
+   * - ``sl1``
+     - tap trees aimed at 40 ps of slew, draw 1
+     - slew 47.9 ps (63.8 ps before), skew 51.3 ps
+   * - ``fast13``
+     - the flow as committed in d1e2cc5
+     - slew 63.1 ps at a clock gate's clock pin under tap 6, driven by a
+       BUFx4 leaf buffer with two other gates
+   * - ``fast14``
+     - BUFx12 ahead of every clock gate
+     - slew 52.8 ps, skew 65.6 ps: the gated branches came early; dropped
+   * - ``v1``, ``v3``
+     - tap trees without BUFx4 (``v1``), or aimed at 30 ps (``v3``)
+     - ``v1`` skew 67.0 ps, dropped; ``v3`` skew 54.5 ps, slew 45.4 ps,
+       insertion 354.7 ps, overflow 0
+   * - ``fast15``
+     - ``v3`` as committed in 60e7831, whole sign-off
+     - every check but ir passed; VSS drop 2.42% at an SRAM clock buffer
+       in the north band (VDD 1.83%)
+   * - ``fast16``
+     - M7 straps at 5.4 um, whole sign-off with ``--record`` (commit
+       2fa1fea)
+     - 28 checks passed, rebuilt failed against the hand-off files of
+       ``fast13``, which were replaced; VSS 2.399%, overflow 1
+
+The cause of the slew was a gate at one tap that drove ten leaf buffers
+over 54 x 25 um, which the tree builder gave no level of its own. A gate's
+registers under one tap are now split along their longer side while they
+spread wider than 50 um (half perimeter), each part with a copy of the
+gate on the same enable, and the tap trees aim at 40 ps. The cause of the
+skew was the tap trees themselves: the H-tree balances the taps' inputs,
+but the latest sinks of the taps ended 298 to 347 ps apart (estimates of
+``fast6``'s tree stage). Each tap now takes BUFx4 cells ahead of its tap
+buffer, about 23 ps each, until its latest register is near the latest
+tap's, before the TAP data-register branch and the lockup latches are
+placed, which follow the registers' mean arrival. The north inputs came
+short because their setup paths hold hold buffers that the repair on
+global routes sized for the estimate. The ECO stage now reads the
+extracted wires, where 5 ps of hold margin needs few buffers, and then
+repairs setup with 12 ps of margin for the difference to sign-off's
+extraction. The overflow lay along the clock trunk's run in the middle
+band, west of the band that release 1.1's placement holds at half
+density, and the band now starts where the trunk turns into the middle
+band. The tap trees at the builder's default slew drove clock gates'
+clock pins with BUFx4 leaf buffers, and aimed at 30 ps they take larger
+cells there. The VSS drop at 1.6 GHz is largest in the north band, the
+part of the die farthest from the VSS bumps, and M7 straps at twice the
+density brought it from 2.42% to 2.399%, which leaves no room.
+
+Margin over placer draws
+------------------------
+
+The flow keeps placer draw 3 (``PLACER_SEED`` in ``tools/tools.mk``). Draws
+1 and 2 were laid out with the committed flow of 2fa1fea by ``make
+CHANGE=fast margin DRAW=N``, which runs the layout, the landing gate, the
+clock check and sign-off's clocks check in ``build/fast_drawN``. Setup and
+hold after the tree are the tree stage's, on placement estimates after
+its repair; the routed figures are the landing gate's, from the flow's
+extraction.
+
+.. list-table:: Margin at three placer draws
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Figure
+     - Draw 3 (``fast16``)
+     - Draw 1
+     - Draw 2
+     - Limit
+   * - global-route overflow (gcell edges)
+     - 1
+     - 3
+     - 3
+     - 0
+   * - setup after the tree (ps)
+     - +9.13
+     - +10.91
+     - +9.76
+     - 0
+   * - hold after the tree, and routed at FF (ps)
+     - +5.48, +13.16
+     - +5.04, +13.35
+     - +5.12, +12.86
+     - 0
+   * - own skew at the slow corner (ps)
+     - 41.8
+     - 42.6
+     - 52.8
+     - 60
+   * - insertion at the slow corner (ps)
+     - 354.9
+     - 335.9
+     - 354.4
+     - 380
+   * - clock-pin slew at the slow corner (ps)
+     - 44.1
+     - 54.7
+     - 63.7
+     - 60
+   * - sign-off's port-register window, func, SS (ps)
+     - 15.6
+     - 18.7
+     - 19.5
+     - 31.25
+   * - routed setup (ps)
+     - +12.12
+     - +10.54
+     - +12.14
+     - 0
+
+Skew, insertion, the window, setup and hold hold at every draw. Two
+figures miss. Global routing leaves 1 to 3 edges over capacity at every
+draw, each at an SRAM channel (draw 3 at x 247.4, y 45.0 um, inside the
+channel of the last lower-row column), and the router then finishes
+every draw with no violation. The denser M7 grid took the vertical tracks
+that cleared these edges before (draws 1, 2 and 3 left 1, 1 and 0 edges
+with M7 at 10.8 um, runs ``draw1i``, ``draw2i`` and ``fast15``), so the
+SRAM channels are the cause that is left, as in release 1.1. Draw 2
+reads 63.7 ps of slew at the root buffer of the TAP data-register branch
+(``clkbuf_0__14050_/A``), which the clock mux drives over a long wire in
+that draw, in every mode. Both misses stand in ``tb/pending`` or here,
+and neither was mended.
+
+Release figures
+---------------
+
+The figures are those of run ``fast16``, whose layout the release
+candidate e978c4c holds (final netlist MD5 ``181245a5...``). The release
+run ``rel11`` is ``make signoff SIGNOFF_ARGS=--release`` from a clean
+checkout of that commit.
+
+.. list-table:: Speed grade against release 1.2 (run ``rel8``)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2, 680 ps
+     - Speed grade, 625 ps (``fast16``)
+   * - setup, hold (ps)
+     - +20.75, +11.75
+     - +6.57, +12.69
+   * - own skew, sign-off clock_skew (ps)
+     - 52.4, 54.0
+     - 41.8, 39.1
+   * - insertion, clock-pin slew at SS (ps)
+     - 334.1, 53.1
+     - 354.9, 44.1
+   * - port-register window, func, SS (ps)
+     - 25.8 of 34
+     - 15.6 of 31.25
+   * - IR drop, VDD and VSS
+     - 1.68%, 2.03%
+     - 1.83%, 2.399%
+   * - power (mW)
+     - 108.91
+     - 123.85
+   * - synthesized cells, placed cells
+     - 39,715, 51,455
+     - 40,132, 52,445
+   * - cell area (um2), utilization
+     - 8,520, 63.0%
+     - 8,760, 63.7%
+   * - SLVT share
+     - 13.2%
+     - 15.2%
+   * - flops, chains, lockup latches
+     - 12,589, 24 of 524 or 525, 26
+     - 12,589, 24 of 524 or 525, 20
+   * - global-route overflow
+     - 0 (release 1.1), incremental
+     - 1
+
+The worst setup path is the north input ``slice_res_entry[251]`` to
+``gen_slice[17].u_slice.r0_entry[13]`` (+6.57 ps at sign-off), and the
+worst hold path a scan hop into ``u_config.register_value_q[15]``
+(+12.69 ps at FF). The worst path of each edge, from the flow's
+extraction of the same layout (``make CHANGE=fast timing-study
+STUDY_DEF=build/halley_fast/final/halley.def``), is north input +12.10 ps,
+north output +23.13 ps (sign-off +59.6 ps at ``slice_req_table[32]``),
+west input +71.15 ps, west output +42.85 ps, south output +37.80 ps and
+the south credit inputs +68.57 ps. The 24 chains hold 524 or 525 flops,
+13 of them inverting, with 20 lockup latches. Power and IR rest on the
+SRAMs' abstract views and are estimates.
+
+Two mutants survive of 30 (93.3%): the ingress table-word gate's enable
+held at 1, as in release 1.2, and bit 1 of slice 6's logical table number
+in ingress skid slot 1 held at 1
+(``u_front_ing.gen_slot[1].table_q[25]``). A context held in that slot
+whose slice 6 hit competes by table order with another slice's hit would
+catch the second. The bench is locked, so both are listed as weaknesses.
+
 .. image:: ../doc/layout_fast.png
    :width: 600
