@@ -246,9 +246,10 @@ covers the case, and says where the cover is still missing.
        (``eco/stop_bench.patch``) reversed on a copy of the locked
        ``tb/``.
      - every build of release 1.1 or 1.2 compares its final netlist
-       with the released MD5, and the release run ``rel11`` builds and
-       signs off both from a clean checkout of e978c4c (outcome in the
-       README)
+       with the released MD5; the release run ``rel11`` from a clean
+       checkout of e978c4c rebuilt both with those MD5s and gave
+       ``SIGNOFF PASS`` for ``halley`` and ``halley_stop`` with
+       ``--release``
    * - D3
      - Port budgets scaled with the period are too kind. The neighbours'
        delays and the wires to the spread match memories do not shrink

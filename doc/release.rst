@@ -16,10 +16,12 @@ same site. The specification (section Speed grade) gives what differs,
 and the integration notes give the figures that the chip needs.
 
 Release 2.0 is built by ``make CHANGE=fast`` and signed off in the same
-``make signoff`` as releases 1.1 and 1.2. Release 2.0 is commit e978c4c,
-and its release run is ``rel11`` (``make signoff SIGNOFF_ARGS=--release``
-from a clean checkout of e978c4c). The outcome of ``rel11`` is given in
-the README.
+``make signoff`` as releases 1.1 and 1.2. Release 2.0 is commit e978c4c.
+Its release run ``rel11``, ``make signoff SIGNOFF_ARGS=--release`` from a
+clean checkout of e978c4c in an empty build folder, rebuilt releases 1.1,
+1.2 and 2.0, ran every own check of each and gave ``SIGNOFF PASS`` for
+``halley``, ``halley_stop`` and ``halley_fast`` (30 checks, rebuilt and
+record among them).
 
 Its figures come from run ``fast16``, ``make CHANGE=fast signoff-config
 SIGNOFF_ARGS=--record`` on commit 2fa1fea, whose layout commit e978c4c

@@ -289,6 +289,16 @@ standard-cell area without fill, taps or macros.
      - 1
      - 0
      - 8,760
+   * - rel11
+     - e978c4c
+     - whole sign-off of releases 1.1, 1.2 and 2.0 with ``--release``,
+       SIGNOFF PASS for all three
+     - +6.57 (2.0)
+     - 0
+     - +12.69 (2.0)
+     - 1 (2.0)
+     - 0
+     - 8,760 (2.0)
    * - draw1, draw2
      - 2fa1fea, placer seeds 1 and 2
      - routed, own checks, sign-off clocks (``speed_grade.rst``, Margin)

@@ -328,8 +328,11 @@ Release figures
 
 The figures are those of run ``fast16``, whose layout the release
 candidate e978c4c holds (final netlist MD5 ``181245a5...``). The release
-run ``rel11`` is ``make signoff SIGNOFF_ARGS=--release`` from a clean
-checkout of that commit.
+run ``rel11``, ``make signoff SIGNOFF_ARGS=--release`` from a clean
+checkout of that commit in an empty build folder, rebuilt the same
+netlist and gave ``SIGNOFF PASS`` for ``halley_fast`` (30 checks, rebuilt
+and record among them), ``halley`` and ``halley_stop``, with every own
+check of the three passing, in 57 minutes.
 
 .. list-table:: Speed grade against release 1.2 (run ``rel8``)
    :header-rows: 1
