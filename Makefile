@@ -40,16 +40,24 @@ SCAN_LENGTHS = 524,525
 # latest sinks, since the trees below them ended up to 50 ps apart (63.2
 # ps of skew in run fast3), and their trees aim at 30 ps of slew, since
 # at the default and at 40 ps draws read 63 ps at a gate's clock pin.
-CTS_SETTINGS = FLOW_CLOCK_GATE_SPAN=50 FLOW_CLOCK_ALIGN_TAPS=1 FLOW_CLOCK_TAP_SLEW=30
+# The TAP data-register branch starts with a strong buffer beside its mux,
+# since one draw put the branch root 35 um from the mux and read 63.7 ps.
+# Each tap's tree is built alone, since one tap built among the others
+# came out 40 ps late and the alignment lifted every tap to it.
+CTS_SETTINGS = FLOW_CLOCK_GATE_SPAN=50 FLOW_CLOCK_ALIGN_TAPS=1 FLOW_CLOCK_TAP_SLEW=30 \
+    FLOW_CLOCK_MUX_DRIVER=BUFx12f_ASAP7_75t_SL FLOW_CLOCK_TAP_EACH=1
 # M7 straps at twice the density: the VSS drop in the north band, the
 # farthest from the VSS bumps, read 2.42% against 2.4% (run fast15)
 FLOORPLAN_SETTINGS = FLOW_M7_PITCH=5.4
 # the placer's half-density band under the clock spine from the trunk's
 # turn into the middle band, not from 130 um, since draws 1 and 2 left 2
 # edges each over capacity there
-PLACE_SETTINGS = FLOW_SPINE_FROM=20
+# The placer judges congestion by the router's capacities and aims at 0.9
+# of them, since every draw left one to three edges over capacity at an
+# SRAM corner or a channel mouth.
+PLACE_SETTINGS = FLOW_SPINE_FROM=20 FLOW_ROUTE_AIM=0.9
 ECO = flow/eco_fast.tcl
-HANDOFF_RELEASE = 2.0
+HANDOFF_RELEASE = 2.1
 SIGNOFF_INPUTS = $(SRC)/applied $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc $(CONSTRAINTS)/mbist.sdc \
     $(BUILD)/handoff/MD5SUMS
 else ifeq ($(CHANGE),)
@@ -276,7 +284,7 @@ margin:
 .PHONY: margin
 endif
 
-# Hand-off files of releases 1.2 and 2.0, compressed without names or
+# Hand-off files of releases 1.2 and 2.1, compressed without names or
 # dates. The GDS is written again without its timestamps, so that a
 # rebuild gives the same bytes, and sign-off's rebuilt check compares them
 # with the committed ones.

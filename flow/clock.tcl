@@ -310,6 +310,22 @@ proc clock_mux_source {block} {
   error "no root of the H-tree for the TAP clock mux"
 }
 
+# one buffer beside the mux that takes over all of its loads
+proc clock_mux_driver {block mux master} {
+  set input [[$mux findITerm Y] getNet]
+  set loads [clock_loads $input]
+  lassign [clock_center $mux] x
+  set y [clock_um [lindex [$mux getLocation] 1]]
+  set inst [clock_buffer $block $master clock_mux_driver $input $x [expr {$y + 0.27}]]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  set_dont_touch [get_cells [$inst getName]]
+  return $output
+}
+
 # every other sink of the pin's net goes to its nearest tap
 proc clock_sinks_to_taps {block clock_net taps} {
   set moved 0

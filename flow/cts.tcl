@@ -39,10 +39,17 @@ set gated_nets {}
 foreach net $gated {
   lappend gated_nets [$net getName]
 }
+# The speed grade puts a strong buffer right at the mux output
+# (FLOW_CLOCK_MUX_DRIVER), since the mux is an AO22x2 and one draw put the
+# builder's root buffer 35 um from it, which read 63.7 ps of slew.
 set branch_nets {}
 foreach inst [$block getInsts] {
   if {[string match $clock_mux_pattern [$inst getName]]} {
-    lappend branch_nets [[[$inst findITerm Y] getNet] getName]
+    set branch [[$inst findITerm Y] getNet]
+    if {[info exists ::env(FLOW_CLOCK_MUX_DRIVER)]} {
+      set branch [clock_mux_driver $block $inst $::env(FLOW_CLOCK_MUX_DRIVER)]
+    }
+    lappend branch_nets [$branch getName]
   }
 }
 set tap_nets {}
@@ -51,16 +58,28 @@ foreach tap $taps {
 }
 set buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set strong_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
-# The speed grade aims the tap trees at a sharper edge (FLOW_CLOCK_TAP_SLEW,
-# ps), since at the default one draw read 63.8 ps and at 40 ps another 63.1
-# ps at a clock gate's clock pin.
-foreach {nets distance buffer_list} [list $branch_nets 60 $strong_buffers $gated_nets 0 $buffers \
-    [list [$test_clock getName]] 40 $buffers $tap_nets 0 $buffers] {
+# The speed grade builds each tap's tree in a call of its own
+# (FLOW_CLOCK_TAP_EACH). Built with the other fifteen, one tap's tree came
+# out two levels deeper, 115 to 131 ps against 73 to 92 at the others,
+# with a first-level buffer 31 um off in a channel and its other branches
+# padded to match. Built alone, the same tap's tree took 82 to 91 ps.
+set tree_calls [list $branch_nets 60 $strong_buffers $gated_nets 0 $buffers [list [$test_clock getName]] 40 $buffers]
+if {[info exists ::env(FLOW_CLOCK_TAP_EACH)] && $::env(FLOW_CLOCK_TAP_EACH)} {
+  foreach net $tap_nets {
+    lappend tree_calls [list $net] 0 $buffers
+  }
+} else {
+  lappend tree_calls $tap_nets 0 $buffers
+}
+foreach {nets distance buffer_list} $tree_calls {
   set options {}
   if {$distance > 0} {
     set options [list -distance_between_buffers $distance]
   }
-  if {$nets eq $tap_nets && [info exists ::env(FLOW_CLOCK_TAP_SLEW)]} {
+  # The speed grade aims the tap trees at a sharper edge
+  # (FLOW_CLOCK_TAP_SLEW, ps), since at the default one draw read 63.8 ps
+  # and at 40 ps another 63.1 ps at a clock gate's clock pin.
+  if {[lindex $nets 0] in $tap_nets && [info exists ::env(FLOW_CLOCK_TAP_SLEW)]} {
     lappend options -max_slew $::env(FLOW_CLOCK_TAP_SLEW)
   }
   clock_tree_synthesis \

@@ -1,8 +1,6 @@
 source [file dirname [info script]]/setup.tcl
 
-# the stock quarter off every layer, and more off M2, which the pins crowd
-set_global_routing_layer_adjustment M2-M7 0.25
-set_global_routing_layer_adjustment M2 0.4
+set_route_adjustments
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
 estimate_parasitics -global_routing

@@ -26,6 +26,17 @@ if {[info exists ::env(FLOW_SPINE_FROM)]} {
 set spine_blockage [create_blockage -region [list $spine_from [expr {$spine_y - 5.0}] 212.0 [expr {$spine_y + 5.0}]] \
   -max_density 50]
 
+# The speed grade's placer sees the router's capacities and swells cells
+# until its routes use 0.9 of them at most (FLOW_ROUTE_AIM). With the
+# placer's own capacities and its aim of 1.0, every draw left one to three
+# edges over capacity at an SRAM corner or a channel mouth, where the
+# band's wires turn into the pin channels.
+set route_aim {}
+if {[info exists ::env(FLOW_ROUTE_AIM)]} {
+  set_route_adjustments
+  set route_aim [list -routability_target_rc_metric $::env(FLOW_ROUTE_AIM)]
+}
+
 # a first placement gives the scan order
 set density 0.60
 set draw {}
@@ -58,7 +69,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # timing-driven placement from the first one, in the tool layer's draw
-global_placement -timing_driven -routability_driven -incremental -density $density {*}$draw
+global_placement -timing_driven -routability_driven {*}$route_aim -incremental -density $density {*}$draw
 
 # The band is for the global placer alone. The detailed placer takes a
 # blockage over the fixed tap cells for an error.

@@ -109,6 +109,14 @@ if {[info exists ::env(FLOW_IN)] && $::env(FLOW_IN) ne ""} {
   set_layers
 }
 
+# The router's capacity is a quarter off every layer, the stock figure,
+# and more off M2, which the pins crowd. The speed grade's placer judges
+# its routes by the same capacity.
+proc set_route_adjustments {} {
+  set_global_routing_layer_adjustment M2-M7 0.25
+  set_global_routing_layer_adjustment M2 0.4
+}
+
 # tiny cells congest the pins, and the flops of the HQx4 kind have no scan twin
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
 
