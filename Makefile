@@ -43,9 +43,11 @@ SCAN_LENGTHS = 524,525
 # The TAP data-register branch starts with a strong buffer beside its mux,
 # since one draw put the branch root 35 um from the mux and read 63.7 ps.
 # Each tap's tree is built alone, since one tap built among the others
-# came out 40 ps late and the alignment lifted every tap to it.
+# came out 40 ps late and the alignment lifted every tap to it. The SRAM
+# clock buffers stand on the first M5 strap into their channel, since
+# beside the SRAM one read 2.41% of VSS drop.
 CTS_SETTINGS = FLOW_CLOCK_GATE_SPAN=50 FLOW_CLOCK_ALIGN_TAPS=1 FLOW_CLOCK_TAP_SLEW=30 \
-    FLOW_CLOCK_MUX_DRIVER=BUFx12f_ASAP7_75t_SL FLOW_CLOCK_TAP_EACH=1
+    FLOW_CLOCK_MUX_DRIVER=BUFx12f_ASAP7_75t_SL FLOW_CLOCK_TAP_EACH=1 FLOW_SRAM_CLOCK_AT_STRAP=1
 # M7 straps at twice the density: the VSS drop in the north band, the
 # farthest from the VSS bumps, read 2.42% against 2.4% (run fast15)
 FLOORPLAN_SETTINGS = FLOW_M7_PITCH=5.4
@@ -57,6 +59,9 @@ FLOORPLAN_SETTINGS = FLOW_M7_PITCH=5.4
 # SRAM corner or a channel mouth.
 PLACE_SETTINGS = FLOW_SPINE_FROM=20 FLOW_ROUTE_AIM=0.9
 ECO = flow/eco_fast.tcl
+# the ECO again on the wires of its first round, whose new nets it timed
+# on estimates (-8.42 ps once routed in run fast19)
+ECO_SETTINGS = FLOW_ECO_ROUNDS=2
 HANDOFF_RELEASE = 2.1
 SIGNOFF_INPUTS = $(SRC)/applied $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc $(CONSTRAINTS)/mbist.sdc \
     $(BUILD)/handoff/MD5SUMS

@@ -13,7 +13,7 @@ the action word is stored and read back with no function, and the slices
 have no ``r3_stop`` and ``r4_stop``) and its IDCODE is ``0x14854001``
 (version 1). The ports, pipeline and layout are otherwise those of
 release 1.1, whose final layout release 1.2 changes by an ECO (see the
-release notes). The speed grade (release 2.0) has the same structure and
+release notes). The speed grade (release 2.1) has the same structure and
 runs at 1.6 GHz (625 ps). Section Speed grade gives what differs.
 
 Parameters
@@ -366,7 +366,7 @@ straps under a 16 um pad.
 Speed grade
 -----------
 
-The speed grade (release 2.0, level ``halley_fast``) is release 1.2 on a
+The speed grade (release 2.1, level ``halley_fast``) is release 1.2 on a
 625 ps core clock in modes ``func`` and ``mbist``. It is built from
 release 1.2's RTL without a change, so its ports, registers,
 configuration, BIST and cycle behaviour are those of release 1.2. The
@@ -413,6 +413,22 @@ chip can place a copy of either grade at the same site.
    * - half-density band of the placer under the clock spine
      - from x 130 um
      - from x 20 um
+   * - placer's congestion aim
+     - its own capacities, demand at most 1.0 of them
+     - the global router's capacities, demand at most 0.9 of them
+   * - trees below the taps
+     - built together
+     - each built alone
+   * - TAP data-register clock mux
+     - drives the branch's tree
+     - drives one BUFx12f beside it, which drives the tree
+   * - SRAM clock buffer
+     - 2 um off the SRAM's pin edge
+     - on the first M5 strap into the channel
+   * - ECO on the routed design
+     - one round, hold with 10 ps of margin
+     - two rounds on the extracted wires, hold with 5 ps of margin, then
+       setup with 12 ps of margin
 
 The port-register window bounds the clock arrival at every register on a
 port against the mean arrival at the block's registers, from which the

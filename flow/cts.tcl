@@ -106,6 +106,37 @@ if {[llength $leaves] == 0} {
   error "no free leaf of the clock tree for the SRAMs"
 }
 set sram_clock_master BUFx16f_ASAP7_75t_SL
+
+# The rails in a channel end 2 um from the SRAM, short of the M5 strap
+# over the halo, so their ends take current from one side only. At 1.6
+# GHz the SRAM clock buffer there read the worst VSS drop, 2.41% (run
+# fast18), so the speed grade puts it on the first M5 strap into the
+# channel (FLOW_SRAM_CLOCK_AT_STRAP).
+proc sram_clock_strap_x {inst} {
+  set block [ord::get_db_block]
+  set box [$inst getBBox]
+  set halo [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
+  set east [expr {[$inst getOrient] eq "MY"}]
+  set best ""
+  foreach swire [[$block findNet VSS] getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M5"} {
+        continue
+      }
+      set strap_x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+      if {$east && $strap_x > [$box xMax] + $halo && ($best eq "" || $strap_x < $best)} {
+        set best $strap_x
+      }
+      if {!$east && $strap_x < [$box xMin] - $halo && ($best eq "" || $strap_x > $best)} {
+        set best $strap_x
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no M5 strap in the channel of [$inst getName]"
+  }
+  return $best
+}
 set index 0
 foreach {inst net} $sram_clocks {
   set pin [$inst findITerm clk]
@@ -130,7 +161,11 @@ foreach {inst net} $sram_clocks {
   $pin connect $output
   # just off the pin edge, in the channel that it faces
   set offset [expr {[$inst getOrient] eq "MY" ? 2000 : -2500}]
-  $buffer setLocation [expr {$x + $offset}] $y
+  set buffer_x [expr {$x + $offset}]
+  if {[info exists ::env(FLOW_SRAM_CLOCK_AT_STRAP)] && $::env(FLOW_SRAM_CLOCK_AT_STRAP)} {
+    set buffer_x [expr {[sram_clock_strap_x $inst] - [[$buffer getMaster] getWidth] / 2}]
+  }
+  $buffer setLocation $buffer_x $y
   $buffer setPlacementStatus PLACED
   puts [format "cts: %s clocked by %s beside the leaf %s, %.1f um away" [$inst getName] \
     [$buffer getName] [$best getName] [expr {$best_distance / 1000.0}]]

@@ -55,7 +55,7 @@ $(call stage_def,route) $(ROUTE_NETLIST) &: $(call stage_def,groute) $(GROUTE_GU
 # stage adds the fillers to the ECO's result.
 ECO ?= flow/eco_hold.tcl
 $(call stage_def,eco) $(ECO_NETLIST) &: $(call stage_def,route) $(GROUTE_GUIDES) flow/eco.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) $(ECO)
-	$(call run_stage,eco,eco,FLOW_IN=$< FLOW_IN_GUIDES=$(GROUTE_GUIDES) FLOW_ECO=$(ECO) \
+	$(call run_stage,eco,eco,FLOW_IN=$< FLOW_IN_GUIDES=$(GROUTE_GUIDES) FLOW_ECO=$(ECO) $(ECO_SETTINGS) \
 	    FLOW_CLOCK_TREE_BUILT=1 FLOW_OUT_NETLIST=$(ECO_NETLIST))
 eco: $(call stage_def,eco)
 
@@ -88,7 +88,7 @@ $(FINAL_DEF) $(FINAL_NETLIST) &: $(call stage_def,eco) flow/stop_final.tcl $(FLO
 endif
 
 # the level's layout settings, rewritten only when they change
-LAYOUT_SETTINGS = PLACER_DRAW=$(PLACER_DRAW) $(FLOORPLAN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS)
+LAYOUT_SETTINGS = PLACER_DRAW=$(PLACER_DRAW) $(FLOORPLAN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ECO_SETTINGS)
 $(BUILD)/layout_settings.txt: force
 	@mkdir -p $(@D)
 	@echo "$(LAYOUT_SETTINGS)" | cmp -s - $@ || echo "$(LAYOUT_SETTINGS)" > $@
