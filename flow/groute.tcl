@@ -1,5 +1,8 @@
 source [file dirname [info script]]/setup.tcl
 
+# The router writes a congestion report only when there is congestion, so
+# those of an earlier run go first.
+file delete -force $reports/congestion.rpt $reports/congestion_final.rpt
 set_route_adjustments
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 
