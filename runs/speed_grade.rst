@@ -253,75 +253,124 @@ Margin over placer draws
 ------------------------
 
 The flow keeps placer draw 3 (``PLACER_SEED`` in ``tools/tools.mk``). Draws
-1 and 2 were laid out with the committed flow of 2fa1fea by ``make
-CHANGE=fast margin DRAW=N``, which runs the layout, the landing gate, the
-clock check and sign-off's clocks check in ``build/fast_drawN``. Setup and
-hold after the tree are the tree stage's, on placement estimates after
-its repair; the routed figures are the landing gate's, from the flow's
-extraction.
+1 and 2 were laid out with the flow of c4b9c6e by ``make CHANGE=fast
+margin DRAW=N``, which runs the layout, the landing gate, the clock check
+and sign-off's clocks check in ``build/fast_drawN`` (runs ``draw1t`` and
+``draw2t``). Setup and hold after the tree are the tree stage's, on
+placement estimates after its repair; the routed figures are the landing
+gate's, from the flow's extraction.
 
-.. list-table:: Margin at three placer draws
+.. list-table:: Margin at three placer draws, flow of c4b9c6e
    :header-rows: 1
    :widths: 34 16 16 16 18
 
    * - Figure
-     - Draw 3 (``fast16``)
+     - Draw 3 (``fast20``)
      - Draw 1
      - Draw 2
      - Limit
    * - global-route overflow (gcell edges)
+     - 0
      - 1
-     - 3
-     - 3
+     - 1
      - 0
    * - setup after the tree (ps)
-     - +9.13
-     - +10.91
-     - +9.76
+     - +1.95
+     - +8.14
+     - +9.40
      - 0
    * - hold after the tree, and routed at FF (ps)
-     - +5.48, +13.16
-     - +5.04, +13.35
-     - +5.12, +12.86
+     - +5.32, +12.36
+     - +5.05, +12.21
+     - +6.05, +13.20
      - 0
    * - own skew at the slow corner (ps)
-     - 41.8
-     - 42.6
-     - 52.8
+     - 37.6
+     - 41.3
+     - 55.1
      - 60
    * - insertion at the slow corner (ps)
-     - 354.9
-     - 335.9
-     - 354.4
+     - 329.5
+     - 336.8
+     - 350.7
      - 380
    * - clock-pin slew at the slow corner (ps)
-     - 44.1
-     - 54.7
-     - 63.7
+     - 47.5
+     - 51.3
+     - 49.9
      - 60
    * - sign-off's port-register window, func, SS (ps)
-     - 15.6
-     - 18.7
-     - 19.5
+     - @W3@
+     - @W1@
+     - @W2@
      - 31.25
    * - routed setup (ps)
-     - +12.12
-     - +10.54
-     - +12.14
+     - +11.80
+     - +12.84
+     - +3.03
      - 0
 
-Skew, insertion, the window, setup and hold hold at every draw. Two
-figures miss. Global routing leaves 1 to 3 edges over capacity at every
-draw, each at an SRAM channel (draw 3 at x 247.4, y 45.0 um, inside the
-channel of the last lower-row column), and the router then finishes
-every draw with no violation. The denser M7 grid took the vertical tracks
-that cleared these edges before (draws 1, 2 and 3 left 1, 1 and 0 edges
-with M7 at 10.8 um, runs ``draw1i``, ``draw2i`` and ``fast15``), so the
-SRAM channels are the cause that is left, as in release 1.1. Draw 2
-reads 63.7 ps of slew at the root buffer of the TAP data-register branch
-(``clkbuf_0__14050_/A``), which the clock mux drives over a long wire in
-that draw, in every mode. Both misses stand in ``tb/pending`` or here,
-and neither was mended.
+Every figure holds at every draw but global routing at draws 1 and 2,
+each of which leaves one edge over capacity by one track, and the router
+then finishes both with no violation (row ``halley_fast.margin_overflow``
+of ``tb/pending``). Draw 1's edge lies in the middle band at the mouth of
+the channel between slices 12 and 14 (x 173.3, y 76.4 um), draw 2's in
+the south band under the channel between slices 11 and 13 (x 156.2, y
+13.1 um), in a routing cell of 16 tracks. Draw 2's skew, 55.1 ps, is the
+nearest of the clock figures to its limit, and its routed setup, +3.03
+ps in the flow's extraction, is below the 12 ps that the ECO aims at,
+which its second round did not reach. Sign-off's IR drop was read at the
+flow's draw only.
+
+The release 2.0 flow (2fa1fea) missed at every draw: global routing
+ended with 1, 3 and 3 edges over capacity at draws 3, 1 and 2, and draw 2
+read 63.7 ps of slew at the root of the TAP data-register branch. The
+layouts before global routing were made by the flow's stage scripts from
+the same floorplan (runs ``mA`` to ``mF``), and the whole layouts by make.
+
+* The edges lay at SRAM corners, at the mouths of the channels between
+  the SRAM columns and in the north band. There the placer's routes
+  exceed capacity, but it judged them with capacities of its own (the
+  top 1% of routing cells at 1.067 of its aim, draw 3) and swelled no
+  cell. Given the router's layer adjustments before placement (run
+  ``mA``), the three draws left 1, 1 and 1 edges; aiming the swelling at
+  0.9 of capacity as well (``FLOW_ROUTE_AIM``, run ``mB``) left 0, 0 and
+  0 with the tree of that time. The later tree changes move clock
+  buffers, and the edges came back at one or two draws (3 at draw 2 in
+  run ``mD``, 1 at draws 1 and 2 now). An aim of 0.85 left 3 edges at
+  draw 1 (run ``mF``) and was dropped, and so was a round that gave the
+  cells around each edge left over capacity a site of room on either
+  side and routed again (run ``mE``, draw 2: 3 edges after each of three
+  rounds), since those edges are short of capacity rather than crowded
+  with pins.
+* The TAP data-register clock mux is an AO22x2 beside the H-tree root,
+  and at draw 2 the tree builder put the branch's root buffer 35 um from
+  it. A BUFx12f now stands beside the mux and takes all of its loads
+  (``FLOW_CLOCK_MUX_DRIVER``); at draw 2 the branch's worst slew was then
+  31.8 ps (mode shift, slow corner, run ``mD`` routed).
+* With the new placement, draw 3 missed insertion (384.0 ps) and own skew
+  (60.8 ps, run ``mB3``, routed). The tree builder, given all 16 tap nets
+  in one call, made tap 1's tree two levels deeper than the others (115.4
+  to 130.7 ps against 73 to 92 ps), with a first-level buffer in the west
+  channel 40 um from its only load and the other branches padded to
+  match, and the tap alignment lifted every other tap to it. The same tap
+  built alone took 81.5 to 91.2 ps (run ``mC``). Each tap's tree is now
+  built in a call of its own (``FLOW_CLOCK_TAP_EACH``).
+* Run ``fast18`` (flow of 4e014b7, whole sign-off) failed ir alone: VSS
+  drop 2.4099% against 2.4% at (67.7, 121.5) um, beside slice 2's SRAM
+  clock buffer. That buffer stood 2 um off the SRAM's pin edge, at the
+  end of channel rails that stop short of the M5 strap over the halo and
+  so take current from one side only. The SRAM clock buffers now stand
+  on the first M5 strap into their channel (``FLOW_SRAM_CLOCK_AT_STRAP``).
+* Run ``fast19`` (that change) stopped at the landing gate with -8.42 ps
+  of setup at the north input ``slice_res_entry[109]``: the ECO had put a
+  hold buffer behind a BUFx2 on a 17.7 fF wire and, timing the new nets
+  on estimates, had seen no violation. The ECO now runs a second round on
+  the routed wires of the first (``FLOW_ECO_ROUNDS``), which took that
+  layout to +11.80 ps (run ``mG``).
+
+Not tried: M6 straps that leave more tracks in the bands, and a placer
+band at lower density over the channel mouths.
 
 Release figures
 ---------------
