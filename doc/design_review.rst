@@ -235,7 +235,7 @@ covers the case, and says where the cover is still missing.
      - sign-off's bench, gatesim and mutants checks of ``halley_fast``:
        bench 16 of 16 items (all 12 runs), gatesim 24 of 24, mutants
        93.3% (28 of 30) and control mutants 100%, coverage 100% of lines
-       and branches, run ``fast16``
+       and branches, run ``fast20``
    * - D2
      - Release 1.1 derived from a newer tree loses its bit-for-bit
        rebuild: reversing ``eco/stop.patch`` on RTL with timing fixes
@@ -246,8 +246,8 @@ covers the case, and says where the cover is still missing.
        (``eco/stop_bench.patch``) reversed on a copy of the locked
        ``tb/``.
      - every build of release 1.1 or 1.2 compares its final netlist
-       with the released MD5; the release run ``rel11`` from a clean
-       checkout of e978c4c rebuilt both with those MD5s and gave
+       with the released MD5; the release run ``rel12`` from a clean
+       checkout of dc30110 rebuilt both with those MD5s and gave
        ``SIGNOFF PASS`` for ``halley`` and ``halley_stop`` with
        ``--release``
    * - D3
@@ -260,11 +260,11 @@ covers the case, and says where the cover is still missing.
      - The locked budgets stay 270, 340 and 300 ps. The north port
        registers are placed and clocked for 285 ps inside.
      - sign-off's sdc, slack and clocks checks of ``halley_fast``, worst
-       at the north input (+6.57 ps), run ``fast16``. The worst path of
+       at the north input (+3.87 ps), run ``fast20``. The worst path of
        each edge in the flow's extraction of the same final layout
-       (``make CHANGE=fast timing-study``): north input +12.10 ps, north
-       output +23.13, west input +71.15, west output +42.85, south output
-       +37.80 and south credit inputs +68.57 ps
+       (``make CHANGE=fast timing-study``): north input +11.81 ps, north
+       output +35.12, west input +75.45, west output +40.62, south output
+       +42.47 and south credit inputs +62.75 ps
    * - D4
      - The cell ceiling of 84,000, which sign-off allows 1.5 times, lets
        a synthesis blow-up pass.
@@ -273,15 +273,16 @@ covers the case, and says where the cover is still missing.
        against the plan's 42,000, and a count more than 10% over it is
        explained before the flow goes on.
      - size figure of each sign-off run of ``halley_fast``: 40,106 logic
-       cells, 4.5% under, run ``fast16``
+       cells, 4.5% under, run ``fast20``
    * - D5
      - The port-register window tightens to 31.25 ps, and release 1.1's
        runs read 24.1 to 35.5 ps across placer draws.
      - medium
      - The port registers' clocking is designed to sit near the mean
        arrival, and a margin record is kept at other placer draws.
-     - sign-off's window 15.6, 18.7 and 19.5 ps of 31.25 at draws 3
-       (run ``fast16``), 1 and 2, with hold, setup, skew and insertion
-       met at each. Global-route overflow misses at all three draws and
-       the clock-pin slew at draw 2 (run record Speed grade at 1.6 GHz,
-       section Margin over placer draws)
+     - sign-off's window 15.5, 16.1 and 19.5 ps of 31.25 at draws 3
+       (run ``fast20``), 1 and 2 (runs ``draw1t`` and ``draw2t``), with
+       hold, setup, skew, insertion and clock-pin slew met at each.
+       Global-route overflow misses at draws 1 and 2 with one edge each
+       (run record Speed grade at 1.6 GHz, section Margin over placer
+       draws)

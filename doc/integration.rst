@@ -6,7 +6,7 @@ pipes of 20 stages. Chip integration places, connects, clocks and tests
 the copies from the hand-off views and the figures on this page, and does
 not run the block's flow again. Ports and behaviour are given in the
 interface page and the structure in the specification. The notes cover
-release 1.2 and its 1.6 GHz speed grade (release 2.0), and a chip can take
+release 1.2 and its 1.6 GHz speed grade (release 2.1), and a chip can take
 either grade.
 
 The figures are those of release 1.2 (Releases, section Release 1.2).
@@ -17,10 +17,10 @@ netlist MD5 ``b64b74c239c3169d41276f2f93c6a412``). Sign-off figures are
 those of the sign-off report of ``halley_stop`` in ``rel8``, and the clock
 and scan figures come from the project's own checks in ``rel8``. Each
 table names the run beside its figures, and a new whole sign-off run
-replaces them there. The speed grade's figures come from run ``fast16``
-(``make CHANGE=fast signoff-config`` with ``--record`` on commit 2fa1fea,
-final netlist MD5 ``181245a5c6f0c9318fe772cd2f1e0ff0``), whose layout is
-the one handed off as release 2.0. They stand in tables of their own
+replaces them there. The speed grade's figures come from run ``fast20``
+(``make CHANGE=fast signoff-config`` with ``--record`` on commit c4b9c6e,
+final netlist MD5 ``798904b5da8f2743f8fdc2548e113d1f``), whose layout is
+the one handed off as release 2.1. They stand in tables of their own
 under Timing, Clock, Power and Scan. The release run is named in the
 release notes.
 
@@ -102,8 +102,8 @@ Each grade has its own views, written from its own final layout under
 the same file names. One set serves all 80 copies of a grade. The pins are
 the same in both, but the views of the two grades must not be mixed,
 because their netlists, scan chains and timing differ. The final netlist
-and GDS of releases 1.2 and 2.0 are also committed, compressed, with their
-MD5s (Releases, sections Release 1.2 and Release 2.0).
+and GDS of releases 1.2 and 2.1 are also committed, compressed, with their
+MD5s (Releases, sections Release 1.2 and Release 2.1).
 
 .. list-table::
    :header-rows: 1
@@ -117,10 +117,10 @@ MD5s (Releases, sections Release 1.2 and Release 2.0).
      - ``make CHANGE=stop views``
      - ``build/halley_stop/views``
      - ``handoff/release-1.2``, from ``make CHANGE=stop handoff``
-   * - 2.0 (speed grade)
+   * - 2.1 (speed grade)
      - ``make CHANGE=fast views``
      - ``build/halley_fast/views``
-     - ``handoff/release-2.0``, from ``make CHANGE=fast handoff``
+     - ``handoff/release-2.1``, from ``make CHANGE=fast handoff``
    * - 1.1
      - ``make views``
      - ``build/halley/views``
@@ -299,7 +299,7 @@ SYMMETRY, so the chip's placer must be allowed a mirrored orientation
 explicitly. A mirrored copy also moves the M9 straps against the chip's
 bumps, which the IR figures do not cover (see Power).
 
-.. list-table:: Pins of the abstract in R0, layout of run ``rel5``, unchanged in releases 1.2 and 2.0
+.. list-table:: Pins of the abstract in R0, layout of run ``rel5``, unchanged in releases 1.2 and 2.1
    :header-rows: 1
    :widths: 10 8 42 12 28
 
@@ -340,7 +340,7 @@ Signals use M1 to M7, and M8 and M9 carry only the block's power grid.
 The speed grade's floorplan copies release 1.1's pins, so the table holds
 for both grades. The own check ``make CHANGE=fast check-pins`` found the
 2,012 pins of its final layout equal to release 1.1's, shape by shape,
-in run ``fast16``.
+in run ``fast20``.
 
 The previous stage abuts the west edge, where the context links and
 ``rst_n`` arrive. Two copies must not abut east edge to west edge. The
@@ -424,22 +424,22 @@ hold or removal check.
      - Slack
      - Run
    * - setup, func and mbist, slow corner (625 ps), worst at the north
-       input ``slice_res_entry[251]``
-     - +6.57 ps
-     - ``fast16``
+       input ``slice_res_valid[11]``
+     - +3.87 ps
+     - ``fast20``
    * - setup at the outputs, worst at the north output
-       ``slice_req_table[32]``
-     - +59.6 ps
-     - ``fast16``
+       ``slice_req_thread[7]``
+     - +66.8 ps
+     - ``fast20``
    * - setup, shift, slow corner (5 ns)
-     - +347.9 ps
-     - ``fast16``
+     - +472.3 ps
+     - ``fast20``
    * - hold, every mode, worst at the fast corner
-     - +12.69 ps
-     - ``fast16``
+     - +12.76 ps
+     - ``fast20``
    * - hold at the outputs
-     - +41.1 ps
-     - ``fast16``
+     - +38.6 ps
+     - ``fast20``
 
 Clock
 -----
@@ -516,14 +516,14 @@ clock-pin slew, and its port registers must lie within 31.25 ps of the
 mean arrival, 5% of its period. ``clk`` reaches 12,388 sinks in func and
 mbist, 10 lockup latches among them, and 12,633 in shift, with the TAP
 data-register branch and all 20 lockup latches. In shift the slow corner
-reads 354.8 ps of insertion and 41.7 ps of skew. ``tck`` reaches 260
+reads 329.5 ps of insertion and 37.5 ps of skew. ``tck`` reaches 260
 sinks in func and mbist, the other 10 lockup latches among them. The
 window figures are those of sign-off for ``clk`` in func. Sign-off's own
-``clock_skew`` reads 39.1 ps, its clock latency 311.3 ps at the slow
-corner and its clock slew 23.2 ps at the typical corner (run
-``fast16``).
+``clock_skew`` reads 37.3 ps, its clock latency 290.7 ps at the slow
+corner and its clock slew 24.0 ps at the typical corner (run
+``fast20``).
 
-.. list-table:: Clock arrival of the speed grade, clock check (``make CHANGE=fast check-clock``) and sign-off's port-register window in run ``fast16``
+.. list-table:: Clock arrival of the speed grade, clock check (``make CHANGE=fast check-clock``) and sign-off's port-register window in run ``fast20``
    :header-rows: 1
    :widths: 18 18 18 11 17 18
 
@@ -534,40 +534,40 @@ corner and its clock slew 23.2 ps at the typical corner (run
      - Worst slew at a tree pin
      - Port-register window
    * - ``clk``, slow (func, mbist)
-     - 313.1 to 354.9 ps
-     - 272.3 to 308.2 ps
-     - 41.8 ps
-     - 44.1 ps
-     - 15.6 ps
+     - 292.0 to 329.5 ps
+     - 251.0 to 285.7 ps
+     - 37.6 ps
+     - 47.5 ps
+     - 15.5 ps
    * - ``clk``, typical (func, mbist)
-     - 247.4 to 274.4 ps
-     - 215.0 to 237.6 ps
-     - 27.0 ps
-     - 34.4 ps
-     - 12.5 ps
+     - 231.0 to 256.7 ps
+     - 198.7 to 224.0 ps
+     - 25.7 ps
+     - 35.7 ps
+     - 11.9 ps
    * - ``clk``, fast (func, mbist)
-     - 212.8 to 234.0 ps
-     - 185.1 to 204.7 ps
-     - 21.2 ps
-     - 33.3 ps
-     - 10.8 ps
+     - 199.1 to 221.8 ps
+     - 171.6 to 193.7 ps
+     - 22.7 ps
+     - 31.5 ps
+     - 9.9 ps
    * - ``tck``, slow (func, mbist)
-     - 291.8 to 315.6 ps
-     - 248.3 to 277.1 ps
-     - 28.9 ps
-     - 30.0 ps
+     - 292.7 to 311.1 ps
+     - 258.9 to 275.1 ps
+     - 18.3 ps
+     - 26.9 ps
      - 
    * - ``tck``, typical (func, mbist)
-     - 218.0 to 244.5 ps
-     - 186.2 to 213.7 ps
-     - 27.5 ps
-     - 25.2 ps
+     - 226.0 to 237.3 ps
+     - 194.1 to 211.7 ps
+     - 17.6 ps
+     - 21.2 ps
      - 
    * - ``tck``, fast (func, mbist)
-     - 179.2 to 205.6 ps
-     - 153.6 to 179.8 ps
-     - 26.4 ps
-     - 23.9 ps
+     - 186.5 to 198.6 ps
+     - 160.1 to 176.5 ps
+     - 16.4 ps
+     - 20.5 ps
      - 
 
 Power
@@ -629,14 +629,13 @@ chip's grid, bumps and package up to those points.
 The speed grade's figures below come from the same bench run at 625 ps,
 whose peak workload runs from 479.83 to 1231.03 ns, with the SRAMs
 counted at 2.18 and 1.31 mW, release 1.2's figures scaled with the clock
-frequency. Its drop on VSS is 2.399% at the peak workload, against the
-block's share of 2.4%. At 1.25 times the peak workload the block then
-takes the whole 3% of the specification on VSS, and the chip's grid,
-bumps and package have no drop left on VSS up to the feed points. The
-worst point is in the north band, at ``sram_clock_buffer_16`` (x 117.1,
-y 121.5 um).
+frequency. Its drop is 1.77% on VDD and 1.85% on VSS at the peak
+workload, against the block's share of 2.4%, so at 1.25 times the peak
+workload 0.78% of the 3% is left for the chip on VDD and 0.69% on VSS.
+The worst points are at ``rebuffer8281`` (x 172.9, y 52.1 um) on VDD and
+at the tap buffer ``clock_tap_8`` (x 171.5, y 17.8 um) on VSS.
 
-.. list-table:: Power and static IR drop of the speed grade, run ``fast16``
+.. list-table:: Power and static IR drop of the speed grade, run ``fast20``
    :header-rows: 1
    :widths: 55 25 20
 
@@ -644,26 +643,26 @@ y 121.5 um).
      - Value
      - Run
    * - total, peak workload
-     - 123.85 mW
-     - ``fast16``
+     - 123.71 mW
+     - ``fast20``
    * - of it, booked to the SRAMs (estimate): 20 x 2.18 and 2 x 1.31 mW,
-       and 1.90 mW switching the nets that their read-data outputs drive
-     - 48.12 mW
-     - ``fast16``
+       and 1.91 mW switching the nets that their read-data outputs drive
+     - 48.13 mW
+     - ``fast20``
    * - of it, the clock network
-     - 28.39 mW
-     - ``fast16``
+     - 28.22 mW
+     - ``fast20``
    * - leakage, standard cells
-     - 0.178 mW
-     - ``fast16``
+     - 0.188 mW
+     - ``fast20``
    * - IR drop on VDD at the peak workload, at 1.25 times, and left for
        the chip
-     - 1.83% (12.8 mV), 2.29%, 0.71% (5.0 mV)
-     - ``fast16``
+     - 1.77% (12.4 mV), 2.22%, 0.78% (5.5 mV)
+     - ``fast20``
    * - IR drop on VSS at the peak workload, at 1.25 times, and left for
        the chip
-     - 2.399% (16.8 mV), 3.0%, none
-     - ``fast16``
+     - 1.85% (12.9 mV), 2.31%, 0.69% (4.8 mV)
+     - ``fast20``
 
 Each rail's bumps lie on a 50 um grid, the VSS grid offset from the VDD
 grid by half a pitch in both directions, and each bump feeds the M9
@@ -677,7 +676,7 @@ M7 straps at a 5.4 um pitch in place of 10.8 um (specification, Speed
 grade). Its feed points, written from its own final grid to
 ``signoff/bumps_fast.toml``, are the same.
 
-.. list-table:: Bumps over the block in R0, layout of run ``rel5``, unchanged in releases 1.2 and 2.0
+.. list-table:: Bumps over the block in R0, layout of run ``rel5``, unchanged in releases 1.2 and 2.1
    :header-rows: 1
    :widths: 12 12 46 30
 
@@ -899,7 +898,7 @@ chain, but they are stitched in its own placement order, with its own
 lockup latches. Its patterns must be made from its own
 ``halley_scan.tsv``, and a pattern set of release 1.2 does not fit it.
 
-.. list-table:: Chains of the speed grade, scan description of the final netlist of run ``fast16``
+.. list-table:: Chains of the speed grade, scan description of the final netlist of run ``fast20``
    :header-rows: 1
    :widths: 16 14 36 34
 

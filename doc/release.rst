@@ -1,10 +1,10 @@
 Releases
 ========
 
-Release 2.0
+Release 2.1
 -----------
 
-Release 2.0 of Halley-NTR is the 1.6 GHz speed grade of release 1.2
+Release 2.1 of Halley-NTR is the 1.6 GHz speed grade of release 1.2
 (level ``halley_fast``). It runs release 1.2's RTL on a 625 ps core clock
 in modes func and mbist, with shift at 5 ns and ``tck`` at 20 ns as
 before. Its function is release 1.2's cycle for cycle, with the same
@@ -15,30 +15,40 @@ outline, macro placement and pins, so a chip can take either grade at the
 same site. The specification (section Speed grade) gives what differs,
 and the integration notes give the figures that the chip needs.
 
-Release 2.0 is built by ``make CHANGE=fast`` and signed off in the same
-``make signoff`` as releases 1.1 and 1.2. Release 2.0 is commit e978c4c.
-Its release run ``rel11``, ``make signoff SIGNOFF_ARGS=--release`` from a
-clean checkout of e978c4c in an empty build folder, rebuilt releases 1.1,
-1.2 and 2.0, ran every own check of each and gave ``SIGNOFF PASS`` for
+Release 2.1 replaces release 2.0 (commit e978c4c), the first layout of the
+speed grade, with the same RTL and constraints. Its layout flow meets
+the clock, slack and window figures at three placer draws, where release
+2.0 missed the clock-pin slew at one. Global routing leaves 0, 1 and 1
+gcell edges over capacity at the three draws, where release 2.0's left
+1, 3 and 3. Its VSS drop is 1.85%, where release 2.0's was 2.399% of the
+2.4% share (run record Speed grade at 1.6 GHz, section Margin over
+placer draws). Release 2.0 is rebuilt from its own commit.
+
+Release 2.1 is built by ``make CHANGE=fast`` and signed off in the same
+``make signoff`` as releases 1.1 and 1.2. Release 2.1 is commit dc30110.
+Its release run ``rel12``, ``make signoff SIGNOFF_ARGS=--release`` from a
+clean checkout of dc30110 in an empty build folder, rebuilt releases 1.1,
+1.2 and 2.1, ran every own check of each and gave ``SIGNOFF PASS`` for
 ``halley``, ``halley_stop`` and ``halley_fast`` (30 checks, rebuilt and
-record among them).
+record among them), in 52 minutes.
 
-Its figures come from run ``fast16``, ``make CHANGE=fast signoff-config
-SIGNOFF_ARGS=--record`` on commit 2fa1fea, whose layout commit e978c4c
+Its figures come from run ``fast20``, ``make CHANGE=fast signoff-config
+SIGNOFF_ARGS=--record`` on commit c4b9c6e, whose layout commit dc30110
 hands off and whose records in ``runs/signoff.csv`` the release run
-compares its own figures with. In ``fast16`` every own check passed, and
-sign-off passed 28 checks and wrote its record. It failed only the
-rebuilt check, because the committed hand-off files were still those of
-an earlier layout. ``make CHANGE=fast handoff-commit`` replaced them with
-those of ``fast16`` in commit e978c4c.
+compares its own figures with. Commit ad719e1, which only deletes stale
+congestion reports, came after that build, and ``rel12`` rebuilt the
+same final netlist from dc30110. In ``fast20`` every own check passed and
+sign-off gave ``SIGNOFF PASS`` with 29 checks, the rebuilt check among
+them against the hand-off files that ``make CHANGE=fast handoff-commit``
+had copied from the same build.
 
-The final netlist and GDS of release 2.0 are committed in
-``handoff/release-2.0``, compressed, with their MD5s in ``MD5SUMS``
-(final netlist ``181245a5c6f0c9318fe772cd2f1e0ff0``, GDS without
-timestamps ``0300549c19cdd81d713caee52359c9cb``). Sign-off's rebuilt check
+The final netlist and GDS of release 2.1 are committed in
+``handoff/release-2.1``, compressed, with their MD5s in ``MD5SUMS``
+(final netlist ``798904b5da8f2743f8fdc2548e113d1f``, GDS without
+timestamps ``6d45a480cdaa589e865f6d8a3c7d69c3``). Sign-off's rebuilt check
 compares them with the files of its own build.
 
-How release 2.0 is built
+How release 2.1 is built
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make CHANGE=fast`` builds the speed grade in ``build/halley_fast`` from
@@ -67,6 +77,9 @@ limits ``signoff/halley_fast.limits.toml`` and the bump feed points
    * - ``FLOW_SPINE_FROM=20``
      - the placer's half-density band under the clock spine starts at
        x 20 um in place of 130 um
+   * - ``FLOW_ROUTE_AIM=0.9``
+     - the placer judges its routes by the router's capacities and swells
+       cells until they use at most 0.9 of them
    * - ``FLOW_CLOCK_GATE_SPAN=50``
      - a clock gate's registers under one tap are split into parts of at
        most 50 um, each with a copy of the gate
@@ -75,10 +88,19 @@ limits ``signoff/halley_fast.limits.toml`` and the bump feed points
        registers, to at most 6 ps past the latest
    * - ``FLOW_CLOCK_TAP_SLEW=30``
      - the trees below the taps aim at 30 ps of slew
+   * - ``FLOW_CLOCK_TAP_EACH=1``
+     - each tap's tree is built in a call of the tree builder of its own
+   * - ``FLOW_CLOCK_MUX_DRIVER=BUFx12f_ASAP7_75t_SL``
+     - a BUFx12f beside the TAP data-register clock mux drives that
+       branch's tree
+   * - ``FLOW_SRAM_CLOCK_AT_STRAP=1``
+     - each SRAM clock buffer stands on the first M5 strap into the
+       channel that the SRAM's pins face
    * - ``ECO = flow/eco_fast.tcl``
      - the ECO on the routed database reads the extracted routed wires,
        repairs hold with 5 ps of margin and then setup with 12 ps of
-       margin, a few cells at a time
+       margin, a few cells at a time, in two rounds
+       (``FLOW_ECO_ROUNDS=2``), the second on the wires of the first
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +115,7 @@ limits ``signoff/halley_fast.limits.toml`` and the bump feed points
    * - ``make CHANGE=fast handoff``, ``make CHANGE=fast handoff-commit``
      - the final netlist and GDS, compressed, with their MD5s, in
        ``build/halley_fast/handoff``, and a copy of them in
-       ``handoff/release-2.0``
+       ``handoff/release-2.1``
    * - ``make CHANGE=fast check-pins``
      - the pins of the final layout against release 1.1's, shape by shape
    * - ``make CHANGE=fast timing-study``
@@ -106,13 +128,13 @@ limits ``signoff/halley_fast.limits.toml`` and the bump feed points
    * - ``make CHANGE=fast signoff-config``
      - every own check and the sign-off command of the speed grade alone
    * - ``make signoff``
-     - releases 1.1, 1.2 and 2.0, each with every own check and the
+     - releases 1.1, 1.2 and 2.1, each with every own check and the
        sign-off command (``halley``, ``halley_stop`` and ``halley_fast``)
 
-Targets of release 2.0
+Targets of release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every figure is from run ``fast16``.
+Every figure is from run ``fast20``.
 
 .. list-table::
    :header-rows: 1
@@ -123,26 +145,26 @@ Every figure is from run ``fast16``.
      - Measured
    * - clock, func and mbist, slow corner
      - 625 ps
-     - +6.57 ps setup slack
+     - +3.87 ps setup slack
    * - scan shift on ``clk``
      - 5 ns
-     - +347.9 ps setup slack
+     - +472.3 ps setup slack
    * - hold, every mode and corner
      - 8 ps uncertainty
-     - +12.69 ps (fast corner)
+     - +12.76 ps (fast corner)
    * - clock insertion delay
      - 380 ps
-     - 354.9 ps (own check, slow corner), 311.3 ps latency (sign-off,
+     - 329.5 ps (own check, slow corner), 290.7 ps latency (sign-off,
        slow corner)
    * - clock skew
      - 60 ps
-     - 41.8 ps (own check), 39.1 ps (sign-off)
+     - 37.6 ps (own check), 37.3 ps (sign-off)
    * - clock-pin slew
      - 60 ps
-     - 44.1 ps slow (own check), 23.2 ps typical (sign-off)
+     - 47.5 ps slow (own check), 24.0 ps typical (sign-off)
    * - port-register window
      - 31.25 ps
-     - 15.6 ps slow, 12.5 ps typical, 10.8 ps fast
+     - 15.5 ps slow, 11.9 ps typical, 9.9 ps fast
    * - pins
      - release 1.1's
      - 2,012 pins equal, shape by shape (own check)
@@ -151,16 +173,16 @@ Every figure is from run ``fast16``.
      - router 0, kit deck 0, LVS pass
    * - static IR drop at the peak workload
      - 2.4 %
-     - 1.83 % VDD, 2.399 % VSS (estimate)
+     - 1.77 % VDD, 1.85 % VSS (estimate)
    * - power at the workload
      - 
-     - 123.85 mW (estimate)
+     - 123.71 mW (estimate)
    * - utilization
      - 63 %, within one point
-     - 63.69 %
+     - 63.66 %
    * - cells
      - 84,000
-     - 40,106 logic cells (40,132 synthesized, 52,445 placed)
+     - 40,106 logic cells (40,132 synthesized, 52,072 placed)
    * - scan chains
      - 24, within one flop
      - 24 of 524 or 525 flops, 20 lockup latches
@@ -172,25 +194,22 @@ Every figure is from run ``fast16``.
      - every run on both netlists
      - 24 of 24
 
-Open in release 2.0
+Open in release 2.1
 ~~~~~~~~~~~~~~~~~~~
 
 The sign-off command's pending list ``tb/pending`` holds one row for the
-speed grade, ``halley_fast.margin_overflow``. Global routing left 1, 3
-and 3 gcell edges over capacity at placer draws 3 (the flow's, run
-``fast16``), 1 and 2 (runs ``draw1`` and ``draw2``), at SRAM channels,
-against a limit of 0 at every draw (run record Speed grade at 1.6 GHz,
-section Margin over placer draws). The router finished each draw with no
-violation. Three further points stay open:
+speed grade, ``halley_fast.margin_overflow``. Global routing left one
+gcell edge over capacity at placer draws 1 and 2 (runs ``draw1t`` and
+``draw2t``) and none at the flow's draw 3 (run ``fast20``), against a
+limit of 0 at every draw (run record Speed grade at 1.6 GHz, section
+Margin over placer draws). The router finished each draw with no
+violation, and every other figure of the margin table held at all three
+draws. Two further points stay open:
 
-* At placer draw 2 the clock check reads 63.7 ps of clock-pin slew at the
-  root buffer of the TAP data-register branch (``clkbuf_0__14050_/A``, on
-  the clock mux's output net), against 60 ps. The flow's draw reads
-  44.1 ps.
-* The drop on VSS, 2.399% at the peak workload, leaves 0.001% of the
-  block's 2.4%. At 1.25 times the peak workload the block takes the whole
-  3%, and the chip has no room left on VSS (integration notes, Power).
-  The figure is an estimate on the SRAMs' abstract views.
+* Sign-off reads the worst setup slack, +3.87 ps at the north input
+  ``slice_res_valid[11]``, 8 ps below the flow's own extraction (+11.80
+  ps). Across the speed grade's layouts that difference ran from 4 to 11
+  ps on the north inputs, and the ECO aims at 12 ps.
 * Two mutants survive (28 of 30 caught, 93.3% against the bar of 85%):
   the ingress table-word clock gate's enable held at 1, as in release
   1.1, and ``gen_slot[1].table_q[25]`` of the ingress front end held at
@@ -291,7 +310,7 @@ configuration ``signoff/halley_stop.toml``.
        fail
    * - ``make signoff``
      - both releases, each with every own check and the sign-off command,
-       and in the present tree also release 2.0
+       and in the present tree also release 2.1
 
 The final netlist and GDS of release 1.2 are committed in
 ``handoff/release-1.2``, compressed, with their MD5s in ``MD5SUMS`` (final

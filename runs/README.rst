@@ -308,6 +308,72 @@ standard-cell area without fill, taps or macros.
      - 3, 3
      - 0
      - 
+   * - mA to mF, mB3, mG
+     - working copies between 0060de3 and c4b9c6e, placer seeds 1 to 3
+     - global route (``mA``, ``mB``, ``mD`` to ``mF``), tree (``mC``),
+       routed with own checks (``mB3``), ECO (``mG``)
+       (``speed_grade.rst``, Margin)
+     - -11.43 to +12.59 (flow)
+     - 
+     - +14.61 to +15.00 (flow)
+     - 0 to 3
+     - 0
+     - 
+   * - fast17
+     - working copy of 4e014b7 without per-tap trees, placer seed 1
+     - whole sign-off, SIGNOFF FAIL (slack)
+     - -3.23
+     - 
+     - +12.99
+     - 0
+     - 0
+     - 8,668
+   * - fast18
+     - 4e014b7
+     - whole sign-off with ``--record``, SIGNOFF FAIL (ir, VSS 2.41%)
+     - +3.50
+     - 0
+     - +13.14
+     - 0
+     - 0
+     - 8,726
+   * - fast19
+     - working copy of c4b9c6e with one ECO round
+     - routed, landing gate failed
+     - -8.42 (flow)
+     - 
+     - +12.36 (flow)
+     - 0
+     - 0
+     - 
+   * - fast20
+     - c4b9c6e
+     - whole sign-off with ``--record``, SIGNOFF PASS (29 passed)
+     - +3.87
+     - 0
+     - +12.76
+     - 0
+     - 0
+     - 8,749
+   * - rel12
+     - dc30110
+     - whole sign-off of releases 1.1, 1.2 and 2.1 with ``--release``,
+       SIGNOFF PASS for all three
+     - +3.87 (2.1)
+     - 0
+     - +12.76 (2.1)
+     - 0 (2.1)
+     - 0
+     - 8,749 (2.1)
+   * - draw1t, draw2t
+     - c4b9c6e, placer seeds 1 and 2
+     - routed, own checks, sign-off clocks (``speed_grade.rst``, Margin)
+     - +12.84, +3.03 (flow)
+     - 
+     - +12.21, +13.20 (flow)
+     - 1, 1
+     - 0
+     - 
 
 Runs ``lock1`` to ``lock3`` and ``est1`` checked single points of the
 stop-flag change and are described in ``stop_eco.rst``. The rows of

@@ -224,6 +224,25 @@ says sign-off.
        2fa1fea)
      - 28 checks passed, rebuilt failed against the hand-off files of
        ``fast13``, which were replaced; VSS 2.399%, overflow 1
+   * - ``fast17``
+     - placer aim at 0.9 of the router's capacities and the TAP branch's
+       mux driver (working copy), draw 1, whole sign-off
+     - slack failed, -3.23 ps at the north input ``slice_res_entry[3]``
+       (flow +8.01 ps); VSS 2.009%, VDD 1.71%; overflow 0
+   * - ``fast18``
+     - flow of 4e014b7 (tap trees built one by one), draw 3, whole
+       sign-off with ``--record``
+     - ir failed, VSS 2.4099% beside slice 2's SRAM clock buffer; every
+       other check passed, setup +3.50 ps; overflow 0
+   * - ``fast19``
+     - SRAM clock buffers on the first M5 strap into the channel
+     - landing gate failed, setup -8.42 ps after the ECO at the north
+       input ``slice_res_entry[109]``
+   * - ``fast20``
+     - ECO in two rounds (flow of c4b9c6e), draw 3, whole sign-off with
+       ``--record``
+     - ``SIGNOFF PASS`` (29 passed), every own check passed; setup +3.87
+       ps, VSS 1.85%, overflow 0
 
 The cause of the slew was a gate at one tap that drove ten leaf buffers
 over 54 x 25 um, which the tree builder gave no level of its own. A gate's
@@ -300,9 +319,9 @@ gate's, from the flow's extraction.
      - 49.9
      - 60
    * - sign-off's port-register window, func, SS (ps)
-     - @W3@
-     - @W1@
-     - @W2@
+     - 15.5
+     - 16.1
+     - 19.5
      - 31.25
    * - routed setup (ps)
      - +11.80
@@ -375,66 +394,79 @@ band at lower density over the channel mouths.
 Release figures
 ---------------
 
-The figures are those of run ``fast16``, whose layout the release
-candidate e978c4c holds (final netlist MD5 ``181245a5...``). The release
-run ``rel11``, ``make signoff SIGNOFF_ARGS=--release`` from a clean
-checkout of that commit in an empty build folder, rebuilt the same
+Release 2.1's figures are those of run ``fast20``, whose layout the
+release candidate dc30110 holds (final netlist MD5 ``798904b5...``).
+The release run ``rel12``, ``make signoff SIGNOFF_ARGS=--release`` from a
+clean checkout of that commit in an empty build folder, rebuilt the same
 netlist and gave ``SIGNOFF PASS`` for ``halley_fast`` (30 checks, rebuilt
 and record among them), ``halley`` and ``halley_stop``, with every own
-check of the three passing, in 57 minutes.
+check of the three passing, in 52 minutes. Release 2.0's column is that of run ``fast16`` (commit
+e978c4c).
 
 .. list-table:: Speed grade against release 1.2 (run ``rel8``)
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Figure
      - Release 1.2, 680 ps
-     - Speed grade, 625 ps (``fast16``)
+     - Release 2.0 (``fast16``)
+     - Release 2.1 (``fast20``)
    * - setup, hold (ps)
      - +20.75, +11.75
      - +6.57, +12.69
+     - +3.87, +12.76
    * - own skew, sign-off clock_skew (ps)
      - 52.4, 54.0
      - 41.8, 39.1
+     - 37.6, 37.3
    * - insertion, clock-pin slew at SS (ps)
      - 334.1, 53.1
      - 354.9, 44.1
+     - 329.5, 47.5
    * - port-register window, func, SS (ps)
      - 25.8 of 34
      - 15.6 of 31.25
+     - 15.5 of 31.25
    * - IR drop, VDD and VSS
      - 1.68%, 2.03%
      - 1.83%, 2.399%
+     - 1.77%, 1.85%
    * - power (mW)
      - 108.91
      - 123.85
+     - 123.71
    * - synthesized cells, placed cells
      - 39,715, 51,455
      - 40,132, 52,445
+     - 40,132, 52,072
    * - cell area (um2), utilization
      - 8,520, 63.0%
      - 8,760, 63.7%
+     - 8,749, 63.7%
    * - SLVT share
      - 13.2%
      - 15.2%
+     - 15.9%
    * - flops, chains, lockup latches
      - 12,589, 24 of 524 or 525, 26
+     - 12,589, 24 of 524 or 525, 20
      - 12,589, 24 of 524 or 525, 20
    * - global-route overflow
      - 0 (release 1.1), incremental
      - 1
+     - 0
 
-The worst setup path is the north input ``slice_res_entry[251]`` to
-``gen_slice[17].u_slice.r0_entry[13]`` (+6.57 ps at sign-off), and the
-worst hold path a scan hop into ``u_config.register_value_q[15]``
-(+12.69 ps at FF). The worst path of each edge, from the flow's
-extraction of the same layout (``make CHANGE=fast timing-study
-STUDY_DEF=build/halley_fast/final/halley.def``), is north input +12.10 ps,
-north output +23.13 ps (sign-off +59.6 ps at ``slice_req_table[32]``),
-west input +71.15 ps, west output +42.85 ps, south output +37.80 ps and
-the south credit inputs +68.57 ps. The 24 chains hold 524 or 525 flops,
-13 of them inverting, with 20 lockup latches. Power and IR rest on the
-SRAMs' abstract views and are estimates.
+The worst setup path is the north input ``slice_res_valid[11]`` to
+``gen_slice[11].u_slice.r0_valid`` (+3.87 ps at sign-off, +11.80 ps in
+the flow's extraction), and the worst hold path a scan hop into
+``gen_slice[3].u_slice.expect_table[5]`` (+12.76 ps at FF). The worst
+path of each edge, from the flow's extraction of the same layout (``make
+CHANGE=fast timing-study STUDY_DEF=build/halley_fast/final/halley.def``),
+is north input +11.81 ps, north output +35.12 ps (sign-off +66.8 ps at
+``slice_req_thread[7]``), west input +75.45 ps, west output +40.62 ps,
+south output +42.47 ps and the south credit inputs +62.75 ps. The 24 chains hold 524 or 525 flops, 13 of them inverting,
+with 20 lockup latches. Power and IR rest on the SRAMs' abstract views
+and are estimates.
 
 Two mutants survive of 30 (93.3%): the ingress table-word gate's enable
 held at 1, as in release 1.2, and bit 1 of slice 6's logical table number
