@@ -208,8 +208,9 @@ draws. Two further points stay open:
 
 * Sign-off reads the worst setup slack, +3.87 ps at the north input
   ``slice_res_valid[11]``, 8 ps below the flow's own extraction (+11.80
-  ps). Across the speed grade's layouts that difference ran from 4 to 11
-  ps on the north inputs, and the ECO aims at 12 ps.
+  ps). Across the speed grade's layouts that difference ran from -1.5 to
+  11 ps on the north inputs, and the ECO aims at 12 ps. At placer draws
+  1 and 2 sign-off's slack check passed with +5.46 and +4.53 ps.
 * Two mutants survive (28 of 30 caught, 93.3% against the bar of 85%):
   the ingress table-word clock gate's enable held at 1, as in release
   1.1, and ``gen_slot[1].table_q[25]`` of the ingress front end held at

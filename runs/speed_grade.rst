@@ -328,18 +328,26 @@ gate's, from the flow's extraction.
      - +12.84
      - +3.03
      - 0
+   * - sign-off's setup and hold, every mode and corner (ps)
+     - +3.87, +12.76
+     - +5.46, +11.69
+     - +4.53, +12.60
+     - 0
 
 Every figure holds at every draw but global routing at draws 1 and 2,
 each of which leaves one edge over capacity by one track, and the router
 then finishes both with no violation (row ``halley_fast.margin_overflow``
 of ``tb/pending``). Draw 1's edge lies in the middle band at the mouth of
-the channel between slices 12 and 14 (x 173.3, y 76.4 um), draw 2's in
-the south band under the channel between slices 11 and 13 (x 156.2, y
-13.1 um), in a routing cell of 16 tracks. Draw 2's skew, 55.1 ps, is the
+the channel between slices 10 and 12 (x 173.3, y 76.4 um), draw 2's in
+the south band under slice 11's SRAM (x 156.2, y 13.1 um), in a routing
+cell of 16 tracks. Draw 2's skew, 55.1 ps, is the
 nearest of the clock figures to its limit, and its routed setup, +3.03
 ps in the flow's extraction, is below the 12 ps that the ECO aims at,
-which its second round did not reach. Sign-off's IR drop was read at the
-flow's draw only.
+which its second round did not reach. Sign-off's slack check on draws 1
+and 2 (``signoff run --only slack`` on ``build/fast_drawN``) passed with
++5.46 and +4.53 ps of setup, so the flow's extraction read the north
+inputs 7 ps better than sign-off at draw 1 and 1.5 ps worse at draw 2.
+Sign-off's IR drop was read at the flow's draw only.
 
 The release 2.0 flow (2fa1fea) missed at every draw: global routing
 ended with 1, 3 and 3 edges over capacity at draws 3, 1 and 2, and draw 2
