@@ -62,6 +62,7 @@ ECO = flow/eco_fast.tcl
 # the ECO again on the wires of its first round, whose new nets it timed
 # on estimates (-8.42 ps once routed in run fast19)
 ECO_SETTINGS = FLOW_ECO_ROUNDS=2
+FINAL_MD5 = 798904b5da8f2743f8fdc2548e113d1f
 HANDOFF_RELEASE = 2.1
 SIGNOFF_INPUTS = $(SRC)/applied $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc $(CONSTRAINTS)/mbist.sdc \
     $(BUILD)/handoff/MD5SUMS
@@ -175,8 +176,8 @@ signoff:
 	$(MAKE) CHANGE=fast signoff-config || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; exit $$status
 
-# Releases 1.1 and 1.2 are rebuilt bit for bit, so each build compares
-# its final netlist with the released one.
+# Every release is rebuilt bit for bit, so each build compares its final
+# netlist with the released one.
 ifneq ($(FINAL_MD5),)
 $(BUILD)/final/released.md5: $(FINAL_DEF)
 	@echo "$(FINAL_MD5)  $(FINAL_NETLIST)" > $@.new
