@@ -283,6 +283,7 @@ covers the case, and says where the cover is still missing.
      - sign-off's window 15.5, 16.1 and 19.5 ps of 31.25 at draws 3
        (run ``fast20``), 1 and 2 (runs ``draw1t`` and ``draw2t``), with
        hold, setup, skew, insertion and clock-pin slew met at each.
-       Global-route overflow misses at draws 1 and 2 with one edge each
-       (run record Speed grade at 1.6 GHz, section Margin over placer
-       draws)
+       Sign-off's IR drop 2.14% at most over the three draws. Global-route
+       overflow misses at draws 1 and 2 with one edge each, and three
+       further flow changes did not remove it (run record Speed grade at
+       1.6 GHz, section Margin over placer draws)

@@ -374,6 +374,25 @@ standard-cell area without fill, taps or macros.
      - 1, 1
      - 0
      - 
+   * - ir_draw1, ir_draw2
+     - layouts of ``draw1t`` and ``draw2t``
+     - sign-off ``--only ir``, passed: VDD 2.14% and 1.73%, VSS 2.04% and
+       1.99% (``speed_grade.rst``, Margin)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - mH, mI, mL
+     - working copies of e12d40c, placer seeds 1 to 3
+     - global route (``speed_grade.rst``, Margin)
+     - +6.80 to +13.27 (flow)
+     - 
+     - +14.98 to +15.00 (flow)
+     - mH 1, 1; mI 0, 2, 0; mL 8, 3, 2
+     - 
+     - 
 
 Runs ``lock1`` to ``lock3`` and ``est1`` checked single points of the
 stop-flag change and are described in ``stop_eco.rst``. The rows of

@@ -333,6 +333,11 @@ gate's, from the flow's extraction.
      - +5.46, +11.69
      - +4.53, +12.60
      - 0
+   * - sign-off's static IR drop, VDD and VSS (%)
+     - 1.77, 1.85
+     - 2.14, 2.04
+     - 1.73, 1.99
+     - 2.4
 
 Every figure holds at every draw but global routing at draws 1 and 2,
 each of which leaves one edge over capacity by one track, and the router
@@ -347,7 +352,9 @@ which its second round did not reach. Sign-off's slack check on draws 1
 and 2 (``signoff run --only slack`` on ``build/fast_drawN``) passed with
 +5.46 and +4.53 ps of setup, so the flow's extraction read the north
 inputs 7 ps better than sign-off at draw 1 and 1.5 ps worse at draw 2.
-Sign-off's IR drop was read at the flow's draw only.
+Its IR check on the same layouts (``--only ir``, runs ``ir_draw1`` and
+``ir_draw2``) passed, with the largest drop, 2.14% of VDD, at a clock tap
+buffer of draw 1 in the middle band (172.0, 51.6 um).
 
 The release 2.0 flow (2fa1fea) missed at every draw: global routing
 ended with 1, 3 and 3 edges over capacity at draws 3, 1 and 2, and draw 2
@@ -396,8 +403,54 @@ the same floorplan (runs ``mA`` to ``mF``), and the whole layouts by make.
   the routed wires of the first (``FLOW_ECO_ROUNDS``), which took that
   layout to +11.80 ps (run ``mG``).
 
-Not tried: M6 straps that leave more tracks in the bands, and a placer
-band at lower density over the channel mouths.
+Three further changes were tried on the flow of e12d40c, each from the
+same floorplan (or a new one where the grid changed) to global routing
+at the three draws, and none was taken:
+
+.. list-table:: Gcell edges over capacity after global routing
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Flow
+     - Draw 3
+     - Draw 1
+     - Draw 2
+   * - c4b9c6e (``fast20``, ``draw1t``, ``draw2t``)
+     - 0
+     - 1
+     - 1
+   * - router given 50 rounds of rip-up in both calls (``mH``)
+     -
+     - 1
+     - 1
+   * - M6 straps at 10.8 um in place of 5.4 um (``mI``)
+     - 0
+     - 2
+     - 0
+   * - channel mouths held to 50% density, 4 um into the channel and
+       the band (``mL``)
+     - 8
+     - 3
+     - 2
+
+* The router ends its rip-up rounds at the sixth, whatever round limit
+  it is given, once every edge left over its adjusted capacity still has
+  free tracks. Those edges keep one track of more demand than the
+  adjustment allows, and detailed routing finishes them clean.
+* The edges of every run lie in the three bands, mostly between x = 126
+  and 176 um, where the horizontal layers are full: the route guides
+  through draw 1's edge are 6 on M6, 8 on M4 and 6 on M2, against 20
+  tracks that the layer adjustments leave there (congestion report).
+  Half the M6 straps free about 7% of M6's tracks (one strap pair and
+  its spacing take 0.8 of every 5.4 um), but they moved the edges rather
+  than removing them, and the M5 straps would then carry current twice
+  as far between feeds, which sign-off's IR check was not run on.
+* Holding the channel mouths at half density pushed their cells into the
+  bands beside them, and more edges were left over, 8 at draw 3.
+
+The row ``halley_fast.margin_overflow`` therefore stays open with its best
+figure, 0 edges at the flow's draw and 1 at each of the others, all with
+free tracks and routed without violation.
 
 Release figures
 ---------------
