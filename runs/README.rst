@@ -365,6 +365,16 @@ standard-cell area without fill, taps or macros.
      - 0 (2.1)
      - 0
      - 8,749 (2.1)
+   * - rel13
+     - 773da4d
+     - whole sign-off of releases 1.1, 1.2 and 2.1 with ``--release``,
+       SIGNOFF PASS for all three, every final netlist at its released MD5
+     - +3.87 (2.1)
+     - 0
+     - +12.76 (2.1)
+     - 0 (2.1)
+     - 0
+     - 8,749 (2.1)
    * - draw1t, draw2t
      - c4b9c6e, placer seeds 1 and 2
      - routed, own checks, sign-off clocks (``speed_grade.rst``, Margin)
