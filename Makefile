@@ -19,8 +19,9 @@ RTL_SOURCE = $(SOURCE)
 SOURCE_PATCHES = eco/stop.patch
 SCAN_LENGTHS = 524,525
 FINAL_MD5 = b64b74c239c3169d41276f2f93c6a412
+GDS_MD5 = 5554d73348f1cd6bdaf3e3165f19712a
 HANDOFF_RELEASE = 1.2
-SIGNOFF_INPUTS = $(SRC)/applied signoff/halley_stop_frozen.toml $(BUILD)/handoff/MD5SUMS
+SIGNOFF_INPUTS = $(SRC)/applied signoff/halley_stop_frozen.toml
 else ifeq ($(CHANGE),fast)
 CONFIG = halley_fast
 BUILD = build/halley_fast
@@ -63,9 +64,9 @@ ECO = flow/eco_fast.tcl
 # on estimates (-8.42 ps once routed in run fast19)
 ECO_SETTINGS = FLOW_ECO_ROUNDS=2
 FINAL_MD5 = 798904b5da8f2743f8fdc2548e113d1f
+GDS_MD5 = 6d45a480cdaa589e865f6d8a3c7d69c3
 HANDOFF_RELEASE = 2.1
-SIGNOFF_INPUTS = $(SRC)/applied $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc $(CONSTRAINTS)/mbist.sdc \
-    $(BUILD)/handoff/MD5SUMS
+SIGNOFF_INPUTS = $(SRC)/applied $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc $(CONSTRAINTS)/mbist.sdc
 else ifeq ($(CHANGE),)
 CONFIG = $(DESIGN)
 BUILD = $(RELEASE)
@@ -74,6 +75,8 @@ SOURCE = $(SRC)/
 RTL_SOURCE =
 SCAN_LENGTHS = 522,523
 FINAL_MD5 = c4709b55dd9aeef878206ebf05a02a27
+GDS_MD5 = 049b66e33d012864477dd9de05fd0e7d
+HANDOFF_RELEASE = 1.1
 SIGNOFF_INPUTS = $(SRC)/applied
 else
 $(error CHANGE is empty, stop or fast)
@@ -143,7 +146,7 @@ OWN_CHECKS += check-pins
 endif
 
 .DELETE_ON_ERROR:
-.PHONY: all synth synth-timing equiv equiv-route sim $(STAGES) signoff signoff-config early ci clean force handoff handoff-commit $(OWN_CHECKS)
+.PHONY: all synth synth-timing equiv equiv-route sim $(STAGES) signoff signoff-config early ci clean force handoff $(OWN_CHECKS)
 
 all: final
 
@@ -177,15 +180,25 @@ signoff:
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; exit $$status
 
 # Every release is rebuilt bit for bit, so each build compares its final
-# netlist with the released one.
-ifneq ($(FINAL_MD5),)
-$(BUILD)/final/released.md5: $(FINAL_DEF)
-	@echo "$(FINAL_MD5)  $(FINAL_NETLIST)" > $@.new
-	@md5sum -c --quiet $@.new || { echo "$(FINAL_NETLIST) differs from the released netlist, MD5 $(FINAL_MD5)"; rm -f $@.new; exit 1; }
-	@echo "$(FINAL_NETLIST): MD5 $(FINAL_MD5), as released"
+# netlist and its hand-off GDS with the released ones, whose MD5s
+# doc/release.rst lists.
+HANDOFF = $(BUILD)/handoff
+$(HANDOFF)/$(DESIGN).gds: $(FINAL_GDS) scripts/handoff_gds.py
+	@mkdir -p $(@D)
+	$(KLAYOUT) -b -r scripts/handoff_gds.py -rd in_gds=$(FINAL_GDS) -rd out_gds=$@
+$(HANDOFF)/$(DESIGN).v: $(FINAL_DEF)
+	@mkdir -p $(@D)
+	cp $(FINAL_NETLIST) $@
+$(HANDOFF)/MD5SUMS: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).gds
+	cd $(HANDOFF) && md5sum $(DESIGN).v $(DESIGN).gds > MD5SUMS
+handoff: $(HANDOFF)/MD5SUMS
+
+$(BUILD)/final/released.md5: $(HANDOFF)/MD5SUMS
+	@{ echo "$(FINAL_MD5)  $(DESIGN).v"; echo "$(GDS_MD5)  $(DESIGN).gds"; } > $@.new
+	@cd $(HANDOFF) && md5sum --strict -c $(CURDIR)/$@.new || { echo "release $(HANDOFF_RELEASE): $(HANDOFF) differs from the released netlist or GDS"; rm -f $(CURDIR)/$@.new; exit 1; }
+	@echo "release $(HANDOFF_RELEASE): netlist MD5 $(FINAL_MD5), GDS MD5 $(GDS_MD5), as released"
 	@mv $@.new $@
 SIGNOFF_INPUTS += $(BUILD)/final/released.md5
-endif
 
 # The bump feed points are written again from the final grid first, since
 # sign-off's IR analysis reads them.
@@ -288,31 +301,6 @@ margin:
 	$(MAKE) CHANGE=fast BUILD=build/fast_draw$(DRAW) PLACER_SEED=$(DRAW) final flow-check check-clock
 	signoff run signoff/halley_fast.toml -D build=build/fast_draw$(DRAW) --only clocks --out build/signoff/fast_draw$(DRAW)
 .PHONY: margin
-endif
-
-# Hand-off files of releases 1.2 and 2.1, compressed without names or
-# dates. The GDS is written again without its timestamps, so that a
-# rebuild gives the same bytes, and sign-off's rebuilt check compares them
-# with the committed ones.
-ifneq ($(HANDOFF_RELEASE),)
-HANDOFF = $(BUILD)/handoff
-HANDOFF_FILES = $(HANDOFF)/$(DESIGN).v.gz $(HANDOFF)/$(DESIGN).gds.gz
-$(HANDOFF)/$(DESIGN).v.gz: $(FINAL_DEF)
-	@mkdir -p $(@D)
-	gzip -n -9 -c $(FINAL_NETLIST) > $@
-$(HANDOFF)/$(DESIGN).gds.gz: $(FINAL_GDS) scripts/handoff_gds.py
-	@mkdir -p $(@D)
-	$(KLAYOUT) -b -r scripts/handoff_gds.py -rd in_gds=$(FINAL_GDS) -rd out_gds=$(HANDOFF)/$(DESIGN).gds
-	gzip -n -9 -f $(HANDOFF)/$(DESIGN).gds
-$(HANDOFF)/MD5SUMS: $(HANDOFF_FILES)
-	cd $(HANDOFF) && { echo "# written by make CHANGE=$(CHANGE) handoff from the build of release $(HANDOFF_RELEASE)"; \
-	    gzip -dc $(DESIGN).v.gz | md5sum | sed 's/-$$/$(DESIGN).v/'; \
-	    gzip -dc $(DESIGN).gds.gz | md5sum | sed 's/-$$/$(DESIGN).gds/'; \
-	    md5sum $(DESIGN).v.gz $(DESIGN).gds.gz; } > MD5SUMS
-handoff: $(HANDOFF)/MD5SUMS
-handoff-commit: $(HANDOFF)/MD5SUMS
-	mkdir -p handoff/release-$(HANDOFF_RELEASE)
-	cp $(HANDOFF_FILES) $(HANDOFF)/MD5SUMS handoff/release-$(HANDOFF_RELEASE)/
 endif
 
 # bump feed points for IR, from the routed grid; release 1.2 keeps release

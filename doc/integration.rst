@@ -102,8 +102,8 @@ Each grade has its own views, written from its own final layout under
 the same file names. One set serves all 80 copies of a grade. The pins are
 the same in both, but the views of the two grades must not be mixed,
 because their netlists, scan chains and timing differ. The final netlist
-and GDS of releases 1.2 and 2.1 are also committed, compressed, with their
-MD5s (Releases, sections Release 1.2 and Release 2.1).
+and GDS of each release are built by ``make handoff`` and checked against
+the released MD5s (Releases, section Final netlists and GDS).
 
 .. list-table::
    :header-rows: 1
@@ -112,19 +112,19 @@ MD5s (Releases, sections Release 1.2 and Release 2.1).
    * - Release
      - Views
      - Folder
-     - Committed hand-off files
+     - Final netlist and GDS
    * - 1.2
      - ``make CHANGE=stop views``
      - ``build/halley_stop/views``
-     - ``handoff/release-1.2``, from ``make CHANGE=stop handoff``
+     - ``make CHANGE=stop handoff``
    * - 2.1 (speed grade)
      - ``make CHANGE=fast views``
      - ``build/halley_fast/views``
-     - ``handoff/release-2.1``, from ``make CHANGE=fast handoff``
+     - ``make CHANGE=fast handoff``
    * - 1.1
      - ``make views``
      - ``build/halley/views``
-     - none
+     - ``make handoff``
 
 In a file name, ``slow`` and ``fast`` name the corner in either grade
 (``halley_fast.spef`` is the fast-corner parasitics of release 1.2 as well

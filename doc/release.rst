@@ -39,14 +39,13 @@ compares its own figures with. Commit ad719e1, which only deletes stale
 congestion reports, came after that build, and ``rel12`` rebuilt the
 same final netlist from dc30110. In ``fast20`` every own check passed and
 sign-off gave ``SIGNOFF PASS`` with 29 checks, the rebuilt check among
-them against the hand-off files that ``make CHANGE=fast handoff-commit``
-had copied from the same build.
+them against the hand-off files that were then committed from the same
+build.
 
-The final netlist and GDS of release 2.1 are committed in
-``handoff/release-2.1``, compressed, with their MD5s in ``MD5SUMS``
-(final netlist ``798904b5da8f2743f8fdc2548e113d1f``, GDS without
-timestamps ``6d45a480cdaa589e865f6d8a3c7d69c3``). Sign-off's rebuilt check
-compares them with the files of its own build.
+The final netlist MD5 of release 2.1 is
+``798904b5da8f2743f8fdc2548e113d1f`` and that of its GDS without
+timestamps ``6d45a480cdaa589e865f6d8a3c7d69c3`` (section Final netlists
+and GDS).
 
 How release 2.1 is built
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -112,10 +111,9 @@ limits ``signoff/halley_fast.limits.toml`` and the bump feed points
      - synthesis and layout of the speed grade in ``build/halley_fast``
    * - ``make CHANGE=fast views``
      - its hand-off views in ``build/halley_fast/views``
-   * - ``make CHANGE=fast handoff``, ``make CHANGE=fast handoff-commit``
-     - the final netlist and GDS, compressed, with their MD5s, in
-       ``build/halley_fast/handoff``, and a copy of them in
-       ``handoff/release-2.1``
+   * - ``make CHANGE=fast handoff``
+     - the final netlist and the GDS without timestamps, with their MD5s,
+       in ``build/halley_fast/handoff``
    * - ``make CHANGE=fast check-pins``
      - the pins of the final layout against release 1.1's, shape by shape
    * - ``make CHANGE=fast timing-study``
@@ -248,12 +246,45 @@ reversed, which make writes to ``build/halley/src``.
    * - ``make CHANGE= signoff-config``, ``make CHANGE=stop signoff-config``
      - every own check and the sign-off command of one release alone
 
-Each build of release 1.1 or 1.2 compares its final netlist with the
-released MD5 and stops with an error where they differ. Runs ``rel8`` to
-``rel10`` built both to these MD5s before the patch was split. Release
-1.2's ECO stage also stops when its record of removed cells and new clock
-sinks differs from the committed ``signoff/halley_stop_frozen.toml``.
+Each build of release 1.1 or 1.2 compares its final netlist and its GDS
+without timestamps with the released MD5s and stops with an error where
+they differ. Runs ``rel8`` to ``rel10`` built both to these netlist MD5s
+before the patch was split. Release 1.2's ECO stage also stops when its
+record of removed cells and new clock sinks differs from the committed
+``signoff/halley_stop_frozen.toml``.
 Release 1.1's IDCODE is ``0x14854001`` and its bit 63 has no function.
+
+Final netlists and GDS
+----------------------
+
+The final netlists and GDS are built, not committed. ``make handoff``
+(with ``CHANGE=stop`` or ``CHANGE=fast``) copies a release's final
+netlist to ``build/LEVEL/handoff`` and writes its GDS there again without
+the library and cell timestamps (``scripts/handoff_gds.py``), so that a
+rebuild gives the same bytes. Every build that signs off a release
+compares both with the MD5s below (``build/LEVEL/final/released.md5``)
+and stops where one differs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 35 35
+
+   * - Release
+     - Level
+     - Final netlist MD5
+     - GDS MD5, without timestamps
+   * - 1.1
+     - ``halley``
+     - ``c4709b55dd9aeef878206ebf05a02a27``
+     - ``049b66e33d012864477dd9de05fd0e7d``
+   * - 1.2
+     - ``halley_stop``
+     - ``b64b74c239c3169d41276f2f93c6a412``
+     - ``5554d73348f1cd6bdaf3e3165f19712a``
+   * - 2.1
+     - ``halley_fast``
+     - ``798904b5da8f2743f8fdc2548e113d1f``
+     - ``6d45a480cdaa589e865f6d8a3c7d69c3``
 
 Release 1.2
 -----------
@@ -304,8 +335,8 @@ configuration ``signoff/halley_stop.toml``.
    * - ``make CHANGE=stop views``
      - release 1.2's hand-off views in ``build/halley_stop/views``
    * - ``make CHANGE=stop handoff``
-     - the final netlist and GDS, compressed, with their MD5s, in
-       ``build/halley_stop/handoff``
+     - the final netlist and the GDS without timestamps, with their MD5s,
+       in ``build/halley_stop/handoff``
    * - ``make CHANGE=stop stop-frozen``
      - the stop run of the patched bench on release 1.1's RTL, which must
        fail
@@ -313,13 +344,12 @@ configuration ``signoff/halley_stop.toml``.
      - both releases, each with every own check and the sign-off command,
        and in the present tree also release 2.1
 
-The final netlist and GDS of release 1.2 are committed in
-``handoff/release-1.2``, compressed, with their MD5s in ``MD5SUMS`` (final
-netlist ``b64b74c239c3169d41276f2f93c6a412``, GDS without timestamps
-``5554d73348f1cd6bdaf3e3165f19712a``). Sign-off's rebuilt check compares
-them with the files of its own build, and passed in runs ``rel9`` and ``rel10``. In run
-``rel8`` make had not built the files, and the check failed for that
-reason (run record Stop-flag ECO (release 1.2)).
+Release 1.2's hand-off files were committed until the change that
+listed their MD5s in section Final netlists and GDS. Sign-off's rebuilt
+check compared them with the files of its own build and passed in runs
+``rel9`` to ``rel13``. In run ``rel8`` make had not built the files, and
+the check failed for that reason (run record Stop-flag ECO (release
+1.2)).
 
 Targets of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -149,12 +149,3 @@ reason = "in scan test the TAP data registers run on clk while the controller st
 figure = "die_area_um2"
 min = 38000
 max = 38100
-
-# hand-off files of release 2.1, committed by make CHANGE=fast handoff-commit
-[[rebuilt]]
-committed = "handoff/release-2.1/*.gz"
-built = "$build/handoff/*.gz"
-
-[[rebuilt]]
-committed = "handoff/release-2.1/MD5SUMS"
-built = "$build/handoff/MD5SUMS"

@@ -165,12 +165,3 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
-
-# hand-off files of release 1.2, committed by make CHANGE=stop handoff-commit
-[[rebuilt]]
-committed = "handoff/release-1.2/*.gz"
-built = "build/halley_stop/handoff/*.gz"
-
-[[rebuilt]]
-committed = "handoff/release-1.2/MD5SUMS"
-built = "build/halley_stop/handoff/MD5SUMS"
