@@ -51,7 +51,9 @@ CTS_SETTINGS = FLOW_CLOCK_GATE_SPAN=50 FLOW_CLOCK_ALIGN_TAPS=1 FLOW_CLOCK_TAP_SL
     FLOW_CLOCK_MUX_DRIVER=BUFx12f_ASAP7_75t_SL FLOW_CLOCK_TAP_EACH=1 FLOW_SRAM_CLOCK_AT_STRAP=1
 # M7 straps at twice the density: the VSS drop in the north band, the
 # farthest from the VSS bumps, read 2.42% against 2.4% (run fast15)
-FLOORPLAN_SETTINGS = FLOW_M7_PITCH=5.4
+# Spare islands stay off the gcells that release 2.1's global routes at
+# placer draws 3, 1 and 2 filled over 90% in x (flow/hot_gcells.txt).
+FLOORPLAN_SETTINGS = FLOW_M7_PITCH=5.4 FLOW_SPARES=1 FLOW_SPARE_HOT=flow/hot_gcells.txt
 # the placer's half-density band under the clock spine from the trunk's
 # turn into the middle band, not from 130 um, since draws 1 and 2 left 2
 # edges each over capacity there
@@ -293,6 +295,21 @@ timing-study: $(STUDY_DEF) $(SDC_FILES) scripts/timing_study.tcl $(FLOW_SCRIPTS)
 	    echo "$(STUDY_DEF), mode $$mode"; grep -h "^study:" $(STUDY)/$$mode/study.log; \
 	done
 .PHONY: timing-study
+
+# Gcells over 90% of their horizontal capacity after global routing at
+# placer draws 3, 1 and 2, which the spare islands keep clear of.
+# flow/hot_gcells.txt was written by this target from release 2.1's builds
+# (commit dc30110), before the islands existed.
+MAP_BUILDS ?= build/halley_fast build/fast_draw1 build/fast_draw2
+hot-gcells: scripts/congestion_map.tcl scripts/hot_gcells.py
+	@for build in $(MAP_BUILDS); do \
+	    MAP_DEF=$$build/groute/$(DESIGN).def MAP_OUT=$$build/groute/congestion_map.csv QT_QPA_PLATFORM=offscreen \
+	        $(OPENROAD) -no_splash -gui -exit scripts/congestion_map.tcl > $$build/groute/congestion_map.log 2>&1 \
+	        || { tail -n 20 $$build/groute/congestion_map.log; exit 1; }; \
+	done
+	python3 scripts/hot_gcells.py $(firstword $(MAP_BUILDS))/floorplan/floorplan.txt flow/hot_gcells.txt \
+	    $(foreach build,$(MAP_BUILDS),$(build)/groute/congestion_map.csv)
+.PHONY: hot-gcells
 
 # another placer draw of the speed grade, laid out in a folder of its own
 # and judged for the margin table of the run record

@@ -298,6 +298,11 @@ scan_swap
 
 source [file dirname [info script]]/pdn.tcl
 
+# the speed grade holds spare islands for metal-only changes
+if {[info exists ::env(FLOW_SPARES)] && $::env(FLOW_SPARES)} {
+  source [file dirname [info script]]/spares.tcl
+}
+
 # utilization of cells, taps and macros over the core
 set used 0.0
 foreach inst [$block getInsts] {
@@ -307,6 +312,10 @@ foreach inst [$block getInsts] {
 set used [expr {$used / $dbu / $dbu}]
 set core_area [expr {$core_width * $core_height}]
 puts [format "floorplan: utilization %.2f%% (%.1f of %.1f um2)" [expr {100.0 * $used / $core_area}] $used $core_area]
+if {[info exists spare_area]} {
+  puts [format "floorplan: utilization without spares %.2f%%, spares %.2f%% of the core" \
+    [expr {100.0 * ($used - $spare_area) / $core_area}] [expr {100.0 * $spare_area / $core_area}]]
+}
 
 set file [open $reports/floorplan.txt w]
 puts $file [format "die %.3f %.3f" $die_width $die_height]
@@ -317,6 +326,9 @@ foreach inst [concat $table_srams $action_srams] {
   puts $file [format "macro %s %s %s %.3f %.3f %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
     [$inst getOrient] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
     [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+if {[info exists record]} {
+  puts $file [join $record "\n"]
 }
 close $file
 

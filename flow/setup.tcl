@@ -54,6 +54,12 @@ if {[info exists ::env(FLOW_IN)] && $::env(FLOW_IN) ne ""} {
   link_design $design
 }
 
+# spare cells and their ties stay out of every repair and of the tree
+if {[llength [get_cells -quiet spare_*]] > 0} {
+  set_dont_touch [get_cells spare_*]
+  set_dont_touch [get_nets spare_*]
+}
+
 if {[info exists ::env(FLOW_CLOCK_TREE_BUILT)] && $::env(FLOW_CLOCK_TREE_BUILT)} {
   set ::clock_tree_built 1
 }

@@ -36,7 +36,7 @@ PINS_DEF = $(RELEASE)/floorplan/$(DESIGN).def
 $(PINS_DEF): force
 	$(MAKE) CHANGE= $@
 endif
-$(call stage_def,floorplan): $(SYNTH_NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) $(PINS_DEF) $(BUILD)/layout_settings.txt
+$(call stage_def,floorplan): $(SYNTH_NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan.tcl flow/spares.tcl flow/hot_gcells.txt $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) $(PINS_DEF) $(BUILD)/layout_settings.txt
 	$(call run_stage,floorplan,floorplan,FLOW_IN= FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_PINS_FROM=$(PINS_DEF) $(FLOORPLAN_SETTINGS))
 
 $(call stage_def,place) $(PLACE_NETLIST) &: $(call stage_def,floorplan) flow/place.tcl flow/scan.tcl tools/tools.mk $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) $(BUILD)/layout_settings.txt

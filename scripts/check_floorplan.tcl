@@ -48,6 +48,20 @@ proc utilization {block} {
   return [expr {$used / (double([$core dx]) * [$core dy])}]
 }
 
+# The spare islands came after the outline was fixed, so the utilization
+# bounds hold the design without them and move only by their share.
+proc spare_share {block} {
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      set master [$inst getMaster]
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  set core [$block getCoreArea]
+  return [expr {$area / (double([$core dx]) * [$core dy])}]
+}
+
 # the outline and utilization are read from the floorplan in a session of
 # their own, since this tool cannot drop one design and read another.
 if {[info exists ::env(CHECK_FLOORPLAN_ONLY)]} {
@@ -60,7 +74,9 @@ if {[info exists ::env(CHECK_FLOORPLAN_ONLY)]} {
   set ratio [expr {$die_width / $die_height}]
   check [expr {abs($ratio - 2.0) <= 0.01}] [format "outline %.3f x %.3f um is 2:1 east-west (%.4f)" $die_width $die_height $ratio]
   set floor_utilization [utilization $block]
-  check [expr {$floor_utilization <= 0.63}] [format "floorplan utilization %.2f%% leaves room for scan, tree and repair under 63%%" [expr {100 * $floor_utilization}]]
+  set share [spare_share $block]
+  check [expr {$floor_utilization - $share <= 0.63}] [format "floorplan utilization %.2f%% (%.2f%% without spares) leaves room for scan, tree and repair under 63%%" \
+    [expr {100 * $floor_utilization}] [expr {100 * ($floor_utilization - $share)}]]
   puts "outline [$die xMin] [$die yMin] [$die xMax] [$die yMax] [$core xMin] [$core yMin] [$core xMax] [$core yMax]"
   finish
 }
@@ -69,7 +85,13 @@ if {[info exists ::env(CHECK_FLOORPLAN_ONLY)]} {
 if {[info exists ::env(CHECK_ROUTED_ONLY)]} {
   read_def $::env(ROUTED_DEF)
   set routed_utilization [utilization [ord::get_db_block]]
-  check [expr {abs($routed_utilization - 0.63) <= 0.01}] [format "routed utilization %.2f%% is 63%% within one point" [expr {100 * $routed_utilization}]]
+  set share [spare_share [ord::get_db_block]]
+  if {$share > 0} {
+    check [expr {abs($routed_utilization - $share - 0.63) <= 0.01}] [format "routed utilization %.2f%% without spares is 63%% within one point (%.2f%% with the spares' %.2f%%)" \
+      [expr {100 * ($routed_utilization - $share)}] [expr {100 * $routed_utilization}] [expr {100 * $share}]]
+  } else {
+    check [expr {abs($routed_utilization - 0.63) <= 0.01}] [format "routed utilization %.2f%% is 63%% within one point" [expr {100 * $routed_utilization}]]
+  }
 
   # SLVT share of the standard cells, taps, fillers and macros left out
   set cells 0
@@ -279,6 +301,83 @@ foreach inst [$block getInsts] {
 }
 check $halo_ok "no row within 2 um of a macro"
 check [expr {$cells_in_halo == 0}] "no cell within 2 um of a macro ($cells_in_halo found)"
+
+# Spare islands: where the floorplan put them, fixed, and near every
+# register. The floorplan's record gives each island's box.
+set islands {}
+set record [file join [file dirname $::env(FLOOR_DEF)] floorplan.txt]
+if {[file exists $record]} {
+  set file [open $record]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^island (spare_[0-9]+) (\S+) (\S+) (\S+) (\S+)$} $line -> name x0 y0 x1 y1]} {
+      dict set islands $name [list $x0 $y0 $x1 $y1]
+    }
+  }
+  close $file
+}
+set spares {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    lappend spares $inst
+  }
+}
+if {[llength $spares] > 0 || [dict size $islands] > 0} {
+  set outside 0
+  set loose 0
+  set spare_area 0.0
+  foreach inst $spares {
+    regexp {^(spare_[0-9]+)_} [$inst getName] -> island
+    set rect [box $inst]
+    if {![dict exists $islands $island] || [$inst getPlacementStatus] ne "FIRM"
+        || [lindex $rect 0] < [lindex [dict get $islands $island] 0] - 0.001
+        || [lindex $rect 2] > [lindex [dict get $islands $island] 2] + 0.001
+        || [lindex $rect 1] < [lindex [dict get $islands $island] 1] - 0.001
+        || [lindex $rect 3] > [lindex [dict get $islands $island] 3] + 0.001} {
+      incr outside
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] eq "NULL"} {
+        incr loose
+      }
+    }
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  check [expr {[llength $spares] > 0 && $outside == 0}] \
+    [format "%d spare cells in %d islands (%.1f um2), fixed where the floorplan put them (%d not)" \
+      [llength $spares] [dict size $islands] $spare_area $outside]
+  check [expr {$loose == 0}] "every spare input is tied ($loose loose)"
+
+  # the nearest island of each register, from the register's centre to
+  # the island's
+  set farthest 0.0
+  set farthest_name ""
+  set registers 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    incr registers
+    lassign [box $inst] x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2}]
+    set y [expr {($y0 + $y1) / 2}]
+    set nearest ""
+    dict for {island rect} $islands {
+      lassign $rect ix0 iy0 ix1 iy1
+      set distance [expr {hypot($x - ($ix0 + $ix1) / 2, $y - ($iy0 + $iy1) / 2)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set farthest_name [$inst getName]
+    }
+  }
+  check [expr {$registers > 0 && $farthest <= 15.0}] \
+    [format "every register has a spare island within %.1f um of it, at most 15 um (%d registers, farthest %s)" \
+      $farthest $registers $farthest_name]
+}
 
 # pin sides
 set die_x1 [um [$die xMax]]
