@@ -33,6 +33,16 @@ pins, outline, clocks, budgets and the power grid are those of release
 1.1, and so is the placement of every cell of release 1.1. Release 1.1's
 views are still built by ``make views``.
 
+Release 2.3 differs from release 1.2 in two points that the chip sees.
+The next-table ID ``0xFF`` is the exit ID: a context that misses and
+whose miss default is ``0xFF`` leaves with ``pred`` 0 (interface page,
+Processing a context). Software that set a miss default of ``0xFF``
+under an earlier release, where such a context kept ``pred = P & ~M``,
+must expect ``pred`` 0 there. The IDCODE is ``0x34854001`` (version 3),
+so the TAP tells release 2.3 from the others. Its ports and latency are
+release 1.2's. Releases 1.1 and 1.2 at 1.47 GHz and releases 2.1 and
+2.2 at 1.6 GHz keep their function and have no exit ID.
+
 Speed grade
 -----------
 
@@ -781,7 +791,7 @@ changes on the falling edge of ``tck``, and keeps its last value while
      - IDCODE
      - identification
      - 32
-     - ``0x24854001``
+     - ``0x24854001`` (``0x34854001`` in release 2.3)
    * - ``0010``
      - SAMPLE/PRELOAD
      - bypass
@@ -808,9 +818,9 @@ EXTEST and SAMPLE/PRELOAD select the bypass register.
 
 All 80 copies return the same IDCODE, ``0x24854001`` (version 2, part
 number ``0x4854``, manufacturer field 0). Release 1.1 returns
-``0x14854001`` (version 1). The value is that of the RTL
-parameter ``IDCODE`` when the block was hardened, and it is fixed in the
-netlist and the layout. The chip can therefore give no copy another value
+``0x14854001`` (version 1), and release 2.3 ``0x34854001`` (version 3).
+The value is that of the RTL parameter ``IDCODE`` when the block was
+hardened, and it is fixed in the netlist and the layout. The chip can therefore give no copy another value
 or its own manufacturer field. Another code needs the block hardened
 again.
 

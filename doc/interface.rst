@@ -13,6 +13,12 @@ bit 63 of the action word is reserved (stored and read back, with no
 function), and the IDCODE is ``0x14854001`` (version 1). Ports, timing
 and latency are the same in both.
 
+Release 2.3 adds the exit ID ``0xFF`` (Processing a context) and returns
+IDCODE ``0x34854001`` (version 3), with release 1.2's ports and latency.
+Releases 1.1 and 1.2 at 1.47 GHz and releases 2.1 and 2.2 at 1.6 GHz
+have no exit ID, and in them a context that misses with a miss default
+of ``0xFF`` leaves with ``pred = P & ~M``.
+
 The speed grade (release 2.0) has release 1.2's interface without a
 change. It runs release 1.2's RTL on a faster clock, and every behaviour
 on this page is counted in cycles of ``clk``, so it holds for both grades
@@ -251,7 +257,10 @@ A context of thread ``X`` with next-table ID ``N`` and predication vector
    slice hit, ``hit`` set if any slice hit, ``pred = P & ~M`` and its
    tag unchanged. If the winner's action word has the stop flag (bit 63)
    set, ``pred`` is 0 instead. The stop flag of a slice that hits but
-   does not win has no effect.
+   does not win has no effect. In release 2.3, a context with no hit
+   whose ``D`` is ``0xFF``, the exit ID, also leaves with ``pred`` 0. A
+   context that hits leaves as above, even when the winner's next-table
+   ID is ``0xFF``.
 8. In the same cycle, every slice that hit for the context drives its
    pointer lane with ``out_ptr_valid`` high and ``out_ptr_thread`` set to
    the thread.
@@ -261,8 +270,9 @@ slice requests. Without contention a context accepted in cycle ``a`` has
 its requests on the pins in cycle ``a + 5`` and leaves in cycle
 ``a + 15``. A context with no requested slice issues at once and also
 leaves 10 cycles after its issue cycle, with ``hit`` low and next-table
-``D``. Without contention, a context offered every cycle on each thread
-leaves at the same rate, two contexts a cycle.
+``D``, and in release 2.3 with ``pred`` 0 when ``D`` is ``0xFF``.
+Without contention, a context offered every cycle on each thread leaves
+at the same rate, two contexts a cycle.
 
 .. list-table:: Action word (256x64 action SRAM of each slice)
    :header-rows: 1
@@ -481,6 +491,10 @@ Meeting cases
        takes place, by the same ordering.
    * - Write and read of one address by two packets
      - Packets run one at a time, in order, so the read sees the write.
+   * - Configuration packet behind an ingress context that leaves by
+       the exit ID (release 2.3)
+     - The reply leaves with its data unchanged. The exit applies to
+       contexts only.
    * - Memory BIST and traffic
      - See Memory BIST. BIST starts only once every accepted context and
        packet has left.
@@ -545,7 +559,8 @@ rising edge of ``tck`` that leaves Update-IR or Update-DR.
    * - 0001
      - IDCODE
      - identification
-     - 32, captures ``0x24854001``; selected in Test-Logic-Reset
+     - 32, captures ``0x24854001`` (``0x34854001`` in release 2.3);
+       selected in Test-Logic-Reset
    * - 0010
      - SAMPLE/PRELOAD
      - bypass
@@ -571,8 +586,9 @@ address of macro ``m`` (0 for a macro that passed), where macro 0 is the ingress
 the egress table SRAM and macro ``2+s`` the action SRAM of slice ``s``.
 
 The IDCODE is ``0x24854001``: version 2, part number ``0x4854`` and a
-manufacturer field of 0. The value is fixed in the netlist when the block
-is hardened, so every copy in the chip returns the same code.
+manufacturer field of 0. Release 2.3 returns ``0x34854001``, version 3.
+The value is fixed in the netlist when the block is hardened, so every
+copy in the chip returns the same code.
 
 Memory BIST
 -----------

@@ -16,6 +16,13 @@ release 1.1, whose final layout release 1.2 changes by an ECO (see the
 release notes). The speed grade (release 2.1) has the same structure and
 runs at 1.6 GHz (625 ps). Section Speed grade gives what differs.
 
+Release 2.3 (level ``halley_exit``) is release 1.2's RTL with
+``eco/exit.patch`` applied after ``eco/stop.patch``. It adds the exit ID
+(section Exit ID) and returns IDCODE ``0x34854001`` (version 3). Its
+ports, registers and pipeline are those of release 1.2. Releases 1.1 and
+1.2 at 1.47 GHz and releases 2.1 and 2.2 at 1.6 GHz keep their function
+and have no exit ID.
+
 Parameters
 ----------
 
@@ -35,7 +42,8 @@ Parameters
        stage's match memories
    * - ``IDCODE``
      - ``0x24854001``
-     - TAP identification code, version 2
+     - TAP identification code, version 2 (``0x34854001``, version 3, in
+       release 2.3)
 
 Units
 -----
@@ -60,8 +68,8 @@ Units
      - one per slice: request and result registers, expected-result
        line, action SRAM, action word, pointers and the lane registers
    * - ``halley_resolve``
-     - one per thread: first hit in table order, the winner's stop flag
-       and the output registers
+     - one per thread: first hit in table order, the winner's stop flag,
+       the exit term of release 2.3 and the output registers
    * - ``halley_config``
      - configuration packets, staging register, map and error registers
    * - ``halley_tap``
@@ -137,7 +145,8 @@ the output is fixed.
      - lowest hit table and slice per thread, next-table select
    * - R5
      - output (south band)
-     - winner's next-table ID and stop flag, pins
+     - winner's next-table ID and stop flag, the exit term in release
+       2.3, pins
 
 The stop flag (action word bit 63) follows the next-table ID through the
 slice, in ``r3_stop`` of the R3 pointer group and ``r4_stop`` of the R4
@@ -157,6 +166,40 @@ The one-cycle arbitration path starts at the two request mask registers
 bit, selects the issuing threads and drives the grants to the slice
 request registers in the north band, across the width of the block. It is
 the block's critical path by design.
+
+Exit ID
+~~~~~~~
+
+In release 2.3 the next-table ID ``0xFF`` is the exit ID. A context that
+misses and whose miss default is ``0xFF`` leaves the pipe's tables with
+``pred`` 0. Each resolve forms the exit term ahead of its output
+register (R5) from registers that release 1.2 already has, and masks the
+input of ``out_pred_q`` with it beside the stop term. It adds no
+register, port or stage.
+
+.. list-table:: Inputs of the exit term ``context_exit``
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Signal
+     - Register
+     - Exit when
+   * - ``r4_hit``
+     - the resolve's R4 hit register
+     - low
+   * - ``packet``
+     - last bit of the delay line's ``cfg_line`` (ingress only, 0 in
+       egress)
+     - low
+   * - ``ctx_default``
+     - last byte of the delay line's ``default_line``
+     - ``0xFF``
+
+A configuration packet reads no table word, so it reaches the resolve
+with the miss default of the last word that the ingress thread read, and
+never with a hit. The term is held off packets, because a reply behind a
+context whose default was ``0xFF`` would otherwise leave with its data
+cleared.
 
 Clocks and modes
 ----------------
