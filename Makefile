@@ -3,7 +3,9 @@ SLICES ?= 20
 
 # CHANGE=stop builds release 1.2, the stop-flag change made as an ECO on
 # release 1.1's final layout, and CHANGE=fast the 1.6 GHz speed grade of
-# release 1.2, each in a folder of its own. tb/ holds release 1.2's bench.
+# release 1.2, each in a folder of its own. CHANGE=exit holds the sources,
+# constraints and bench checks of release 2.3, the exit ID at 1.6 GHz.
+# tb/ holds release 1.2's bench.
 # Release 1.2's sources are a copy of rtl/ and model/ with eco/stop.patch
 # applied. Release 1.1 builds from rtl/ in place, and its bench is a copy
 # of tb/ with eco/stop_bench.patch taken back out.
@@ -69,6 +71,17 @@ FINAL_MD5 = 798904b5da8f2743f8fdc2548e113d1f
 GDS_MD5 = 6d45a480cdaa589e865f6d8a3c7d69c3
 HANDOFF_RELEASE = 2.1
 SIGNOFF_INPUTS = $(SRC)/applied $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc $(CONSTRAINTS)/mbist.sdc
+else ifeq ($(CHANGE),exit)
+CONFIG = halley_exit
+BUILD = build/halley_exit
+SRC = $(BUILD)/src
+SOURCE = $(SRC)/
+RTL_SOURCE = $(SOURCE)
+# release 1.2's copy with the exit change and the bench's exit cases on top
+SOURCE_PATCHES = eco/stop.patch eco/exit.patch eco/exit_bench.patch
+CONSTRAINTS = $(BUILD)/constraints
+CLK_PERIOD = 625
+SIGNOFF_INPUTS = $(SRC)/applied $(CONSTRAINTS)/func.sdc
 else ifeq ($(CHANGE),)
 CONFIG = $(DESIGN)
 BUILD = $(RELEASE)
@@ -81,7 +94,7 @@ GDS_MD5 = 049b66e33d012864477dd9de05fd0e7d
 HANDOFF_RELEASE = 1.1
 SIGNOFF_INPUTS = $(SRC)/applied
 else
-$(error CHANGE is empty, stop or fast)
+$(error CHANGE is empty, stop, fast or exit)
 endif
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -266,7 +279,7 @@ ifneq ($(CHANGE),)
 $(RTL_FILES): | $(SRC)/applied ;
 endif
 
-ifeq ($(CHANGE),fast)
+ifneq ($(filter fast exit,$(CHANGE)),)
 # The speed grade's constraints are the block's with the core clock's
 # period of func and mbist changed, so that the two never drift apart.
 $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/mbist.sdc: $(CONSTRAINTS)/%.sdc: constraints/%.sdc
@@ -278,7 +291,9 @@ $(CONSTRAINTS)/shift.sdc $(CONSTRAINTS)/interface.sdc: $(CONSTRAINTS)/%.sdc: con
 	@mkdir -p $(@D)
 	cp $< $@
 $(SDC_FUNC) $(SDC_SHIFT) $(SDC_MBIST): $(CONSTRAINTS)/interface.sdc
+endif
 
+ifeq ($(CHANGE),fast)
 # Release 1.2's final layout, or another (STUDY_DEF), timed by path group
 # at the speed grade's period in func and mbist
 STOP_FINAL_DEF = build/halley_stop/final/$(DESIGN).def
