@@ -107,5 +107,49 @@ stop-frozen: $(BENCH_FILES)
 
 .PHONY: stop-frozen
 
+# Release 2.3's stop run, which holds the exit cases, on two designs where it
+# must fail at them: release 2.2's RTL, and the patched RTL with the packet
+# guard taken out of the exit term
+EXIT_FROZEN = $(BUILD)/exit_frozen
+EXIT_GUARD = $(BUILD)/exit_guard
+
+exit-frozen: $(BENCH_FILES) eco/stop.patch
+	rm -rf $(EXIT_FROZEN)
+	mkdir -p $(EXIT_FROZEN)
+	cp -r rtl model $(EXIT_FROZEN)/
+	patch -s -p1 -d $(EXIT_FROZEN) < eco/stop.patch
+	@$(SIM) $(CELL_MODELS) $(BENCH_FILES) $(EXIT_FROZEN)/rtl/*.v --top halley_tb --seed 1 +test=stop +seed=1 \
+	    > $(EXIT_FROZEN)/stop.log 2>&1; status=$$?; \
+	grep -h "^ERROR" $(EXIT_FROZEN)/stop.log | head -n 3; grep -h -m 2 "^ERROR.*: exit case, " $(EXIT_FROZEN)/stop.log; \
+	grep -h "checks of its own\|^BENCH" $(EXIT_FROZEN)/stop.log; \
+	if [ $$status -ne 0 ] && grep -q "^BENCH FAIL" $(EXIT_FROZEN)/stop.log \
+	    && grep -q "^ERROR.*: exit case, " $(EXIT_FROZEN)/stop.log; then \
+	    echo "stop run on release 2.2's RTL: fails at the exit cases, exit $$status"; \
+	else \
+	    echo "stop run on release 2.2's RTL: did not fail at an exit case, exit $$status; see $(EXIT_FROZEN)/stop.log"; exit 1; \
+	fi
+
+exit-guard: $(BENCH_FILES) $(RTL_FILES)
+	rm -rf $(EXIT_GUARD)
+	mkdir -p $(EXIT_GUARD)/rtl
+	cp $(RTL_FILES) $(EXIT_GUARD)/rtl/
+	sed -i '/wire context_exit =/s/~packet *& *//' $(EXIT_GUARD)/rtl/halley_resolve.v
+	@if cmp -s $(SRC)/rtl/halley_resolve.v $(EXIT_GUARD)/rtl/halley_resolve.v; then \
+	    echo "exit-guard: no packet guard found in the exit term of $(SRC)/rtl/halley_resolve.v"; exit 1; \
+	fi
+	@grep -h "wire context_exit =" $(EXIT_GUARD)/rtl/halley_resolve.v
+	@$(SIM) $(CELL_MODELS) $(BENCH_FILES) $(EXIT_GUARD)/rtl/*.v --top halley_tb --seed 1 +test=stop +seed=1 \
+	    > $(EXIT_GUARD)/stop.log 2>&1; status=$$?; \
+	grep -h "^ERROR" $(EXIT_GUARD)/stop.log | head -n 3; grep -h -m 2 "^ERROR.*: exit case, " $(EXIT_GUARD)/stop.log; \
+	grep -h "checks of its own\|^BENCH" $(EXIT_GUARD)/stop.log; \
+	if [ $$status -ne 0 ] && grep -q "^BENCH FAIL" $(EXIT_GUARD)/stop.log \
+	    && grep -q "^ERROR.*: exit case, packet " $(EXIT_GUARD)/stop.log; then \
+	    echo "stop run without the packet guard: fails at the packet cases, exit $$status"; \
+	else \
+	    echo "stop run without the packet guard: did not fail at a packet case, exit $$status; see $(EXIT_GUARD)/stop.log"; exit 1; \
+	fi
+
+.PHONY: exit-frozen exit-guard
+
 # netlist simulations of the final layout
 include tools/netlist_sim.mk
