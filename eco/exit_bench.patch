@@ -18,7 +18,7 @@ diff -ruN a/tb/halley_tb.sv b/tb/halley_tb.sv
      if (in_egr_valid === 1'b1 && in_egr_ready === 1'b1)
        accept_seen[watch_key(1, in_egr_tag)] = edge_number;
      for (int t = 0; t < 2; t++) begin
-@@ -2467,6 +2470,11 @@
+@@ -2467,6 +2470,12 @@
    localparam int ACTION_STOP = 9;
    localparam int ACTION_PLAIN = 10;
    localparam int ACTION_REWRITE = 11;
@@ -27,10 +27,19 @@ diff -ruN a/tb/halley_tb.sv b/tb/halley_tb.sv
 +  localparam logic [31:0] RELEASE_IDCODE = 32'h3485_4001;
 +  localparam int EXIT_WORD = 'hA0;
 +  localparam int EXIT_NO_MASK_WORD = 'hA9;
++  localparam int SLOT_WORD = 'hB0;
  
    typedef struct {
      int           thread;
-@@ -2486,6 +2494,7 @@
+@@ -2479,6 +2488,7 @@
+   } exit_due_t;
+ 
+   int           lane_table [5] = '{2, 2, 5, 1, 7};
++  int           slot_table [5] = '{9, 8, 12, 13, 8};
+   int           lane_base [2] = '{0, 10};
+   exit_due_t    exits_due [$];
+   context_out_t replies_due [$];
+@@ -2486,6 +2496,7 @@
    bit           stop_replies_flag [$];
    logic [63:0]  rewrite_word [2];
    bit           rewrite_stop [2];
@@ -38,7 +47,7 @@ diff -ruN a/tb/halley_tb.sv b/tb/halley_tb.sv
  
    function automatic void check(bit ok, string message);
      check_count++;
-@@ -2497,6 +2506,7 @@
+@@ -2497,6 +2508,7 @@
  
    function automatic logic [7:0] lane_next_table(int thread, int lane, int action);
      int base;
@@ -46,7 +55,7 @@ diff -ruN a/tb/halley_tb.sv b/tb/halley_tb.sv
      base = (action == ACTION_STOP) ? 'h40 : (action == ACTION_PLAIN) ? 'h60 : 'h50;
      return 8'(base + 16 * thread + lane);
    endfunction
-@@ -2509,16 +2519,33 @@
+@@ -2509,16 +2521,33 @@
      return word;
    endfunction
  
@@ -82,7 +91,7 @@ diff -ruN a/tb/halley_tb.sv b/tb/halley_tb.sv
      byte letter;
      int action;
      bit stop;
-@@ -2531,7 +2558,7 @@
+@@ -2531,7 +2560,7 @@
        if (letter == ".") continue;
        pred[lane_table[k]] = 1'b1;
        result.hit = letter != "m";
@@ -91,7 +100,7 @@ diff -ruN a/tb/halley_tb.sv b/tb/halley_tb.sv
        result.entry = 14'(random_word());
        script_result(lane_base[thread] + k, result);
        if (result.hit) expect_exit.lanes[lane_base[thread] + k] = 1'b1;
-@@ -2541,16 +2568,18 @@
+@@ -2541,16 +2570,18 @@
      expect_exit.tag = tag_counter[thread];
      expect_exit.hit = winner >= 0;
      expect_exit.what = what;
@@ -114,7 +123,7 @@ diff -ruN a/tb/halley_tb.sv b/tb/halley_tb.sv
      exits_due.push_back(expect_exit);
      return expect_exit.tag;
    endfunction
-@@ -2607,12 +2636,12 @@
+@@ -2607,12 +2638,12 @@
                      exit_edge[egress_key]));
    endfunction
  
@@ -129,7 +138,7 @@ diff -ruN a/tb/halley_tb.sv b/tb/halley_tb.sv
      reply.pred = pred;
      reply.hit = 1'b0;
      replies_due.push_back(reply);
-@@ -2670,6 +2699,32 @@
+@@ -2670,6 +2701,32 @@
      stop_replies_flag.push_back(rewrite_stop[thread]);
    endfunction
  
@@ -162,7 +171,7 @@ diff -ruN a/tb/halley_tb.sv b/tb/halley_tb.sv
    task automatic test_stop();
      logic [255:0] captured;
      logic [15:0] tags [2][$];
-@@ -2677,19 +2732,22 @@
+@@ -2677,19 +2734,22 @@
      logic [15:0] egress_tag;
      string plans [$];
      int winners [$];
@@ -190,7 +199,7 @@ diff -ruN a/tb/halley_tb.sv b/tb/halley_tb.sv
                      captured[31:0], captured[31:28], captured[27:12], captured[11:1]));
  
      // tables, action words and maps
-@@ -2697,15 +2755,27 @@
+@@ -2697,17 +2757,33 @@
      fill_tables(1, 16'hFFFF, 16'h0000);
      fill_actions();
      for (int t = 0; t < 2; t++) begin
@@ -208,6 +217,7 @@ diff -ruN a/tb/halley_tb.sv b/tb/halley_tb.sv
 +        set_directed_table(t, EXIT_WORD + 1 + b, {EXIT_NEXT_TABLE, EXIT_NEXT_TABLE ^ (8'h80 >> b), STOP_MASK});
 +      set_directed_table(t, EXIT_NO_MASK_WORD, {8'(random_word()), EXIT_NEXT_TABLE, 16'h0000});
 +      set_directed_table(t, EXIT_NEXT_TABLE, {EXIT_NEXT_TABLE, 8'hE0 + 8'(t), STOP_MASK});
++      set_directed_table(t, SLOT_WORD, {8'(random_word()), 8'hB0 + 8'(t), 16'h3300});
        rewrite_word[t] = lane_action_word(t, 3, ACTION_REWRITE, 0);
        preload_action(lane_base[t] + 3, 128 * t + ACTION_REWRITE, rewrite_word[t]);
      end
@@ -217,9 +227,15 @@ diff -ruN a/tb/halley_tb.sv b/tb/halley_tb.sv
 +    // of a table word never read, unknown in a four-state simulator.
 +    push_context(0, 8'(STOP_WORD), 16'(random_word()));
      for (int t = 0; t < 2; t++)
-       for (int lane = 0; lane < 5; lane++) push_map(t, lane_base[t] + lane, 1, lane_table[lane]);
+-      for (int lane = 0; lane < 5; lane++) push_map(t, lane_base[t] + lane, 1, lane_table[lane]);
++      for (int lane = 0; lane < 5; lane++) begin
++        push_map(t, lane_base[t] + lane, 1, lane_table[lane]);
++        push_map(t, lane_base[t] + 5 + lane, 1, slot_table[lane]);
++      end
      wait_quiet();
-@@ -2779,6 +2849,119 @@
+     watching = 1;
+ 
+@@ -2779,6 +2855,125 @@
        check_replies($sformatf("write %0d and read-back", round));
      end
  
@@ -335,6 +351,12 @@ diff -ruN a/tb/halley_tb.sv b/tb/halley_tb.sv
 +    push_config(OP_READ, map_address(0, 3), 16'hFFFF, 5'd3);
 +    expect_reply(map_address(0, 3), 16'hFFFF, {5'd2, OP_READ});
 +    check_packet_round(ingress_tag, "exit case, packet forwarded");
++
++    // Twelve contexts on each thread take every queue slot twice with requests to tables above 7,
++    // which no other case uses, so that each slot's table numbers carry bit 1 low.
++    for (int i = 0; i < 12; i++)
++      for (int t = 0; t < 2; t++) push_context(t, 8'(SLOT_WORD), 16'(random_word()) | 16'h0100);
++    wait_quiet();
 +
      watching = 0;
      for (int s = 0; s < S; s++)
