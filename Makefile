@@ -159,6 +159,9 @@ endif
 ifeq ($(CHANGE),fast)
 OWN_CHECKS += check-pins
 endif
+ifeq ($(CHANGE),exit)
+OWN_CHECKS += exit-frozen exit-guard
+endif
 
 .DELETE_ON_ERROR:
 .PHONY: all synth synth-timing equiv equiv-route sim $(STAGES) signoff signoff-config early ci clean force handoff $(OWN_CHECKS)
@@ -241,6 +244,13 @@ ci: $(KIT_LIBS) $(SIGNOFF_INPUTS)
 	$(MAKE) early EARLY_INPUT=$(call stage_def,place)
 	$(MAKE) check-floorplan
 	$(MAKE) check-pins PINS_CHECKED=$(call stage_def,place)
+else ifeq ($(CHANGE),exit)
+# release 2.3's bench checks and the two stop runs that must fail, ahead of
+# the level's layout
+ci: $(SIGNOFF_INPUTS)
+	signoff run signoff/$(CONFIG).toml --only lock,design,bench,coverage,mutants
+	$(MAKE) exit-frozen
+	$(MAKE) exit-guard
 else
 ci: $(KIT_LIBS) $(SRC)/applied
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
