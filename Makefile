@@ -260,6 +260,7 @@ ci: $(KIT_LIBS) $(SRC)/applied
 	$(MAKE) check-floorplan
 	$(MAKE) CHANGE=stop ci
 	$(MAKE) CHANGE=fast ci
+	$(MAKE) CHANGE=exit ci
 endif
 
 clean:
