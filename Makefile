@@ -67,6 +67,16 @@ ECO = flow/eco_fast.tcl
 # the ECO again on the wires of its first round, whose new nets it timed
 # on estimates (-8.42 ps once routed in run fast19)
 ECO_SETTINGS = FLOW_ECO_ROUNDS=2
+# The ECO, the landing gate and the timing reports extract the routed
+# wires with OpenROAD's extractor, as sign-off does, and read the
+# constraints once the wires are in, so that the port budgets count from
+# the register that sign-off names. The router's own extraction and the
+# budgets read on bare wires read the north inputs up to 13.5 ps better
+# than sign-off on release 2.1's layout (runs corr1 and corr0). Releases
+# 1.1 and 1.2 time as they were built, so that they rebuild bit for bit.
+# The speed grade's ECO now repairs on these figures, so its final netlist
+# is no longer release 2.1's, whose FINAL_MD5 a new release must replace.
+TIMING_SETTINGS = FLOW_SIGNOFF_TIMING=1
 FINAL_MD5 = 798904b5da8f2743f8fdc2548e113d1f
 GDS_MD5 = 6d45a480cdaa589e865f6d8a3c7d69c3
 HANDOFF_RELEASE = 2.1
@@ -316,7 +326,7 @@ timing-study: $(STUDY_DEF) $(SDC_FILES) scripts/timing_study.tcl $(FLOW_SCRIPTS)
 	@for mode in func mbist; do \
 	    mkdir -p $(STUDY)/$$mode; \
 	    FLOW_IN=$(STUDY_DEF) FLOW_SDC=$(CONSTRAINTS)/$$mode.sdc FLOW_MODE_REPORT=1 FLOW_CLOCK_TREE_BUILT=1 \
-	        FLOW_REPORTS=$(STUDY)/$$mode $(PNR) scripts/timing_study.tcl > $(STUDY)/$$mode/study.log 2>&1 \
+	        $(TIMING_SETTINGS) FLOW_REPORTS=$(STUDY)/$$mode $(PNR) scripts/timing_study.tcl > $(STUDY)/$$mode/study.log 2>&1 \
 	        || { tail -n 20 $(STUDY)/$$mode/study.log; exit 1; }; \
 	    echo "$(STUDY_DEF), mode $$mode"; grep -h "^study:" $(STUDY)/$$mode/study.log; \
 	done

@@ -12,12 +12,15 @@ set flavour_names {L LVT SL SLVT R RVT}
 set macro_masters {fakeram_256x64 fakeram7_256x32}
 
 # technology and cells
-read_lef $platform/lef/asap7_tech_1x_201209.lef
+set lef_files [list $platform/lef/asap7_tech_1x_201209.lef]
 foreach flavour $flavours {
-  read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  lappend lef_files $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
 foreach macro $macro_masters {
-  read_lef $platform/lef/$macro.lef
+  lappend lef_files $platform/lef/$macro.lef
+}
+foreach file $lef_files {
+  read_lef $file
 }
 
 # timing corners, slow for setup and fast for hold; a timing view takes
@@ -96,7 +99,25 @@ proc read_constraints {} {
   }
   set_mode $main
 }
-read_constraints
+
+# The port budgets name the register nearest the mean clock arrival, and
+# sign-off names it on the extracted wires. With FLOW_SIGNOFF_TIMING a
+# routed layout behind a built tree is therefore extracted before its
+# constraints are read, at the end of this file. Read on bare wires, the
+# north inputs counted from a register 8 ps earlier at the slow corner.
+set signoff_timing [expr {[info exists ::env(FLOW_SIGNOFF_TIMING)] && $::env(FLOW_SIGNOFF_TIMING)}]
+set extract_first 0
+if {$signoff_timing && [info exists ::clock_tree_built] && $::clock_tree_built} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      set extract_first 1
+      break
+    }
+  }
+}
+if {!$extract_first} {
+  read_constraints
+}
 
 # wire estimates
 source $platform/setRC.tcl
@@ -126,20 +147,56 @@ proc set_route_adjustments {} {
 # tiny cells congest the pins, and the flops of the HQx4 kind have no scan twin
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG*}
 
+# the cuts take the resistances of the wire estimates above, as they do in
+# sign-off's extraction, in place of the technology LEF's
+set cut_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+set extract_script [file join [file dirname [info script]] extract.tcl]
+
 # extracted parasitics reach the timer through a SPEF file, once for each
 # scene, so that every corner and mode sees the same wires.
 proc load_extraction {name} {
-  # the cuts take the resistances of the wire estimates above, as they do
-  # in sign-off's extraction, in place of the technology LEF's
-  foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+  foreach {cut ohms} $::cut_ohms {
     [[ord::get_db_tech] findLayer $cut] setResistance $ohms
   }
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   set spef $::reports/$name.spef
-  write_spef $spef
-  foreach scene [get_scenes] {
-    read_spef -corner [get_name $scene] $spef
+  if {$::signoff_timing} {
+    signoff_extraction $name $spef
+  } else {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $spef
   }
+  set ::spef $spef
+  read_extraction
+}
+
+proc read_extraction {} {
+  foreach scene [get_scenes] {
+    read_spef -corner [get_name $scene] $::spef
+  }
+}
+
+# With FLOW_SIGNOFF_TIMING OpenROAD's own extractor reads a DEF of the
+# layout, as sign-off's does. The router's extractor gives 9% more wire
+# capacitance from the same rules, and moved the north inputs' slack by
+# up to 5 ps either way.
+proc signoff_extraction {name spef} {
+  set def $::reports/${name}_extract.def
+  set log $::reports/${name}_extract.log
+  file delete -force $spef
+  write_def $def
+  set ::env(FLOW_EXTRACT_DEF) $def
+  set ::env(FLOW_EXTRACT_SPEF) $spef
+  set ::env(FLOW_EXTRACT_LEFS) $::lef_files
+  set ::env(FLOW_EXTRACT_RULES) $::platform/rcx_patterns.rules
+  set ::env(FLOW_CUT_OHMS) $::cut_ohms
+  if {[catch {exec openroad -no_splash -no_init -threads 1 -exit $::extract_script > $log 2>@1} message]} {
+    error "extraction of $name failed, see $log: $message"
+  }
+  if {![file exists $spef]} {
+    error "extraction of $name wrote no $spef, see $log"
+  }
+  file delete $def
+  puts "extraction: $name by OpenROAD, log $log"
 }
 
 # supplies of every cell, also of those that later steps add
@@ -150,4 +207,10 @@ proc write_stage {name} {
   global_connect
   write_def $::env(FLOW_OUT)
   puts "stage $name written to $::env(FLOW_OUT)"
+}
+
+if {$extract_first} {
+  load_extraction [file rootname [file tail $::env(FLOW_SDC)]]_input
+  read_constraints
+  read_extraction
 }

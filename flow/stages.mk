@@ -5,7 +5,7 @@ endif
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
 
-FLOW_SCRIPTS = flow/setup.tcl
+FLOW_SCRIPTS = flow/setup.tcl flow/extract.tcl
 FLOW_SDC = $(SDC_FUNC)
 # the flow reads the shift constraints beside those of the main mode
 FLOW_CONSTRAINTS = $(FLOW_SDC) $(SDC_SHIFT) $(CONSTRAINTS)/interface.sdc
@@ -55,7 +55,7 @@ $(call stage_def,route) $(ROUTE_NETLIST) &: $(call stage_def,groute) $(GROUTE_GU
 # stage adds the fillers to the ECO's result.
 ECO ?= flow/eco_hold.tcl
 $(call stage_def,eco) $(ECO_NETLIST) &: $(call stage_def,route) $(GROUTE_GUIDES) flow/eco.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS) $(ECO)
-	$(call run_stage,eco,eco,FLOW_IN=$< FLOW_IN_GUIDES=$(GROUTE_GUIDES) FLOW_ECO=$(ECO) $(ECO_SETTINGS) \
+	$(call run_stage,eco,eco,FLOW_IN=$< FLOW_IN_GUIDES=$(GROUTE_GUIDES) FLOW_ECO=$(ECO) $(ECO_SETTINGS) $(TIMING_SETTINGS) \
 	    FLOW_CLOCK_TREE_BUILT=1 FLOW_OUT_NETLIST=$(ECO_NETLIST))
 eco: $(call stage_def,eco)
 
@@ -113,7 +113,7 @@ STAGE ?= place
 MODE ?= func
 $(BUILD)/$(STAGE)/timing_$(MODE).txt: $(call stage_def,$(STAGE)) flow/report.tcl $(CONSTRAINTS)/$(MODE).sdc $(CONSTRAINTS)/interface.sdc
 	FLOW_SDC=$(CONSTRAINTS)/$(MODE).sdc FLOW_MODE_REPORT=1 FLOW_REPORTS=$(@D) FLOW_IN=$< \
-	    FLOW_CLOCK_TREE_BUILT=$(if $(filter floorplan place,$(STAGE)),0,1) \
+	    FLOW_CLOCK_TREE_BUILT=$(if $(filter floorplan place,$(STAGE)),0,1) $(TIMING_SETTINGS) \
 	    $(PNR) flow/report.tcl > $@ 2>&1 || { tail -n 20 $@; exit 1; }
 	@grep -h "^mode\|^worst slack\|^tns" $@
 timing: $(BUILD)/$(STAGE)/timing_$(MODE).txt
@@ -251,7 +251,7 @@ endef
 # on the routed design after its ECO
 FLOW_CHECKS = $(foreach mode,func shift mbist,$(BUILD)/eco/check_$(mode).txt)
 $(BUILD)/eco/check_%.txt: $(call stage_def,eco) flow/check.tcl $(FLOW_SCRIPTS) $(CONSTRAINTS)/%.sdc $(CONSTRAINTS)/interface.sdc $(wildcard tb/pending)
-	$(call landing_gate,FLOW_CLOCK_TREE_BUILT=1 FLOW_SPEF=$(@D)/eco.spef FLOW_DRC_REPORT=$(@D)/eco_drc.rpt)
+	$(call landing_gate,FLOW_CLOCK_TREE_BUILT=1 FLOW_SPEF=$(@D)/eco.spef FLOW_DRC_REPORT=$(@D)/eco_drc.rpt $(TIMING_SETTINGS))
 flow-check: $(FLOW_CHECKS)
 
 # on the placed design, with estimated wires and ideal clocks
