@@ -347,6 +347,25 @@ hot-gcells: scripts/congestion_map.tcl scripts/hot_gcells.py
 	    $(foreach build,$(MAP_BUILDS),$(build)/groute/congestion_map.csv)
 .PHONY: hot-gcells
 
+# The final layout timed as the flow times it, func with shift as the ECO
+# does and mbist alone as the landing gate does, endpoint by endpoint
+# against sign-off's timing of the same layout
+SIGNOFF_TIMING = build/signoff/$(CONFIG)_timing
+CORRELATION = $(BUILD)/correlation
+CORRELATION_TOLERANCE ?= 1.0
+$(SIGNOFF_TIMING)/report.json: $(FINAL_DEF) $(SDC_FILES) $(KIT_LIBS)
+	signoff run signoff/$(CONFIG).toml -j $(PNR_THREADS) --only corners,parasitics,slack --out $(SIGNOFF_TIMING)
+timing-correlation: $(FINAL_DEF) $(SIGNOFF_TIMING)/report.json $(SDC_FILES) scripts/timing_correlation.tcl $(FLOW_SCRIPTS)
+	@status=0; for mode in func mbist; do \
+	    mkdir -p $(CORRELATION)/$$mode; \
+	    env FLOW_IN=$(FINAL_DEF) FLOW_SDC=$(CONSTRAINTS)/$$mode.sdc FLOW_CLOCK_TREE_BUILT=1 $(TIMING_SETTINGS) \
+	        $$(test $$mode = mbist && echo FLOW_MODE_REPORT=1) FLOW_REPORTS=$(CORRELATION)/$$mode \
+	        CORRELATION_SIGNOFF=$(SIGNOFF_TIMING) CORRELATION_TOLERANCE=$(CORRELATION_TOLERANCE) \
+	        $(PNR) scripts/timing_correlation.tcl > $(CORRELATION)/$$mode/correlation.log 2>&1 || status=1; \
+	    grep -h "^correlation:" $(CORRELATION)/$$mode/correlation.log || tail -n 5 $(CORRELATION)/$$mode/correlation.log; \
+	done; exit $$status
+.PHONY: timing-correlation
+
 # another placer draw of the speed grade, laid out in a folder of its own
 # and judged for the margin table of the run record
 DRAW ?= 1
