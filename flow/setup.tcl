@@ -104,7 +104,7 @@ proc read_constraints {} {
 # sign-off names it on the extracted wires. With FLOW_SIGNOFF_TIMING a
 # routed layout behind a built tree is therefore extracted before its
 # constraints are read, at the end of this file. Read on bare wires, the
-# north inputs counted from a register 8 ps earlier at the slow corner.
+# north inputs counted from a register 5 ps earlier at the slow corner.
 set signoff_timing [expr {[info exists ::env(FLOW_SIGNOFF_TIMING)] && $::env(FLOW_SIGNOFF_TIMING)}]
 set extract_first 0
 if {$signoff_timing && [info exists ::clock_tree_built] && $::clock_tree_built} {
