@@ -375,6 +375,36 @@ standard-cell area without fill, taps or macros.
      - 0 (2.1)
      - 0
      - 8,749 (2.1)
+   * - corr0
+     - 60c6262, layout of ``fast20``
+     - sign-off ``--only corners,parasitics,slack`` (Timing correlation
+       with sign-off)
+     - +3.87
+     - 0
+     - +12.76
+     - 
+     - 
+     - 
+   * - corr1, corr6
+     - scripts of a406103, layout of ``fast20``
+     - ``make CHANGE=fast timing-correlation``, without and with the
+       sign-off timing settings: failed, passed
+     - +11.81, +4.48 (flow)
+     - 
+     - +12.35, +12.74 (flow)
+     - 
+     - 
+     - 
+   * - corr7, corr8
+     - scripts of 08f9ff4, ECO of ``fast20``'s routed layout on 4 threads
+     - ECO with the sign-off timing settings, then sign-off ``--only
+       corners,parasitics,slack``
+     - +12.27 (flow), +11.57
+     - 0
+     - +12.82 (flow), +12.80
+     - 
+     - 
+     - 
    * - draw1t, draw2t
      - c4b9c6e, placer seeds 1 and 2
      - routed, own checks, sign-off clocks (``speed_grade.rst``, Margin)
