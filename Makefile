@@ -334,8 +334,11 @@ timing-study: $(STUDY_DEF) $(SDC_FILES) scripts/timing_study.tcl $(FLOW_SCRIPTS)
 
 # Gcells over 90% of their horizontal capacity after global routing at
 # placer draws 3, 1 and 2, which the spare islands keep clear of.
-# flow/hot_gcells.txt was written by this target from release 2.1's builds
-# (commit dc30110), before the islands existed.
+# flow/hot_gcells.txt was written by this target from six builds: release
+# 2.1's (commit dc30110) and the first layouts with islands (commit
+# 0ce61e8), each at the three draws. Islands placed off the first three
+# maps alone touched hot gcells of the second three at 8 places, and draw
+# 2 left 4 edges over capacity.
 MAP_BUILDS ?= build/halley_fast build/fast_draw1 build/fast_draw2
 hot-gcells: scripts/congestion_map.tcl scripts/hot_gcells.py
 	@for build in $(MAP_BUILDS); do \
