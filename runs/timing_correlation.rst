@@ -462,8 +462,9 @@ registers. Input ports count from the budgets' register, which the flow
 places up to 0.24 ps later than sign-off at the fast corner, so their hold
 can read that much better. Output ports read worse in the flow and need no
 margin. The ``tdi`` paths of mode shift read 302 ps better and must be
-judged by sign-off, where they keep 472 ps. The ECO's own margins (12 ps
-setup, 5 ps hold) were left as they are.
+judged by sign-off, where they keep 472 ps. ``flow/eco_fast.tcl`` takes
+these margins from release 2.2 on, in place of 12 ps of setup and 5 ps of
+hold margin.
 
 Not run
 -------
