@@ -378,6 +378,19 @@ margin:
 .PHONY: margin
 endif
 
+# Mask layers that differ between two releases' GDS. A metal-only change
+# may differ on M1 to M9 and V1 to V8 alone, so any other layer, a changed
+# cell definition or a moved macro fails. The two GDS are not
+# prerequisites, so that a comparison never starts a layout run, and a
+# missing file fails the comparison.
+MASK_OLD ?= build/halley_fast/handoff/$(DESIGN).gds
+MASK_NEW ?= $(FINAL_GDS)
+MASK_REPORT ?= $(BUILD)/mask_diff.txt
+mask-diff: scripts/mask_diff.py
+	@mkdir -p $(dir $(MASK_REPORT))
+	$(KLAYOUT) -b -r scripts/mask_diff.py -rd old=$(MASK_OLD) -rd new=$(MASK_NEW) -rd out=$(MASK_REPORT)
+.PHONY: mask-diff
+
 # bump feed points for IR, from the routed grid; release 1.2 keeps release
 # 1.1's grid and so its file
 ifeq ($(CHANGE),fast)
