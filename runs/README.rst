@@ -448,7 +448,8 @@ sign-off runs), ``netlist_sim.rst`` (scan, reset and BIST on the final
 netlist), ``checks.rst`` (the own checks on bad input), ``views.rst``
 (the hand-off views and the check of the models) and ``closure.rst``
 (the changes after the sign-off reading, the overflow trials and
-placement draws, and the runs of releases 1.0 and 1.1). Runs marked as a
+placement draws, and the runs of releases 1.0 and 1.1). The record Mask
+comparison of a metal-only change gives the runs of ``make mask-diff``. Runs marked as a
 working copy ran on scripts that were changed again before they were
 committed; their records give the change. Slack of the routed runs is the
 landing gate's, or sign-off's where the stage is a whole sign-off;
