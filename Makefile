@@ -77,9 +77,9 @@ ECO_SETTINGS = FLOW_ECO_ROUNDS=2
 # The speed grade's ECO now repairs on these figures, so its final netlist
 # is no longer release 2.1's, whose FINAL_MD5 a new release must replace.
 TIMING_SETTINGS = FLOW_SIGNOFF_TIMING=1
-FINAL_MD5 = 798904b5da8f2743f8fdc2548e113d1f
-GDS_MD5 = 6d45a480cdaa589e865f6d8a3c7d69c3
-HANDOFF_RELEASE = 2.1
+FINAL_MD5 = 939c6d79911ce9295facaade5183f991
+GDS_MD5 = e81aa3e9fe397a491b50de930db892cc
+HANDOFF_RELEASE = 2.2
 SIGNOFF_INPUTS = $(SRC)/applied $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc $(CONSTRAINTS)/mbist.sdc
 else ifeq ($(CHANGE),exit)
 CONFIG = halley_exit

@@ -556,6 +556,76 @@ die farthest from the VSS bumps, read 2.42% against 2.4% at 1.6 GHz (run
 ``fast15``). The other layers of the grid and the bumps are release
 1.2's.
 
+Spare cells
+-----------
+
+From release 2.2 on, the speed grade holds spare cells, so that a later
+revision can be made in the metal layers alone. The floorplan stage
+places them before global placement as fixed cells named ``spare_*``,
+in 66 islands (``flow/spares.tcl``). Each island has two row segments of
+six spare cells, and each segment has a ``TIEHIx1`` and a ``TIELOx1`` of
+its own, which tie every spare input so that every spare output rests
+low. The outputs are left open. All are LVT cells.
+
+.. list-table:: Spare cells of an island
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Cell
+     - Per island
+     - Inputs tied
+   * - ``INVx2``, ``BUFx4``
+     - 1 each
+     - high, low
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - high
+   * - ``NAND4xp75``, ``NOR4xp75``
+     - 1 each
+     - high
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - high
+   * - ``XOR2x2``, ``AO22x1``
+     - 1 each
+     - low
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 2 each
+     - none
+
+The mix covers the exit change of release 2.3 and one more change of its
+size. An 8-bit compare with a constant takes two 4-input gates and a
+2-input gate, a qualifying term two 2-input gates, and the mask of an
+enable one ``AO22x1`` with one pair tied low (an AND) or a 2-input gate.
+A register's output comes inverted (``DFFHQN``), so both NAND4 and NOR4
+are kept. ``XOR2x2`` is taken in place of ``XOR2x1``, whose M2 pin the
+detailed placer finds blocked under the supply via stacks.
+
+The islands are sited from the macro columns. Two stand in each channel
+between SRAM columns for each SRAM row, at a quarter and three quarters of
+the row's height, and 14 stand along the middle of each band, about 19.6 um
+apart. An island that would touch a gcell over 90% of its horizontal
+capacity in the congestion maps of ``flow/hot_gcells.txt``, or a channel
+mouth (4 um into the channel and into the band), moves to the nearest
+place clear of them, within 8 um along the row and 4 um across.
+
+Spare cells and their tie nets are ``dont_touch`` in every stage, so no
+repair, tree or scan step takes or moves them. They hold no flip-flop, so
+the scan chains, the clock tree and the scan description are unchanged,
+and a change that needs a register is a base-layer change. Sign-off's
+structure check needs no allowance for them, since a tied input is driven
+and an open output makes no net. The outline was fixed before the spares
+existed, so the routed utilization is held to 63% within one point
+without them, and the spares' share is given beside it.
+
+A metal-only change takes the nearest free spares of the types that it
+needs, disconnects their inputs from the ties, connects them to the logic,
+and connects their outputs. No cell is added, removed, resized or moved,
+and the fill stays. The changed nets are routed again by the router's
+incremental mode, and the rest of the routing stays. Timing can then be
+repaired only with a spare, such as a spare buffer. The GDS of the two
+releases may differ on M1 to M9 and V1 to V8 alone.
+
 Resets
 ------
 
