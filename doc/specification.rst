@@ -562,10 +562,12 @@ Spare cells
 From release 2.2 on, the speed grade holds spare cells, so that a later
 revision can be made in the metal layers alone. The floorplan stage
 places them before global placement as fixed cells named ``spare_*``,
-in 66 islands (``flow/spares.tcl``). Each island has two row segments of
+in 68 islands (``flow/spares.tcl``). Each island has two row segments of
 six spare cells, and each segment has a ``TIEHIx1`` and a ``TIELOx1`` of
 its own, which tie every spare input so that every spare output rests
-low. The outputs are left open. All are LVT cells.
+low. The outputs are left open. All are LVT cells. The two islands in the
+2.2 um strip east of the last column hold the same twelve cells in four
+segments of three.
 
 .. list-table:: Spare cells of an island
    :header-rows: 1
@@ -590,7 +592,7 @@ low. The outputs are left open. All are LVT cells.
      - 1 each
      - low
    * - ``TIEHIx1``, ``TIELOx1``
-     - 2 each
+     - 2 each (4 in the east strip)
      - none
 
 The mix covers the exit change of release 2.3 and one more change of its
@@ -604,7 +606,8 @@ detailed placer finds blocked under the supply via stacks.
 The islands are sited from the macro columns. Two stand in each channel
 between SRAM columns for each SRAM row, at a quarter and three quarters of
 the row's height, and 14 stand along the middle of each band, about 19.6 um
-apart. An island that would touch a gcell over 90% of its horizontal
+apart. One stands in the middle of the east strip for each SRAM row,
+beside the TAP's registers at the test pins. An island that would touch a gcell over 90% of its horizontal
 capacity in the congestion maps of ``flow/hot_gcells.txt``, or a channel
 mouth (4 um into the channel and into the band), moves to the nearest
 place clear of them, within 8 um along the row and 4 um across.

@@ -10,10 +10,19 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Two row segments of six cells, each with its own ties. Every input is
-# tied so that the output rests low.
-set spare_rows {
-  {INVx2 high NAND2x1 high NOR2x1 high NAND4xp75 high AOI21x1 high XOR2x2 low}
-  {BUFx4 low NAND2x1 high NOR2x1 high NOR4xp75 high OAI21x1 high AO22x1 low}
+# tied so that the output rests low. The strip east of the last column is
+# too narrow for them, and takes the same cells in four row segments.
+set layouts {
+  wide {
+    {INVx2 high NAND2x1 high NOR2x1 high NAND4xp75 high AOI21x1 high XOR2x2 low}
+    {BUFx4 low NAND2x1 high NOR2x1 high NOR4xp75 high OAI21x1 high AO22x1 low}
+  }
+  narrow {
+    {INVx2 high NAND2x1 high NAND4xp75 high}
+    {NOR2x1 high AOI21x1 high XOR2x2 low}
+    {BUFx4 low NAND2x1 high NOR4xp75 high}
+    {NOR2x1 high OAI21x1 high AO22x1 low}
+  }
 }
 set spare_suffix _ASAP7_75t_L
 set spare_pitch 20.0
@@ -28,14 +37,18 @@ proc master_of {name} {
   }
   return $master
 }
-set island_width 0
-foreach row $spare_rows {
-  set width [expr {2 * [[master_of TIEHIx1] getWidth]}]
-  foreach {cell tie} $row {
-    incr width [[master_of $cell] getWidth]
+dict for {kind segments} $layouts {
+  set widest 0
+  foreach row $segments {
+    set width [expr {2 * [[master_of TIEHIx1] getWidth]}]
+    foreach {cell tie} $row {
+      incr width [[master_of $cell] getWidth]
+    }
+    set widest [expr {max($widest, $width)}]
   }
-  set island_width [expr {max($island_width, $width)}]
+  dict set island_widths $kind $widest
 }
+set island_width [dict get $island_widths wide]
 
 # geometry from the macros and the core
 set core_box [$block getCoreArea]
@@ -153,30 +166,34 @@ foreach y0 [lsort -integer [dict keys $row_pieces]] {
   lappend rows [list $y0 $y1 [dict get $row_orients $y0] $free [lindex [lsort -integer -index 0 [dict get $row_pieces $y0]] 0 0]]
 }
 
-# The left edge nearest to want at which an island fits in row index and
-# the one above it, or "" where none fits.
+# The left edge nearest to want at which an island of the given width fits
+# in row index and the count - 1 rows above it, or "" where none fits.
 set site [expr {round(0.054 * $dbu)}]
-proc free_left {index want} {
+proc free_left {index want count width} {
   lassign [lindex $::rows $index] y0 y1 orient free origin
-  set above [lindex $::rows [expr {$index + 1}]]
-  if {$above eq "" || [lindex $above 0] != $y1} {
-    return ""
-  }
-  set both {}
-  foreach a $free {
-    foreach b [lindex $above 3] {
-      set g0 [expr {max([lindex $a 0], [lindex $b 0])}]
-      set g1 [expr {min([lindex $a 1], [lindex $b 1])}]
-      if {$g1 - $g0 >= $::island_width} {
-        lappend both [list $g0 $g1]
+  for {set part 1} {$part < $count} {incr part} {
+    set above [lindex $::rows [expr {$index + $part}]]
+    if {$above eq "" || [lindex $above 0] != $y1} {
+      return ""
+    }
+    set y1 [lindex $above 1]
+    set both {}
+    foreach a $free {
+      foreach b [lindex $above 3] {
+        set g0 [expr {max([lindex $a 0], [lindex $b 0])}]
+        set g1 [expr {min([lindex $a 1], [lindex $b 1])}]
+        if {$g1 > $g0} {
+          lappend both [list $g0 $g1]
+        }
       }
     }
+    set free $both
   }
   set best ""
-  foreach gap $both {
+  foreach gap $free {
     lassign $gap g0 g1
     set first [expr {$origin + (($g0 - $origin + $::site - 1) / $::site) * $::site}]
-    set last [expr {$origin + (($g1 - $::island_width - $origin) / $::site) * $::site}]
+    set last [expr {$origin + (($g1 - $width - $origin) / $::site) * $::site}]
     if {$last < $first} {
       continue
     }
@@ -192,18 +209,19 @@ proc free_left {index want} {
 }
 
 # the clear place nearest to a wanted centre, within the search window
-proc island_place {cx cy} {
-  set want [expr {$cx - $::island_width / 2}]
+proc island_place {cx cy count width} {
+  set want [expr {$cx - $width / 2}]
   set reach_x [expr {round($::search_x * $::dbu)}]
   set reach_y [expr {round($::search_y * $::dbu)}]
   set best ""
   set best_cost 0
-  for {set index 0} {$index < [llength $::rows] - 1} {incr index} {
-    set y [lindex $::rows $index 1]
+  for {set index 0} {$index < [llength $::rows] - $count + 1} {incr index} {
+    set top [lindex $::rows [expr {$index + $count - 1}] 1]
+    set y [expr {([lindex $::rows $index 0] + $top) / 2}]
     if {abs($y - $cy) > $reach_y} {
       continue
     }
-    set x [free_left $index $want]
+    set x [free_left $index $want $count $width]
     if {$x eq "" || abs($x - $want) > $reach_x} {
       continue
     }
@@ -223,7 +241,7 @@ foreach channel $channels {
   set cx [expr {($x0 + $x1) / 2}]
   dict for {bottom top} $sram_rows {
     foreach share {0.25 0.75} {
-      lappend wanted [list $cx [expr {round($bottom + $share * ($top - $bottom))}]]
+      lappend wanted [list $cx [expr {round($bottom + $share * ($top - $bottom))}] wide]
     }
   }
 }
@@ -232,7 +250,18 @@ set step [expr {double($core_right - $core_left) / $count}]
 foreach band $bands {
   lassign $band y0 y1
   for {set index 0} {$index < $count} {incr index} {
-    lappend wanted [list [expr {round($core_left + ($index + 0.5) * $step)}] [expr {($y0 + $y1) / 2}]]
+    lappend wanted [list [expr {round($core_left + ($index + 0.5) * $step)}] [expr {($y0 + $y1) / 2}] wide]
+  }
+}
+
+# The strip between the last column and the core's east edge holds the
+# TAP's registers beside the test pins, about 25 um from the nearest
+# channel or band island.
+set last_end [tcl::mathfunc::max {*}[dict values $columns]]
+if {$core_right - $last_end - $halo_dbu >= [dict get $island_widths narrow]} {
+  set cx [expr {($last_end + $halo_dbu + $core_right) / 2}]
+  dict for {bottom top} $sram_rows {
+    lappend wanted [list $cx [expr {($bottom + $top) / 2}] narrow]
   }
 }
 
@@ -245,17 +274,21 @@ set spare_area 0.0
 set moved 0
 set record {}
 foreach centre $wanted {
-  lassign $centre cx cy
-  set place [island_place $cx $cy]
+  lassign $centre cx cy kind
+  set segments [dict get $layouts $kind]
+  set width [dict get $island_widths $kind]
+  set place [island_place $cx $cy [llength $segments] $width]
   if {$place eq ""} {
     error [format "spares: no clear place for an island within %.1f x %.1f um of (%.2f, %.2f)" \
       $search_x $search_y [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}]]
   }
   lassign $place index left
-  if {abs($left + $island_width / 2 - $cx) > $site || abs([lindex $rows $index 1] - $cy) > [lindex $rows $index 1] - [lindex $rows $index 0]} {
+  set top [lindex $rows [expr {$index + [llength $segments] - 1}] 1]
+  if {abs($left + $width / 2 - $cx) > $site || abs(([lindex $rows $index 0] + $top) / 2 - $cy) > [lindex $rows $index 1] - [lindex $rows $index 0]} {
     incr moved
   }
-  foreach row $spare_rows part {0 1} {
+  set part 0
+  foreach row $segments {
     lassign [lindex $rows [expr {$index + $part}]] y0 y1 orient
     set prefix spare_${island}_$part
     set high [odb::dbNet_create $block ${prefix}_high]
@@ -289,10 +322,11 @@ foreach centre $wanted {
       incr number
     }
     incr spare_cells $number
+    incr part
   }
   lappend record [format "island spare_%d %.3f %.3f %.3f %.3f" $island [expr {$left / double($dbu)}] \
-    [expr {[lindex $rows $index 0] / double($dbu)}] [expr {($left + $island_width) / double($dbu)}] \
-    [expr {[lindex $rows [expr {$index + 1}] 1] / double($dbu)}]]
+    [expr {[lindex $rows $index 0] / double($dbu)}] [expr {($left + $width) / double($dbu)}] \
+    [expr {$top / double($dbu)}]]
   incr island
 }
 foreach inst [$block getInsts] {
