@@ -77,8 +77,8 @@ ECO_SETTINGS = FLOW_ECO_ROUNDS=2
 # The speed grade's ECO now repairs on these figures, so its final netlist
 # is no longer release 2.1's, whose FINAL_MD5 a new release must replace.
 TIMING_SETTINGS = FLOW_SIGNOFF_TIMING=1
-FINAL_MD5 = 939c6d79911ce9295facaade5183f991
-GDS_MD5 = e81aa3e9fe397a491b50de930db892cc
+FINAL_MD5 = 1a7580707636235c55c1c49fb9ab477b
+GDS_MD5 = 90c7ee6baa6f6a4c6a48875508583de2
 HANDOFF_RELEASE = 2.2
 SIGNOFF_INPUTS = $(SRC)/applied $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc $(CONSTRAINTS)/mbist.sdc
 else ifeq ($(CHANGE),exit)
