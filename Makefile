@@ -11,6 +11,13 @@ SLICES ?= 20
 # of tb/ with eco/stop_bench.patch taken back out.
 CHANGE ?=
 RELEASE = build/$(DESIGN)
+
+# Release 2.2, the speed grade with spare islands, which the speed grade's
+# build checks and release 2.3's ECO starts from. Its netlist and
+# timestamp-free GDS MD5s are the only lines to change when its layout
+# is fixed.
+FAST_FINAL_MD5 = 1a7580707636235c55c1c49fb9ab477b
+FAST_GDS_MD5 = 90c7ee6baa6f6a4c6a48875508583de2
 CONSTRAINTS = constraints
 ifeq ($(CHANGE),stop)
 CONFIG = halley_stop
@@ -77,8 +84,8 @@ ECO_SETTINGS = FLOW_ECO_ROUNDS=2
 # The speed grade's ECO now repairs on these figures, so its final netlist
 # is no longer release 2.1's, whose FINAL_MD5 a new release must replace.
 TIMING_SETTINGS = FLOW_SIGNOFF_TIMING=1
-FINAL_MD5 = 1a7580707636235c55c1c49fb9ab477b
-GDS_MD5 = 90c7ee6baa6f6a4c6a48875508583de2
+FINAL_MD5 = $(FAST_FINAL_MD5)
+GDS_MD5 = $(FAST_GDS_MD5)
 HANDOFF_RELEASE = 2.2
 SIGNOFF_INPUTS = $(SRC)/applied $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc $(CONSTRAINTS)/mbist.sdc
 else ifeq ($(CHANGE),exit)
