@@ -98,7 +98,13 @@ RTL_SOURCE = $(SOURCE)
 SOURCE_PATCHES = eco/stop.patch eco/exit.patch eco/exit_bench.patch
 CONSTRAINTS = $(BUILD)/constraints
 CLK_PERIOD = 625
-SIGNOFF_INPUTS = $(SRC)/applied $(CONSTRAINTS)/func.sdc
+SCAN_LENGTHS = 524,525
+# Release 2.3 is an ECO on release 2.2's final layout, which make
+# CHANGE=fast builds and checks against release 2.2's MD5s first.
+BASE = build/halley_fast
+BASE_RELEASED = $(BASE)/final/released.md5
+HANDOFF_RELEASE = 2.3
+SIGNOFF_INPUTS = $(SRC)/applied $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc $(CONSTRAINTS)/mbist.sdc
 else ifeq ($(CHANGE),)
 CONFIG = $(DESIGN)
 BUILD = $(RELEASE)
@@ -233,7 +239,10 @@ $(BUILD)/final/released.md5: $(HANDOFF)/MD5SUMS
 	@cd $(HANDOFF) && md5sum --strict -c $(CURDIR)/$@.new || { echo "release $(HANDOFF_RELEASE): $(HANDOFF) differs from the released netlist or GDS"; rm -f $(CURDIR)/$@.new; exit 1; }
 	@echo "release $(HANDOFF_RELEASE): netlist MD5 $(FINAL_MD5), GDS MD5 $(GDS_MD5), as released"
 	@mv $@.new $@
+# a level that is not released yet has no MD5s to compare
+ifneq ($(FINAL_MD5),)
 SIGNOFF_INPUTS += $(BUILD)/final/released.md5
+endif
 
 # The bump feed points are written again from the final grid first, since
 # sign-off's IR analysis reads them.
@@ -262,12 +271,13 @@ ci: $(KIT_LIBS) $(SIGNOFF_INPUTS)
 	$(MAKE) check-floorplan
 	$(MAKE) check-pins PINS_CHECKED=$(call stage_def,place)
 else ifeq ($(CHANGE),exit)
-# release 2.3's bench checks and the two stop runs that must fail, ahead of
-# the level's layout
+# release 2.3's bench checks, the two stop runs that must fail, and the ECO
+# on release 2.2's final layout through its landing gate
 ci: $(SIGNOFF_INPUTS)
 	signoff run signoff/$(CONFIG).toml --only lock,design,bench,coverage,mutants
 	$(MAKE) exit-frozen
 	$(MAKE) exit-guard
+	$(MAKE) flow-check
 else
 ci: $(KIT_LIBS) $(SRC)/applied
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants
@@ -399,10 +409,13 @@ mask-diff: scripts/mask_diff.py
 .PHONY: mask-diff
 
 # bump feed points for IR, from the routed grid; release 1.2 keeps release
-# 1.1's grid and so its file
+# 1.1's grid and so its file, and release 2.3 release 2.2's
 ifeq ($(CHANGE),fast)
 BUMPS = signoff/bumps_fast.toml
 BUMPS_BUILD = $(BUILD)
+else ifeq ($(CHANGE),exit)
+BUMPS = signoff/bumps_fast.toml
+BUMPS_BUILD = $(BASE)
 else
 BUMPS = signoff/bumps.toml
 BUMPS_BUILD = $(RELEASE)

@@ -26,10 +26,10 @@ define run_stage
 	FLOW_SDC=$(FLOW_SDC) FLOW_REPORTS=$(@D) FLOW_OUT=$(call stage_def,$(1)) $(3) \
 	    $(PNR) flow/$(2).tcl > $(@D)/$(1).log 2>&1 \
 	    || { tail -n 40 $(@D)/$(1).log; exit 1; }
-	@grep -h "^floorplan:\|^scan:\|^cts:\|^groute:\|^eco:\|^stop:\|^final:\|^worst slack\|^tns" $(@D)/$(1).log || true
+	@grep -h "^floorplan:\|^scan:\|^cts:\|^groute:\|^eco:\|^stop:\|^exit:\|^final:\|^worst slack\|^tns" $(@D)/$(1).log || true
 endef
 
-ifneq ($(CHANGE),stop)
+ifeq ($(filter stop exit,$(CHANGE)),)
 # the speed grade takes release 1.1's pins from that release's floorplan
 ifeq ($(CHANGE),fast)
 PINS_DEF = $(RELEASE)/floorplan/$(DESIGN).def
@@ -62,7 +62,7 @@ eco: $(call stage_def,eco)
 $(FINAL_DEF) $(FINAL_NETLIST) &: $(call stage_def,eco) flow/final.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS)
 	$(call run_stage,final,final,FLOW_IN=$< FLOW_CLOCK_TREE_BUILT=1 FLOW_OUT_NETLIST=$(FINAL_NETLIST))
 
-else
+else ifeq ($(CHANGE),stop)
 # Release 1.2 starts from release 1.1's final layout and its global route
 # guides, which the release build makes. Its ECO stage takes the name of
 # release 1.1's last routed stage, so that the landing gate reads it alike.
@@ -84,6 +84,24 @@ eco: $(call stage_def,eco)
 
 $(FINAL_DEF) $(FINAL_NETLIST) &: $(call stage_def,eco) flow/stop_final.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS)
 	$(call run_stage,final,stop_final,FLOW_IN=$< FLOW_CLOCK_TREE_BUILT=1 FLOW_OUT_NETLIST=$(FINAL_NETLIST))
+
+else
+# Release 2.3 starts from release 2.2's final layout and global-route
+# guides, once the speed grade's build has matched that layout with
+# release 2.2's MD5s. Its ECO stage takes the name of the last routed
+# stage, so that the landing gate reads it alike.
+BASE_FINAL_DEF = $(BASE)/final/$(DESIGN).def
+BASE_GUIDES = $(BASE)/groute/$(DESIGN).guide
+$(BASE_RELEASED): force
+	$(MAKE) CHANGE=fast $@
+
+$(call stage_def,eco) $(ECO_NETLIST) &: $(BASE_RELEASED) flow/exit.tcl flow/exit_edit.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS)
+	$(call run_stage,eco,exit,FLOW_IN=$(BASE_FINAL_DEF) FLOW_IN_GUIDES=$(BASE_GUIDES) \
+	    FLOW_CLOCK_TREE_BUILT=1 FLOW_OUT_NETLIST=$(ECO_NETLIST))
+eco: $(call stage_def,eco)
+
+$(FINAL_DEF) $(FINAL_NETLIST) &: $(call stage_def,eco) flow/exit_final.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS)
+	$(call run_stage,final,exit_final,FLOW_IN=$< FLOW_CLOCK_TREE_BUILT=1 FLOW_OUT_NETLIST=$(FINAL_NETLIST))
 
 endif
 
@@ -140,7 +158,9 @@ $(LAYOUT_PICTURE): $(PICTURE_DEF) $(PICTURE_SCRIPT)
 	FLOW_IN=$< FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	    $(OPENROAD) -no_splash -exit $(PICTURE_SCRIPT) > $(@D)/layout_picture.log 2>&1 \
 	    || { tail -n 20 $(@D)/layout_picture.log; exit 1; }
+ifneq ($(CHANGE),exit)
 final: $(LAYOUT_PICTURE)
+endif
 
 # Hand-off views of the final layout. One session writes the netlist, the
 # parasitics and the abstract, and each mode's constraints and each mode
@@ -276,6 +296,12 @@ ifeq ($(CHANGE),stop)
 check-floorplan: $(FINAL_DEF)
 	FLOOR_DEF=$(RELEASE)/floorplan/$(DESIGN).def PLACED_DEF=$(FINAL_DEF) \
 	    SCAN_REPORT=$(BUILD)/eco/scan_chains.tsv ROUTED_DEF=$(FINAL_DEF) \
+	    $(PNR) scripts/check_floorplan.tcl
+else ifeq ($(CHANGE),exit)
+# release 2.3 keeps release 2.2's floorplan and chains
+check-floorplan: $(FINAL_DEF)
+	FLOOR_DEF=$(BASE)/floorplan/$(DESIGN).def PLACED_DEF=$(FINAL_DEF) \
+	    SCAN_REPORT=$(BASE)/place/scan_chains.tsv ROUTED_DEF=$(FINAL_DEF) \
 	    $(PNR) scripts/check_floorplan.tcl
 else
 check-floorplan: $(call stage_def,floorplan) $(call stage_def,place)
