@@ -104,6 +104,7 @@ SCAN_LENGTHS = 524,525
 BASE = build/halley_fast
 BASE_RELEASED = $(BASE)/final/released.md5
 HANDOFF_RELEASE = 2.3
+HANDOFF_NOTES = changed_layers.txt
 SIGNOFF_INPUTS = $(SRC)/applied $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc $(CONSTRAINTS)/mbist.sdc
 else ifeq ($(CHANGE),)
 CONFIG = $(DESIGN)
@@ -183,7 +184,7 @@ ifeq ($(CHANGE),fast)
 OWN_CHECKS += check-pins
 endif
 ifeq ($(CHANGE),exit)
-OWN_CHECKS += exit-frozen exit-guard
+OWN_CHECKS += exit-frozen exit-guard exit-masks
 endif
 
 .DELETE_ON_ERROR:
@@ -230,8 +231,8 @@ $(HANDOFF)/$(DESIGN).gds: $(FINAL_GDS) scripts/handoff_gds.py
 $(HANDOFF)/$(DESIGN).v: $(FINAL_DEF)
 	@mkdir -p $(@D)
 	cp $(FINAL_NETLIST) $@
-$(HANDOFF)/MD5SUMS: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).gds
-	cd $(HANDOFF) && md5sum $(DESIGN).v $(DESIGN).gds > MD5SUMS
+$(HANDOFF)/MD5SUMS: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).gds $(addprefix $(HANDOFF)/,$(HANDOFF_NOTES))
+	cd $(HANDOFF) && md5sum $(DESIGN).v $(DESIGN).gds $(HANDOFF_NOTES) > MD5SUMS
 handoff: $(HANDOFF)/MD5SUMS
 
 $(BUILD)/final/released.md5: $(HANDOFF)/MD5SUMS
@@ -407,6 +408,20 @@ mask-diff: scripts/mask_diff.py
 	@mkdir -p $(dir $(MASK_REPORT))
 	$(KLAYOUT) -b -r scripts/mask_diff.py -rd old=$(MASK_OLD) -rd new=$(MASK_NEW) -rd out=$(MASK_REPORT)
 .PHONY: mask-diff
+
+# Release 2.2's and 2.3's hand-off GDS, layer by layer. The hand-off of
+# release 2.3 lists the layers that its ECO changed.
+ifeq ($(CHANGE),exit)
+$(HANDOFF)/changed_layers.txt: $(HANDOFF)/$(DESIGN).gds $(BASE_RELEASED) scripts/mask_diff.py
+	$(MAKE) mask-diff MASK_OLD=$(BASE)/handoff/$(DESIGN).gds MASK_NEW=$< MASK_REPORT=$(HANDOFF)/mask_diff.txt
+	@grep -q "^mask-diff: PASS$$" $(HANDOFF)/mask_diff.txt || { echo "exit-masks: no pass line in $(HANDOFF)/mask_diff.txt"; exit 1; }
+	@sed -n 's/^mask-diff: changed layers: //p' $(HANDOFF)/mask_diff.txt | sed 's/, /\n/g' > $@.new
+	@if [ ! -s $@.new ] || grep -qx none $@.new; then echo "exit-masks: no changed layer read from $(HANDOFF)/mask_diff.txt"; rm -f $@.new; exit 1; fi
+	@mv $@.new $@
+exit-masks: $(HANDOFF)/changed_layers.txt
+	@echo "exit-masks: release 2.3 differs from release 2.2 on $$(paste -sd ';' $< | sed 's/;/, /g')"
+.PHONY: exit-masks
+endif
 
 # bump feed points for IR, from the routed grid; release 1.2 keeps release
 # 1.1's grid and so its file, and release 2.3 release 2.2's
