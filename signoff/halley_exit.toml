@@ -1,6 +1,8 @@
-# Release 2.3 adds the exit ID to the 1.6 GHz speed grade. The design and
-# bench are the patched copy of the sources that make CHANGE=exit writes
-# to build/halley_exit/src. The layout part is still the speed grade's.
+# Release 2.3 adds the exit ID to the 1.6 GHz speed grade as a metal-only
+# ECO on release 2.2's final layout. The design and bench are the patched
+# copy of the sources that make CHANGE=exit writes to build/halley_exit/src,
+# and files.synth is that copy synthesized, which the ECO's netlist must
+# equal.
 include = ["signoff/halley_exit.limits.toml", "signoff/bumps_fast.toml"]
 design = "eco/halley_exit.json"
 
@@ -149,3 +151,35 @@ reason = "in scan test the TAP data registers run on clk while the controller st
 figure = "die_area_um2"
 min = 38000
 max = 38100
+
+# The ECO uses spare cells only: their inputs leave the tie nets and their
+# outputs drive new nets. Every cell, fill included, stays as release 2.2
+# placed it, so only metals and vias may change.
+[frozen]
+start = "build/halley_fast/final/halley.def"
+keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+
+# The ECO stage routed 50 nets again on the development stand-in of
+# release 2.2 (its own count): the 12 spares' output nets, 14 tie nets
+# that lost an input and 24 nets of the design that gained or lost a
+# pin. The bound leaves room for a spare buffer or two more.
+[[goal]]
+figure = "nets_rerouted"
+max = 60
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
