@@ -395,12 +395,12 @@ foreach thread {ing egr} {
     connect $stay D [tap $packet $stay "${thread}_packet"]
   }
 
-  # The exit term joins the load term ahead of the enable's driver, which
-  # comes straight from registers. Two spare stages on the enable itself,
-  # the late path, missed setup by up to 21 ps (run record Exit ECO,
-  # section Timing). The driver must be a two-input AND or OR, in either
-  # polarity, whose one input holds the delay line's last valid register
-  # in its cone and no r4 register of the resolve.
+  # The exit term joins the load term ahead of the enable's driver, since
+  # the load term comes straight from registers. Spare stages on the
+  # enable itself, the late path, missed setup in every arrangement tried
+  # (run record Exit ECO, section Timing). The driver must be a two-input
+  # AND or OR, in either polarity, whose one input holds the delay line's
+  # last valid register in its cone and no r4 register of the resolve.
   if {![regexp {^N?(AND|OR)2x} [master $enable_driver] -> function]} {
     error "exit: $resolve enable driver [plain [$enable_driver getName]] ([master $enable_driver]) is no two-input AND or OR"
   }
