@@ -103,6 +103,8 @@ SCAN_LENGTHS = 524,525
 # CHANGE=fast builds and checks against release 2.2's MD5s first.
 BASE = build/halley_fast
 BASE_RELEASED = $(BASE)/final/released.md5
+# timed as the speed grade and sign-off time it
+TIMING_SETTINGS = FLOW_SIGNOFF_TIMING=1
 HANDOFF_RELEASE = 2.3
 HANDOFF_NOTES = changed_layers.txt
 SIGNOFF_INPUTS = $(SRC)/applied $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc $(CONSTRAINTS)/mbist.sdc

@@ -97,7 +97,7 @@ $(BASE_RELEASED): force
 
 $(call stage_def,eco) $(ECO_NETLIST) &: $(BASE_RELEASED) flow/exit.tcl flow/exit_edit.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS)
 	$(call run_stage,eco,exit,FLOW_IN=$(BASE_FINAL_DEF) FLOW_IN_GUIDES=$(BASE_GUIDES) \
-	    FLOW_CLOCK_TREE_BUILT=1 FLOW_OUT_NETLIST=$(ECO_NETLIST))
+	    FLOW_CLOCK_TREE_BUILT=1 $(TIMING_SETTINGS) FLOW_OUT_NETLIST=$(ECO_NETLIST))
 eco: $(call stage_def,eco)
 
 $(FINAL_DEF) $(FINAL_NETLIST) &: $(call stage_def,eco) flow/exit_final.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS)
