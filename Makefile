@@ -213,14 +213,16 @@ build/kit/%.lib: $(PLATFORM)/lib/NLDM/%.lib scripts/macro_liberty.py
 	@mkdir -p $(@D)
 	python3 scripts/macro_liberty.py $< $@
 
-# make signoff signs off release 1.1 (halley), release 1.2 (halley_stop)
-# and the speed grade (halley_fast), each with every own check and the
-# sign-off command, and fails where any of them fails.
+# make signoff signs off release 1.1 (halley), release 1.2 (halley_stop),
+# the speed grade's release 2.2 (halley_fast) and release 2.3 (halley_exit),
+# each with every own check and the sign-off command, and fails where any
+# of them fails.
 signoff:
 	@status=0; \
 	$(MAKE) CHANGE= signoff-config || status=1; \
 	$(MAKE) CHANGE=stop signoff-config || status=1; \
 	$(MAKE) CHANGE=fast signoff-config || status=1; \
+	$(MAKE) CHANGE=exit signoff-config || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; exit $$status
 
 # Every release is rebuilt bit for bit, so each build compares its final
