@@ -189,7 +189,7 @@ proc new_net {name} {
 # output is open.
 set free {}
 dict for {name inst} $cells {
-  if {![regexp {^spare_[0-9]+_[01]_[0-9]+$} $name] || [string match TIE* [master $inst]]} {
+  if {![regexp {^spare_[0-9]+_[0-9]_[0-9]+$} $name] || [string match TIE* [master $inst]]} {
     continue
   }
   set open 1
@@ -201,7 +201,7 @@ dict for {name inst} $cells {
     if {[$iterm isOutputSignal] && $net ne "NULL"} {
       set open 0
     }
-    if {[$iterm isInputSignal] && ($net eq "NULL" || ![regexp {^spare_[0-9]+_[01]_(high|low)$} [$net getName]])} {
+    if {[$iterm isInputSignal] && ($net eq "NULL" || ![regexp {^spare_[0-9]+_[0-9]_(high|low)$} [$net getName]])} {
       set open 0
     }
   }
@@ -254,7 +254,7 @@ proc tap {flop spare role} {
 
 # the tie-high net of a spare's own row segment
 proc tie_high {inst} {
-  regexp {^(spare_[0-9]+_[01])_} [plain [$inst getName]] -> prefix
+  regexp {^(spare_[0-9]+_[0-9])_} [plain [$inst getName]] -> prefix
   set net [$::block findNet ${prefix}_high]
   if {$net eq "NULL"} {
     error "exit: no net ${prefix}_high"
@@ -299,6 +299,50 @@ proc line_bits {pattern what} {
     error "exit: no registers for $what ($pattern)"
   }
   return [lsort -integer -decreasing -index 0 $bits]
+}
+
+# AND when the output is 0 whenever pins are 0, OR when it is 1 whenever
+# they are 1, whatever the other inputs, from the cell's Liberty function
+proc factor_kind {inst pins} {
+  set lib_cell [lindex [get_lib_cells */[master $inst]] 0]
+  set function ""
+  set inputs {}
+  foreach lib_pin [get_lib_pins -of_objects $lib_cell] {
+    if {[get_property $lib_pin direction] eq "output"} {
+      set function [get_property $lib_pin function]
+    } elseif {[get_property $lib_pin direction] eq "input"} {
+      lappend inputs [get_full_name $lib_pin]
+    }
+  }
+  if {$function eq "" || ![regexp {^[A-Z0-9()*+! ]+$} $function]} {
+    error "exit: cannot read the function \"$function\" of [master $inst]"
+  }
+  set others [lmap pin $inputs {expr {$pin in $pins ? [continue] : $pin}}]
+  set kinds {}
+  foreach {kind value} {AND 0 OR 1} {
+    set holds 1
+    for {set code 0} {$code < (1 << [llength $others])} {incr code} {
+      set map {}
+      foreach pin $pins {
+        lappend map $pin $value
+      }
+      foreach pin $others position [lsearch -all $others *] {
+        lappend map $pin [expr {($code >> $position) & 1}]
+      }
+      set formula [string map {* && + ||} [string map [lsort -stride 2 -decreasing $map] $function]]
+      if {[expr $formula] != $value} {
+        set holds 0
+        break
+      }
+    }
+    if {$holds} {
+      lappend kinds $kind
+    }
+  }
+  if {[llength $kinds] != 1} {
+    error "exit: [plain [$inst getName]] ([master $inst], $function) holds [join $pins ,] as no AND or OR factor"
+  }
+  return [lindex $kinds 0]
 }
 
 # exit term of each resolve
@@ -398,25 +442,31 @@ foreach thread {ing egr} {
   # The exit term joins the load term ahead of the enable's driver, since
   # the load term comes straight from registers. Spare stages on the
   # enable itself, the late path, missed setup in every arrangement tried
-  # (run record Exit ECO, section Timing). The driver must be a two-input
-  # AND or OR, in either polarity, whose one input holds the delay line's
-  # last valid register in its cone and no r4 register of the resolve.
-  if {![regexp {^N?(AND|OR)2x} [master $enable_driver] -> function]} {
-    error "exit: $resolve enable driver [plain [$enable_driver getName]] ([master $enable_driver]) is no two-input AND or OR"
-  }
+  # (run record Exit ECO, section Timing). The load term is the one net
+  # at the driver's inputs that holds the delay line's last valid register
+  # in its cone and no r4 register of the resolve, and the driver's
+  # function, read from its Liberty, must hold it as an AND or an OR
+  # factor, so that masking it masks the enable.
   set valid [lindex [line_bits "^[string map {. \\.} $delay]\\.valid_line\\\[(\[0-9\]+)\\\]\\\$" "$delay valid_line"] 0 1]
+  set load ""
   set load_pins {}
-  foreach pin {A B} {
-    set cone [cone_registers [pin_net $enable_driver $pin]]
+  foreach iterm [$enable_driver getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set cone [cone_registers [$iterm getNet]]
     if {[plain [$valid getName]] in $cone && [lsearch -glob $cone "$resolve.r4_*"] < 0} {
-      lappend load_pins $pin
+      if {$load ne "" && [$iterm getNet] ne $load} {
+        error "exit: $resolve enable driver has more than one net with the load term alone in its cone"
+      }
+      set load [$iterm getNet]
+      lappend load_pins [[$iterm getMTerm] getName]
     }
   }
-  if {[llength $load_pins] != 1} {
-    error "exit: $resolve enable driver has [llength $load_pins] inputs with the load term alone in their cone, one expected"
+  if {$load eq ""} {
+    error "exit: $resolve enable driver [plain [$enable_driver getName]] has no input with the load term alone in its cone"
   }
-  set load_pin [lindex $load_pins 0]
-  set load [pin_net $enable_driver $load_pin]
+  set function [factor_kind $enable_driver $load_pins]
   set point [center $enable_driver]
   set gate [take_spare AO22x1 $point "${thread}_load"]
   connect $gate A1 $load
@@ -429,7 +479,10 @@ foreach thread {ing egr} {
     connect $gate B1 [output $inverter]
     connect $gate B2 [tie_high $gate]
   }
-  connect $enable_driver $load_pin [output $gate]
+  foreach pin $load_pins {
+    connect $enable_driver $pin [output $gate]
+  }
+  set load_pin [join $load_pins ,]
   puts [format "exit: %s enable %s (active %s at the D gates, driven by %s %s), load term %s on %s/%s now through %s" \
     $resolve [plain [$enable getName]] $sense [plain [$enable_driver getName]] [master $enable_driver] \
     [plain [$load getName]] [plain [$enable_driver getName]] $load_pin [plain [$gate getName]]]
