@@ -6,7 +6,9 @@ through it. Each fault below was shown with a failing case, and the plan
 was changed as the table says. A second reading of the plan gave the cases
 S1 to S5, and the reading of the stop-flag change (release 1.2) the cases
 L1 to L4. L5 and L6 were met while the change's ECO stage was built. The
-reading of the 1.6 GHz speed grade (release 2.0) gave the cases D1 to D5.
+reading of the 1.6 GHz speed grade (release 2.0) gave the cases D1 to D5,
+and that of the spare cells and the metal-only exit change (releases 2.2
+and 2.3) the cases E1 to E5.
 The last column names the bench run (``+test=NAME``) or the flow run that
 covers the case, and says where the cover is still missing.
 
@@ -287,3 +289,56 @@ covers the case, and says where the cover is still missing.
        overflow misses at draws 1 and 2 with one edge each, and three
        further flow changes did not remove it (run record Speed grade at
        1.6 GHz, section Margin over placer draws)
+   * - E1
+     - A separate ``exit`` bench run makes thirteen, and sign-off allows a
+       bench twelve runs, so its design check fails for ``halley_exit``.
+     - high
+     - The exit cases join the ``stop`` run of the patched bench
+       (``eco/exit_bench.patch``), and the level keeps twelve runs.
+     - ``stop`` passes on release 2.3's RTL and netlists (sign-off's bench
+       and gatesim checks of ``halley_exit``, run ``exit22``), and
+       ``make CHANGE=exit exit-frozen`` fails it on release 2.2's RTL at
+       16 exit-case checks, not only at the IDCODE
+   * - E2
+     - An allowance for the spares' constant outputs matches nothing,
+       since their outputs are open and reach no port, and an allowance
+       that matches nothing fails the structure check.
+     - high
+     - No allowance. Tied inputs are driven and open outputs make no net.
+     - sign-off's structure check passes with the latch allowance alone
+       for ``halley_fast`` (run ``fast22``) and ``halley_exit`` (run
+       ``exit22``)
+   * - E3
+     - A regular 20 um grid of islands misses half of the slice
+       channels, whose centres fall about 10 um apart modulo 20, and
+       leaves registers in them 25 um or more from an island.
+     - medium
+     - Islands are sited from the column plan, two in each channel for
+       each SRAM row and 14 along each band. Two more stand in the strip
+       east of the last column, where run ``fast21`` found the TAP's
+       registers 26.2 um from an island.
+     - floorplan check of run ``fast22``: every one of 12,624 registers
+       within 12.9 um of an island, 68 islands, 1,096 cells, 110.4 um2
+       (run record Spare cells (release 2.2))
+   * - E4
+     - Islands in the bands add demand where the router is already short
+       of horizontal tracks, and moving cells from the channel mouths
+       into the bands took draw 3 from 0 to 8 edges (run ``mL``).
+     - medium
+     - Islands keep clear of the gcells above 90% of horizontal capacity
+       in the maps of six layouts at draws 3, 1 and 2, and of the channel
+       mouths, and each row segment has its own ties.
+     - global routing of release 2.2 leaves 0, 0 and 0 edges over capacity
+       at draws 3, 1 and 2 (release 2.1: 0, 1 and 1), runs ``fast22``,
+       ``draw1s`` and ``draw2s``
+   * - E5
+     - A packet carries the last word's D with no hit, so a reply test in
+       any order but right after an ingress context with D = 0xFF passes
+       on RTL without the packet guard of the exit term.
+     - low
+     - The ``stop`` run accepts nine packets, each right after an ingress
+       context with D = 0xFF, with non-zero read data, and checks each
+       reply.
+     - ``make CHANGE=exit exit-guard`` fails the run on a copy of the
+       patched RTL without ``~packet``, at 13 packet-case checks (run
+       ``exit22``)

@@ -433,6 +433,64 @@ standard-cell area without fill, taps or macros.
      - mH 1, 1; mI 0, 2, 0; mL 8, 3, 2
      - 
      - 
+   * - sp3, sp1, sp2
+     - 0ce61e8, placer seeds 3, 1 and 2
+     - global route with 66 islands off release 2.1's hot gcells
+       (``spare_cells.rst``)
+     - 
+     - 
+     - 
+     - 0, 0, 4
+     - 
+     - 
+   * - sq3, sq1, sq2
+     - 15963be, placer seeds 3, 1 and 2
+     - global route with 66 islands off the hot gcells of six maps
+     - 
+     - 
+     - 
+     - 0, 0, 2
+     - 
+     - 
+   * - fast21
+     - 3046329
+     - whole sign-off with ``--record`` stopped: floorplan check failed
+       the island distance (26.2 um at six TAP registers)
+     - +11.62 (flow)
+     - 0
+     - +12.55 (flow)
+     - 0
+     - 0
+     - 
+   * - fast22
+     - 67c7f4b
+     - whole sign-off with ``--record``, SIGNOFF PASS (28 passed), every
+       own check passed (release 2.2)
+     - +5.58
+     - 0
+     - +12.04
+     - 0
+     - 0
+     - 8,860
+   * - draw1s, draw2s
+     - 67c7f4b, placer seeds 1 and 2
+     - routed, own checks, sign-off clocks, slack and ir
+       (``spare_cells.rst``)
+     - +3.30, +7.05 (flow)
+     - 0
+     - +11.87, +12.34 (flow)
+     - 0, 0
+     - 0
+     - 
+   * - exit1
+     - 3f444c0, on the layout of ``fast22``
+     - exit ECO stage and final stage (``exit_eco.rst``)
+     - +4.87 (flow)
+     - 0
+     - +12.07 (flow)
+     - 0
+     - 0
+     - 
 
 Runs ``lock1`` to ``lock3`` and ``est1`` checked single points of the
 stop-flag change and are described in ``stop_eco.rst``. The rows of
@@ -448,7 +506,10 @@ sign-off runs), ``netlist_sim.rst`` (scan, reset and BIST on the final
 netlist), ``checks.rst`` (the own checks on bad input), ``views.rst``
 (the hand-off views and the check of the models) and ``closure.rst``
 (the changes after the sign-off reading, the overflow trials and
-placement draws, and the runs of releases 1.0 and 1.1). The record Mask
+placement draws, and the runs of releases 1.0 and 1.1),
+``timing_correlation.rst`` (the flow's timing brought to sign-off's),
+``spare_cells.rst`` (release 2.2's spare islands) and ``exit_eco.rst``
+(release 2.3's metal-only ECO). The record Mask
 comparison of a metal-only change gives the runs of ``make mask-diff``. Runs marked as a
 working copy ran on scripts that were changed again before they were
 committed; their records give the change. Slack of the routed runs is the

@@ -20,19 +20,19 @@ halley_fast,bench_conflict_throughput,1
 halley_fast,bench_throughput,2
 halley_fast,bench_workload_end_ns,1231.03
 halley_fast,bench_workload_start_ns,479.829
-halley_fast,cell_area_um2,8749.33
+halley_fast,cell_area_um2,8859.54
 halley_fast,core_area_um2,37182.1
 halley_fast,die_area_um2,38071.4
-halley_fast,excepted_endpoints,1416
+halley_fast,excepted_endpoints,1408
 halley_fast,exceptions,12
-halley_fast,hold_slack_ns,0.012758
+halley_fast,hold_slack_ns,0.012044
 halley_fast,max_delays_ns,5.625
 halley_fast,period_ns,0.625
-halley_fast,power_mw,123.706
-halley_fast,setup_slack_ns,0.003871
+halley_fast,power_mw,123.651
+halley_fast,setup_slack_ns,0.005575
 halley_fast,synth_cells,40132
-halley_fast,timed_endpoints,98879
-halley_fast,wire_length_um,631292
+halley_fast,timed_endpoints,98795
+halley_fast,wire_length_um,634593
 halley_stop,bench_conflict_throughput,1
 halley_stop,bench_throughput,2
 halley_stop,bench_workload_end_ns,1335.18

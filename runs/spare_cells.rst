@@ -1,0 +1,102 @@
+Spare cells (release 2.2)
+=========================
+
+Release 2.2 is the speed grade laid out again with spare islands for
+metal-only changes (specification, section Spare cells). The RTL, bench,
+pins, outline and limits are release 2.1's. This record gives the
+islands, the global routing at three placer draws, and the figures
+against release 2.1.
+
+Islands
+-------
+
+``flow/spares.tcl`` places the islands in the floorplan stage, after the
+power grid, as fixed cells. The figures are from run ``fast22``
+(``make CHANGE=fast final`` on commit a5f9ce6) and its floorplan check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Figure
+   * - islands: channels, bands, east strip
+     - 68: 24, 42, 2
+   * - spare cells, of which ties
+     - 1,096, 280
+   * - spare area
+     - 110.4 um2, 0.30% of the core, 1.2% of the standard-cell area
+   * - floorplan utilization, with and without spares
+     - 59.88%, 59.58%
+   * - routed utilization, with and without spares
+     - 63.96%, 63.66%
+   * - islands moved off hot gcells or channel mouths
+     - 16
+   * - farthest register from its nearest island (centre to centre)
+     - 12.9 um (``gen_slice[13].u_slice.word[0]``), 12,624 registers
+
+The routed utilization is held to 63% within one point without the
+spares, since the outline was fixed before they existed, and the spares'
+0.30% is reported beside it. No allowance was added to sign-off's
+structure check (design review, row E2).
+
+The hot gcells come from OpenROAD's router and heatmap on the global
+routes of six layouts (``make CHANGE=fast hot-gcells``): release 2.1
+(commit dc30110) and the first layout with islands (commit 0ce61e8), each
+at draws 3, 1 and 2. Over the three maps of release 2.1 alone, 1,373 runs
+of gcells outside the macros were above 90% of their horizontal capacity,
+and 1,954 over all six (``flow/hot_gcells.txt``).
+
+The floorplan check was seen to fail on a placed design with one spare
+cell moved by 20 um and ten islands taken out of the floorplan's record:
+``FAIL 1056 spare cells in 56 islands (106.8 um2), fixed where the
+floorplan put them (161 not)`` and ``FAIL every register has a spare
+island within 30.9 um of it, at most 15 um``.
+
+Global routing at three draws
+-----------------------------
+
+Each layout was taken to global routing at placer draws 3, 1 and 2 with
+the speed grade's settings.
+
+.. list-table:: Gcell edges over capacity after global routing
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Flow
+     - Draw 3
+     - Draw 1
+     - Draw 2
+   * - release 2.1, no islands (``fast20``, ``draw1t``, ``draw2t``)
+     - 0
+     - 1
+     - 1
+   * - 66 islands off release 2.1's hot gcells (0ce61e8)
+     - 0
+     - 0
+     - 4
+   * - 66 islands off the hot gcells of both (15963be)
+     - 0
+     - 0
+     - 2
+   * - 68 islands, two in the east strip (a5f9ce6, ``fast22``)
+     - 0
+     - 0
+     - 0
+
+With release 2.1's maps alone, 8 of the islands touched gcells that were
+hot in their own layout's maps, and draw 2 left 4 edges over capacity, two
+in the north band at y 129.4 um. Taking both sets of maps moved 16 islands
+and left 2 edges at draw 2, both in the north band. The two islands of
+the east strip were added because the first build of release 2.2 (run
+``fast21``) failed the island distance at six TAP registers beside the
+test pins (26.2 um). Their placement moved the placer's draw, and no
+edge was left over capacity at any draw. The edges of all these runs were
+3.8 um or more from the nearest island, so the change in overflow comes
+from the placement as a whole and not from an island's own wires.
+
+The first build with 66 islands (``fast21``, before the east strip) also
+showed the timing fix at work: its ECO read +11.62 ps of setup with the
+flow timing as sign-off does. ``XOR2x1`` was replaced by ``XOR2x2`` in the
+islands after the detailed placer's check failed at 16 islands, where the
+cell's M2 pin lay under a supply via stack.
