@@ -105,6 +105,8 @@ BASE = build/halley_fast
 BASE_RELEASED = $(BASE)/final/released.md5
 # timed as the speed grade and sign-off time it
 TIMING_SETTINGS = FLOW_SIGNOFF_TIMING=1
+FINAL_MD5 = 4cdb868c10c2d915b42fa2dbb2fac497
+GDS_MD5 = 47ea9a213e5e4d1dd76cf60c93f9435e
 HANDOFF_RELEASE = 2.3
 HANDOFF_NOTES = changed_layers.txt
 SIGNOFF_INPUTS = $(SRC)/applied $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc $(CONSTRAINTS)/mbist.sdc

@@ -6,8 +6,8 @@ pipes of 20 stages. Chip integration places, connects, clocks and tests
 the copies from the hand-off views and the figures on this page, and does
 not run the block's flow again. Ports and behaviour are given in the
 interface page and the structure in the specification. The notes cover
-release 1.2 and its 1.6 GHz speed grade (release 2.1), and a chip can take
-either grade.
+release 1.2 and its 1.6 GHz speed grade (releases 2.1, 2.2 and 2.3), and a
+chip can take either grade.
 
 The figures are those of release 1.2 (Releases, section Release 1.2).
 They come from run ``rel8``, which built release 1.1 and release 1.2's
@@ -21,8 +21,10 @@ replaces them there. The speed grade's figures come from run ``fast20``
 (``make CHANGE=fast signoff-config`` with ``--record`` on commit c4b9c6e,
 final netlist MD5 ``798904b5da8f2743f8fdc2548e113d1f``), whose layout is
 the one handed off as release 2.1. They stand in tables of their own
-under Timing, Clock, Power and Scan. The release run is named in the
-release notes.
+under Timing, Clock, Power and Scan. Release 2.2 has the same pins, ports,
+scan chains and budgets, and its figures that differ from release 2.1's
+are given in the release notes (Releases, section Release 2.2), from run
+``fast22``. The release run is named in the release notes.
 
 Release 1.2 differs from release 1.1 in two points that the chip sees.
 Bit 63 of the action word is the stop flag: a context whose winning
@@ -32,6 +34,14 @@ it had no function, must clear it. The IDCODE is ``0x24854001``. Ports,
 pins, outline, clocks, budgets and the power grid are those of release
 1.1, and so is the placement of every cell of release 1.1. Release 1.1's
 views are still built by ``make views``.
+
+Release 2.2 holds 1,096 spare cells in 68 islands for metal-only changes
+(specification, section Spare cells). The chip sees no difference at the
+ports. Release 2.3 is such a change on release 2.2: its GDS differs from
+release 2.2's on metal and via layers alone, and ``make CHANGE=exit
+handoff`` lists the layers that differ in
+``build/halley_exit/handoff/changed_layers.txt``, so that only those masks
+are made again.
 
 Release 2.3 differs from release 1.2 in two points that the chip sees.
 The next-table ID ``0xFF`` is the exit ID: a context that misses and
@@ -127,10 +137,14 @@ the released MD5s (Releases, section Final netlists and GDS).
      - ``make CHANGE=stop views``
      - ``build/halley_stop/views``
      - ``make CHANGE=stop handoff``
-   * - 2.1 (speed grade)
+   * - 2.2 (speed grade)
      - ``make CHANGE=fast views``
      - ``build/halley_fast/views``
      - ``make CHANGE=fast handoff``
+   * - 2.3 (speed grade)
+     - ``make CHANGE=exit views``
+     - ``build/halley_exit/views``
+     - ``make CHANGE=exit handoff``
    * - 1.1
      - ``make views``
      - ``build/halley/views``

@@ -1,8 +1,157 @@
 Releases
 ========
 
+Release 2.3
+-----------
+
+Release 2.3 (level ``halley_exit``) is release 2.2 with the exit ID: a
+context that leaves with no hit and a miss default of ``0xFF`` leaves
+with ``pred`` 0, and the IDCODE is ``0x34854001`` (interface page,
+Processing a context). It is a metal-only ECO on release 2.2's final
+layout, as make rebuilds it. The RTL and model change is
+``eco/exit.patch`` and the bench's exit cases ``eco/exit_bench.patch``,
+both applied by make to a copy of release 1.2's sources after
+``eco/stop.patch``. The ECO stage (``flow/exit.tcl``) takes 12 spare
+cells, routes 48 nets again and leaves every other wire, cell and filler
+where it was (run record Exit ECO (release 2.3)).
+
+Its figures come from run ``exit22`` (``make CHANGE=exit signoff-config
+SIGNOFF_ARGS=--record`` on commit 3f444c0 with the ECO of run ``exit2``),
+in which every own check passed and sign-off gave ``SIGNOFF PASS`` for
+``halley_exit`` with 29 checks, the frozen check among them. Its final
+netlist MD5 is ``4cdb868c10c2d915b42fa2dbb2fac497`` and its GDS MD5,
+without timestamps, ``47ea9a213e5e4d1dd76cf60c93f9435e``. Its GDS differs
+from release 2.2's on M2 to M7 and V1 to V6 alone, which ``make
+CHANGE=exit handoff`` lists in ``build/halley_exit/handoff/changed_layers.txt``.
+
+.. list-table:: Release 2.3 against release 2.2
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.2 (``fast22``)
+     - Release 2.3 (``exit22``)
+   * - sign-off setup and hold
+     - +5.58 and +12.04 ps
+     - +5.06 and +12.04 ps
+   * - through the new logic, flow, setup and hold
+     - 
+     - +89.8 and +76.1 ps at least
+   * - sign-off skew, latency, clock-pin slew (typical)
+     - 46.1, 313.5 and 24.5 ps
+     - 46.1, 313.5 and 24.5 ps
+   * - port-register window
+     - 25.3 ps
+     - 25.3 ps
+   * - IR drop, VDD and VSS
+     - 1.83 and 2.05 %
+     - 1.83 and 2.05 %
+   * - power at the workload
+     - 123.65 mW
+     - 123.66 mW
+   * - cells added, removed, resized, moved (frozen check)
+     - 
+     - 0, 0, 0, 0
+   * - base layers, placement, clock tree, ports, pins, pin order, outline
+     - 
+     - 0 changes each
+   * - nets routed again (sign-off's count, goal at most 60)
+     - 
+     - 48
+   * - mutants caught
+     - 28 of 30
+     - 29 of 30
+
+The mutant that survives is the ingress table-word clock gate's enable
+held at 1, as in every release. The bench patch's queue-slot case kills
+the other that release 2.2's bench leaves.
+
+Release 2.2
+-----------
+
+Release 2.2 is the 1.6 GHz speed grade (level ``halley_fast``) laid out
+again with 68 spare islands for metal-only changes (specification,
+section Spare cells). Its RTL, bench, constraints, pins, outline and
+limits are release 2.1's, and so are its function and IDCODE
+(``0x24854001``). Two flow changes come with it. The ECO stage and the
+landing gate now time the routed wires as sign-off does (run record Timing
+correlation with sign-off), so the ECO aims at 1 ps of setup and 0.5 ps
+of hold margin in place of 12 and 5 ps, and the floorplan check holds
+the islands to their places, their ties and a distance of 15 um from
+every register.
+
+Release 2.2 is built by ``make CHANGE=fast`` in ``build/halley_fast``.
+Its figures come from run ``fast22`` (``make CHANGE=fast signoff-config
+SIGNOFF_ARGS=--record`` on commit 67c7f4b), in which every own check
+passed and sign-off gave ``SIGNOFF PASS`` for ``halley_fast`` with 28
+checks. Its final netlist MD5 is ``1a7580707636235c55c1c49fb9ab477b`` and
+its GDS MD5, without timestamps, ``90c7ee6baa6f6a4c6a48875508583de2``.
+
+.. list-table:: Release 2.2 against release 2.1
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.1 (``fast20``)
+     - Release 2.2 (``fast22``)
+   * - sign-off setup, func and mbist, slow corner
+     - +3.87 ps
+     - +5.58 ps
+   * - flow's setup after the ECO (its own timing)
+     - +11.80 ps (router's extraction)
+     - +4.11 ps (sign-off's extraction)
+   * - sign-off hold, fast corner
+     - +12.76 ps
+     - +12.04 ps
+   * - own skew and insertion, slow corner
+     - 37.6 and 329.5 ps
+     - 48.4 and 361.7 ps
+   * - sign-off skew and latency, slow corner
+     - 37.3 and 290.7 ps
+     - 46.1 and 313.5 ps
+   * - clock-pin slew, own (slow) and sign-off (typical)
+     - 47.5 and 24.0 ps
+     - 47.2 and 24.5 ps
+   * - port-register window, func, slow corner
+     - 15.5 of 31.25 ps
+     - 25.3 of 31.25 ps
+   * - static IR drop, VDD and VSS
+     - 1.77 and 1.85 %
+     - 1.83 and 2.05 % (limit 2.4 %, estimate)
+   * - power at the workload, typical corner
+     - 123.71 mW
+     - 123.65 mW (estimate)
+   * - placed cells, of which spares
+     - 52,072, none
+     - 53,675, 1,096
+   * - standard-cell area
+     - 8,749 um2
+     - 8,860 um2
+   * - routed utilization, with and without spares
+     - 63.66 %
+     - 63.96 % and 63.66 %
+   * - SLVT share of the cells
+     - 15.9 %
+     - 15.6 %
+   * - gcell edges over capacity, draws 3, 1 and 2
+     - 0, 1 and 1
+     - 0, 0 and 0
+   * - flow against sign-off, worst setup endpoints
+     - flow up to 13.5 ps better
+     - within 1 ps (run record Timing correlation with sign-off)
+
+Release 2.2's insertion delay, 361.7 ps at the slow corner in the own
+check, is the nearest of its clock figures to its limit (380 ps). The
+figures at placer draws 1 and 2 are in the run record Spare cells
+(release 2.2). Two mutants survive, as in release 2.1: the ingress
+table-word clock gate's enable held at 1, and bit 1 of slice 6's table
+number in ingress skid slot 1.
+
 Release 2.1
 -----------
+
+Release 2.1 is rebuilt from its own commit, dc30110, since ``make
+CHANGE=fast`` now builds release 2.2.
 
 Release 2.1 of Halley-NTR is the 1.6 GHz speed grade of release 1.2
 (level ``halley_fast``). It runs release 1.2's RTL on a 625 ps core clock
@@ -258,7 +407,7 @@ Final netlists and GDS
 ----------------------
 
 The final netlists and GDS are built, not committed. ``make handoff``
-(with ``CHANGE=stop`` or ``CHANGE=fast``) copies a release's final
+(with ``CHANGE=stop``, ``fast`` or ``exit``) copies a release's final
 netlist to ``build/LEVEL/handoff`` and writes its GDS there again without
 the library and cell timestamps (``scripts/handoff_gds.py``), so that a
 rebuild gives the same bytes. Every build that signs off a release
@@ -281,10 +430,18 @@ and stops where one differs.
      - ``halley_stop``
      - ``b64b74c239c3169d41276f2f93c6a412``
      - ``5554d73348f1cd6bdaf3e3165f19712a``
-   * - 2.1
+   * - 2.1 (commit dc30110)
      - ``halley_fast``
      - ``798904b5da8f2743f8fdc2548e113d1f``
      - ``6d45a480cdaa589e865f6d8a3c7d69c3``
+   * - 2.2
+     - ``halley_fast``
+     - ``1a7580707636235c55c1c49fb9ab477b``
+     - ``90c7ee6baa6f6a4c6a48875508583de2``
+   * - 2.3
+     - ``halley_exit``
+     - ``4cdb868c10c2d915b42fa2dbb2fac497``
+     - ``47ea9a213e5e4d1dd76cf60c93f9435e``
 
 Release 1.2
 -----------
@@ -576,3 +733,72 @@ outside it:
   1), which no output shows; 29 of 30 against the bar of 26.
 
 Both are described in the run record Closure after the sign-off reading.
+
+Test and BIST simulation results
+--------------------------------
+
+The test and BIST simulation results are deliverables of the block. Runs
+``fast22`` and ``exit22`` ran sign-off's bench and gate-level checks and
+every own simulation of the final netlists of releases 2.2 and 2.3 (MD5s
+in section Final netlists and GDS) with the results that the table gives
+for release 1.2, with release 2.3's own bench copy (IDCODE ``0x34854001``)
+for release 2.3. Run
+``fast20`` ran sign-off's bench and gate-level checks and the project's
+own simulations of release 2.1's final netlist (MD5
+``798904b5da8f2743f8fdc2548e113d1f``) with the same results as the table
+gives for release 1.2: 12 of 12 bench runs, every gate-level run on both
+netlists, the scan shift of all 24 chains, 6 capture runs, reset from X
+and both BIST runs. Run ``rel8`` (``make signoff`` with ``--record``
+from a clean checkout of commit d24170a) ran them on release 1.2's final
+netlist (MD5 ``b64b74c239c3169d41276f2f93c6a412``), and the same for
+release 1.1. The
+set-up, the chain trace, the reference of the capture runs and the runs
+on bad input are given in the record Netlist simulation of the routed
+design (``runs/netlist_sim.rst``), which was made on release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 32 18
+
+   * - Simulation
+     - Design
+     - Result
+     - Run
+   * - bench, 12 runs
+     - RTL of release 1.2
+     - pass, 12 of 12
+     - ``rel8``
+   * - bench run ``stop`` (``make CHANGE=stop stop-frozen``)
+     - RTL of release 1.1
+     - fails, as it must: IDCODE read ``14854001``, ``pred`` kept where 0
+       is due
+     - ``rel8``
+   * - bench, 12 runs (gate-level check)
+     - synthesized and final netlists
+     - pass, every run from three random starts and from all ones
+     - ``rel8``
+   * - scan shift (``scan-sim``)
+     - final netlist
+     - pass, every bit of the 24 chains as traced
+     - ``rel8``
+   * - scan capture (``scan-capture``)
+     - final netlist, against the synthesized netlist of the patched RTL
+     - pass, 6 runs
+     - ``rel8``
+   * - reset from X (``reset-sim``)
+     - final netlist
+     - pass
+     - ``rel8``
+   * - BIST, all macros pass (``bist-netlist``, ``bist``)
+     - final netlist
+     - pass, every macro passes in the status read through the TAP
+     - ``rel8``
+   * - BIST, a fault in every macro (``bist-netlist``, ``bist_faults``)
+     - final netlist
+     - pass, each macro's fail bit and first failing address read
+       through the TAP
+     - ``rel8``
+   * - own simulations on bad input (``netlist-sim-bad``)
+     - release 1.1's final netlist, altered
+     - every bad input caught
+     - ``rel5``, 950d4fa

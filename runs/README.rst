@@ -476,13 +476,13 @@ standard-cell area without fill, taps or macros.
      - 67c7f4b, placer seeds 1 and 2
      - routed, own checks, sign-off clocks, slack and ir
        (``spare_cells.rst``)
-     - +3.30, +7.05 (flow)
+     - +3.59, +6.55
      - 0
-     - +11.87, +12.34 (flow)
+     - +11.84, +12.33
      - 0, 0
      - 0
      - 
-   * - exit1
+   * - exit2
      - 3f444c0, on the layout of ``fast22``
      - exit ECO stage and final stage (``exit_eco.rst``)
      - +4.87 (flow)
@@ -491,6 +491,16 @@ standard-cell area without fill, taps or macros.
      - 0
      - 0
      - 
+   * - exit22
+     - 3f444c0, the layout of ``exit2``
+     - whole sign-off with ``--record``, SIGNOFF PASS (29 passed), every
+       own check passed (release 2.3)
+     - +5.06
+     - 0
+     - +12.04
+     - 0
+     - 0
+     - 8,860
 
 Runs ``lock1`` to ``lock3`` and ``est1`` checked single points of the
 stop-flag change and are described in ``stop_eco.rst``. The rows of

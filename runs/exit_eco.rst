@@ -7,15 +7,10 @@ metal-only ECO on spare cells. ``make CHANGE=exit final`` checks release
 (``FAST_FINAL_MD5`` and ``FAST_GDS_MD5`` in the Makefile), then runs the
 ECO stage (``flow/exit.tcl`` with ``flow/exit_edit.tcl``) on release
 2.2's final DEF and global-route guides, and the final stage
-(``flow/exit_final.tcl``), which keeps every filler and decap.
-
-Every figure below comes from the development stand-in of release 2.2,
-draw 3 of the spare layout before release 2.2's figures were fixed
-(netlist MD5 ``939c6d79911ce9295facaade5183f991``, hand-off GDS MD5
-``e81aa3e9fe397a491b50de930db892cc``), passed to make as
-``FAST_FINAL_MD5`` and ``FAST_GDS_MD5`` on the command line. Run
-``exit1`` is the stage of commit 13924e5 on that stand-in. None of the
-figures is release 2.3's.
+(``flow/exit_final.tcl``), which keeps every filler and decap. Run
+``exit2`` is that stage on release 2.2 (commit 3f444c0), and run
+``exit22`` its whole sign-off with every own check. The stage was first
+written on a stand-in (section Development on a stand-in).
 
 Edits
 -----
@@ -23,17 +18,18 @@ Edits
 The stage finds each net by query and stops where a query does not give
 exactly one answer. In each resolve the context enable is the one input
 signal of the 16 ``out_pred_q`` D gates whose net, ahead of buffers and
-inverters, reaches those gates and nothing else. Its driver is a
-two-input AND or OR, and its load term is the input whose fan-in holds
-the delay line's last ``valid_line`` register and no ``r4`` register of
-the resolve. The default byte is the top byte of the delay line's
-``default_line``, the packet flag the top bit of ``cfg_line`` (egress
-has none), and ``r4_hit`` the resolve's register of that name. For the
-IDCODE, bit 29's D gate (which captures 1) holds the capture term, the
-one input that neither bit 28's gate nor bits 29 and 30 supply, and both
-gates share the enable, whose complement is their hold term.
+inverters, reaches those gates and nothing else. Its load term is the one
+net at the enable driver's inputs whose fan-in holds the delay line's
+last ``valid_line`` register and no ``r4`` register of the resolve, and
+the driver's Liberty function must hold it as an AND or an OR factor.
+The default byte is the top byte of the delay line's ``default_line``,
+the packet flag the top bit of ``cfg_line`` (egress has none), and
+``r4_hit`` the resolve's register of that name. For the IDCODE, bit 29's
+D gate (which captures 1) holds the capture term, the one input that
+neither bit 28's gate nor bits 29 and 30 supply, and both gates share
+the enable, whose complement is their hold term.
 
-.. list-table:: Nets found in run ``exit1``
+.. list-table:: Nets found in run ``exit2``
    :header-rows: 1
    :widths: 22 39 39
 
@@ -41,12 +37,11 @@ gates share the enable, whose complement is their hold term.
      - Ingress
      - Egress
    * - context enable, its driver
-     - ``net8390``, AND2x4 ``remap8638``, active high at 16 AO32
-     - ``_30858_``, OR2x6 ``_58706_``, active low at 16 NOR2 (15 through
-       an inverter pair)
+     - ``_30061_``, AO32x2 ``_57909_``, active high
+     - ``_30858_``, AO21x2 ``remap8894``, active low
    * - load term
-     - ``_30051_`` on ``remap8638/A``
-     - ``_25042_`` on ``_58706_/B``
+     - ``net7765`` on ``_57909_/A3`` and ``B1`` (an AND factor)
+     - ``net5115`` on ``remap8894/B`` (an OR factor)
    * - ``r4_hit``, packet flag
      - ``u_resolve_ing.r4_hit``, ``u_delay_ing.gen_packet.cfg_line[9]``
      - ``u_resolve_egr.r4_hit``, none
@@ -54,20 +49,17 @@ gates share the enable, whose complement is their hold term.
      - ``u_delay_ing.default_line[72]`` to ``[79]``
      - ``u_delay_egr.default_line[72]`` to ``[79]``
 
-IDCODE bit 28 captured 0 through AO32 ``_66649_``. Its D input now takes
-an AO22 that ORs the old D with the capture term ``_14063_`` (the TAP
-state bit 2) ANDed with the enable ``net8117``, both read off bit 29's
-OA33 ``_66651_``.
-
 The not-exit term is a NAND4 of two NOR4 over the default byte's QN
 outputs, ``r4_hit``'s QN and the packet flag's QN (egress leaves the
 fourth input on its tie-high). Ingress ANDs it into the load term through
 an AO22 with its second AND on the tie-low. Egress inverts it and ORs the
 exit term into its active-low load term through an AO22 with two inputs
 on the tie-high. A register farther than 10 um from its NAND4 is read
-through a spare BUFx4 beside it.
+through a spare BUFx4 beside it. IDCODE bit 28 captured 0 through AO32
+``_66649_``; its D input now takes an AO22 that ORs the old D with the
+capture term ``net7627`` ANDed with the enable ``net7768``.
 
-.. list-table:: Spares taken in run ``exit1`` (``build/halley_exit/eco/spares_used.tsv``)
+.. list-table:: Spares taken in run ``exit2`` (``build/halley_exit/eco/spares_used.tsv``)
    :header-rows: 1
    :widths: 18 16 36 30
 
@@ -75,67 +67,115 @@ through a spare BUFx4 beside it.
      - Cell
      - Role
      - Place (um)
-   * - ``spare_60_1_3``
+   * - ``spare_60_1_3``, ``spare_61_1_3``
      - NOR4xp75
-     - ingress default bits 79 to 76
-     - 167.35, 129.19
-   * - ``spare_61_1_3``
-     - NOR4xp75
-     - ingress default bits 75 to 72
-     - 186.73, 130.54
-   * - ``spare_60_0_3``
+     - ingress default bits 79 to 76 and 75 to 72
+     - 167.35, 129.19 and 186.73, 130.54
+   * - ``spare_13_0_3``
      - NAND4xp75
      - ingress not-exit
-     - 167.18, 128.93
-   * - ``spare_13_1_0``
-     - BUFx4
-     - ingress ``r4_hit`` tap
-     - 168.40, 111.64
-   * - ``spare_57_1_0``
+     - 169.45, 111.38
+   * - ``spare_8_1_0``
      - BUFx4
      - ingress packet flag tap
-     - 107.27, 130.54
-   * - ``spare_60_1_5``
-     - AO22x1
-     - ingress load term
-     - 168.40, 129.19
-   * - ``spare_47_1_3``
-     - NOR4xp75
-     - egress default bits 79 to 76
-     - 184.73, 70.06
-   * - ``spare_48_1_3``
-     - NOR4xp75
-     - egress default bits 75 to 72
-     - 206.28, 69.80
-   * - ``spare_47_0_3``
-     - NAND4xp75
-     - egress not-exit
-     - 184.57, 69.80
-   * - ``spare_46_0_0``
-     - INVx2
-     - egress exit
-     - 165.89, 69.53
+     - 118.99, 90.58
    * - ``spare_46_1_5``
      - AO22x1
-     - egress load term
+     - ingress load term
      - 168.24, 69.80
-   * - ``spare_17_1_5``
+   * - ``spare_15_1_3``, ``spare_14_1_3``
+     - NOR4xp75
+     - egress default bits 79 to 76 and 75 to 72
+     - 169.61, 49.01 and 169.61, 27.95
+   * - ``spare_15_0_3``
+     - NAND4xp75
+     - egress not-exit
+     - 169.45, 48.73
+   * - ``spare_47_1_0``
+     - BUFx4
+     - egress ``r4_hit`` tap
+     - 183.52, 70.06
+   * - ``spare_15_1_5``, ``spare_15_0_0``
+     - AO22x1, INVx2
+     - egress load term and exit
+     - 170.67, 49.01 and 168.32, 48.73
+   * - ``spare_63_1_5``
      - AO22x1
      - IDCODE bit 28
-     - 220.13, 111.64
+     - 228.18, 130.54
 
-The stage connected 51 pins (``connections.tsv``) and routed 50 nets
-again (``nets_routed.txt``): the 12 spare outputs, 14 tie nets that lost
-an input and 24 nets of the design. The incremental global route left
-no gcell edge over its adjusted capacity, and the detailed route ended
-with no violation. Stage, final stage and landing gate took 26 s::
+The stage connected 52 pins and routed 48 nets again
+(``nets_routed.txt``), and sign-off's frozen check counts the same 48.
+The incremental global route left no gcell edge over its adjusted
+capacity, and the detailed route ended with no violation::
 
-  exit: 12 spares used, 51 pins connected, 50 nets touched
-  exit: 50 nets routed again
+  exit: 12 spares used, 52 pins connected, 48 nets touched
+  exit: 48 nets routed again
   exit: 0 gcell edges over the adjusted capacity
 
-Timing
-------
+Results
+-------
+
+.. list-table:: Release 2.3 (``exit22``) against release 2.2 (``fast22``)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 2.2
+     - Release 2.3
+   * - flow's setup and hold, func (landing gate)
+     - +4.87, +12.07 ps
+     - +4.87, +12.07 ps
+   * - through the new logic, flow, setup and hold
+     - 
+     - +89.82 ps (``u_resolve_ing.out_pred_q[11]``), +76.14 ps
+       (``u_tap.idcode_shift[28]``)
+   * - sign-off setup and hold
+     - +5.58, +12.04 ps
+     - +5.06, +12.04 ps
+   * - sign-off skew, latency, window
+     - 46.1, 313.5, 25.3 ps
+     - 46.1, 313.5, 25.3 ps
+   * - IR drop VDD, VSS
+     - 1.83, 2.05 %
+     - 1.83, 2.05 %
+   * - power at the workload
+     - 123.65 mW
+     - 123.66 mW
+   * - cells added, removed, resized, moved
+     - 
+     - 0, 0, 0, 0 (goals 0)
+   * - base layers, placement, clock tree, ports, pins, pin order, outline
+     - 
+     - 0 changes each
+   * - nets routed again
+     - 
+     - 48 (goal at most 60)
+   * - changed layers (``exit-masks``)
+     - 
+     - M2 to M7, V1 to V6
+
+In ``exit22`` every own check passed: the landing gate in the three
+modes, the clock check, the floorplan and scan check (every register
+within 12.9 um of an island), scan shift and capture, reset from X, both
+BIST runs on the final netlist with release 2.3's bench (IDCODE
+``0x34854001``), the views with their model check, ``exit-frozen`` and
+``exit-guard`` (each failing the patched ``stop`` run, as they must) and
+``exit-masks``. Sign-off gave ``SIGNOFF PASS`` with 29 checks, equiv and
+frozen among them, and 29 of 30 mutants caught.
+
+Development on a stand-in
+-------------------------
+
+The stage was written on a stand-in of release 2.2, draw 3 of the layout
+with 66 islands before the east strip's islands were added (run
+``fast21``, netlist MD5 ``939c6d79911ce9295facaade5183f991``). The runs
+below are on it. On release 2.2 synthesis built the enables with AO32
+and AO21 drivers where the stand-in had AND2 and OR2, so the stage now
+reads the driver's function in place of its name.
+
+Timing on the stand-in
+~~~~~~~~~~~~~~~~~~~~~~
 
 The first runs followed the enable itself: its loads moved to the new
 gates' output. Two spare stages on that late path missed setup in every
@@ -209,8 +249,8 @@ column.
 
 Sign-off's slack check was not run on the ECO.
 
-Checks
-------
+Checks on the stand-in
+~~~~~~~~~~~~~~~~~~~~~~
 
 Sign-off run ``exit_dev`` (``signoff run signoff/halley_exit.toml --only
 frozen,equiv,rtl,placement,goals -j 4 --out build/signoff/exit_dev``)::
@@ -261,7 +301,7 @@ V6, which ``build/halley_exit/handoff/changed_layers.txt`` lists and the
 hand-off's ``MD5SUMS`` names.
 
 Bad input
----------
+~~~~~~~~~
 
 With ``u_resolve_egr.r4_hit`` renamed in a copy of the stand-in's DEF the
 stage stopped (exit 1)::
@@ -276,14 +316,8 @@ hand-off GDS, ``exit-masks`` failed (exit 2)::
 Open
 ----
 
-* Every figure is the stand-in's. Release 2.2's MD5s go into
-  ``FAST_FINAL_MD5`` and ``FAST_GDS_MD5``, and the stage, the checks and
-  sign-off must then run again on release 2.2's layout. Until then a
-  clean build of ``make CHANGE=exit`` stops at release 2.2's MD5 check,
-  and so does ``make CHANGE=exit ci``.
-* The stage finds the IDCODE capture term through bit 29's gate, and
-  the enable through its load term, as synthesis built them for release
-  2.2. Another structure stops the stage.
-* Sign-off's slack, routing, drc, lvs, gatesim and the rest of a whole
-  run were not run on the ECO.
-* The floorplan check's spare distance fails on the stand-in (above).
+* The stage finds the IDCODE capture term through bit 29's gate and the
+  load term through the enable driver's function, as synthesis built them
+  for release 2.2. Another structure stops the stage.
+* The stand-in's floorplan check failed the island distance at six TAP
+  registers, which release 2.2's east-strip islands mend.

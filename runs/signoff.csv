@@ -16,6 +16,23 @@ halley,setup_slack_ns,0.02075
 halley,synth_cells,39520
 halley,timed_endpoints,98020
 halley,wire_length_um,554557
+halley_exit,bench_conflict_throughput,1
+halley_exit,bench_throughput,2
+halley_exit,bench_workload_end_ns,1231.03
+halley_exit,bench_workload_start_ns,479.829
+halley_exit,cell_area_um2,8859.54
+halley_exit,core_area_um2,37182.1
+halley_exit,die_area_um2,38071.4
+halley_exit,excepted_endpoints,1408
+halley_exit,exceptions,12
+halley_exit,hold_slack_ns,0.012044
+halley_exit,max_delays_ns,5.625
+halley_exit,period_ns,0.625
+halley_exit,power_mw,123.664
+halley_exit,setup_slack_ns,0.005056
+halley_exit,synth_cells,40223
+halley_exit,timed_endpoints,98795
+halley_exit,wire_length_um,635093
 halley_fast,bench_conflict_throughput,1
 halley_fast,bench_throughput,2
 halley_fast,bench_workload_end_ns,1231.03

@@ -100,3 +100,68 @@ showed the timing fix at work: its ECO read +11.62 ps of setup with the
 flow timing as sign-off does. ``XOR2x1`` was replaced by ``XOR2x2`` in the
 islands after the detailed placer's check failed at 16 islands, where the
 cell's M2 pin lay under a supply via stack.
+
+Margin over placer draws
+------------------------
+
+Draws 1 and 2 were laid out with the flow of 67c7f4b by ``make
+CHANGE=fast margin DRAW=N`` (runs ``draw1s`` and ``draw2s``), which ran
+the landing gate, the clock check and sign-off's clocks check, and then
+``signoff run signoff/halley_fast.toml -D build=build/fast_drawN --only
+slack,ir``. Every figure holds at every draw, and the row
+``halley_fast.margin_overflow`` has left the pending list.
+
+.. list-table:: Margin at three placer draws, release 2.2
+   :header-rows: 1
+   :widths: 34 16 16 16 18
+
+   * - Figure
+     - Draw 3 (``fast22``)
+     - Draw 1
+     - Draw 2
+     - Limit
+   * - global-route overflow (gcell edges)
+     - 0
+     - 0
+     - 0
+     - 0
+   * - setup and hold after the tree (ps)
+     - +7.65, +5.33
+     - +9.00, +5.54
+     - +9.45, +5.15
+     - 0
+   * - landing gate, func: setup at SS, hold at FF (ps)
+     - +4.87, +12.07
+     - +3.30, +11.87
+     - +7.05, +12.34
+     - 0
+   * - own skew and insertion at the slow corner (ps)
+     - 48.4, 361.7
+     - 46.5, 337.0
+     - 46.1, 331.7
+     - 60, 380
+   * - clock-pin slew at the slow corner (ps)
+     - 47.2
+     - 44.2
+     - 52.5
+     - 60
+   * - sign-off's port-register window, func, SS (ps)
+     - 25.3
+     - 21.3
+     - 24.9
+     - 31.25
+   * - sign-off's setup and hold (ps)
+     - +5.58, +12.04
+     - +3.59, +11.84
+     - +6.55, +12.33
+     - 0
+   * - sign-off's static IR drop, VDD and VSS (%)
+     - 1.83, 2.05
+     - 1.80, 2.25
+     - 1.67, 2.15
+     - 2.4
+
+The port-register window is wider than release 2.1's (15.5, 16.1 and
+19.5 ps) at every draw, and draw 3's insertion is 18 ps under its limit.
+The flow read setup at draw 1 0.29 ps worse than sign-off (+3.30 against
++3.59 ps), which is the direction that the ECO's 1 ps of margin allows.
