@@ -482,6 +482,17 @@ standard-cell area without fill, taps or macros.
      - 0, 0
      - 0
      - 
+   * - corr22
+     - af210ba, layout of ``fast22``
+     - ``make CHANGE=fast timing-correlation``, passed: the 20 worst
+       setup endpoints 0.65 to 0.80 ps worse in the flow, hold within
+       0.04 ps
+     - +4.87 (flow), +5.58
+     - 0
+     - +12.07 (flow), +12.04
+     - 
+     - 
+     - 
    * - exit2
      - 3f444c0, on the layout of ``fast22``
      - exit ECO stage and final stage (``exit_eco.rst``)

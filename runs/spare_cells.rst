@@ -53,6 +53,74 @@ cell moved by 20 um and ten islands taken out of the floorplan's record:
 floorplan put them (161 not)`` and ``FAIL every register has a spare
 island within 30.9 um of it, at most 15 um``.
 
+Against release 2.1
+-------------------
+
+Release 2.1's figures are from run ``fast20``, release 2.2's from run
+``fast22`` and, for the flow against sign-off, from ``make CHANGE=fast
+timing-correlation`` on its final layout (run ``corr22``, in
+``build/halley_fast/correlation``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.1
+     - Release 2.2
+   * - sign-off setup, func and mbist, slow corner
+     - +3.87 ps
+     - +5.58 ps
+   * - sign-off hold, fast corner
+     - +12.76 ps
+     - +12.04 ps
+   * - own skew and insertion, slow corner
+     - 37.6 and 329.5 ps
+     - 48.4 and 361.7 ps
+   * - sign-off skew and latency, slow corner
+     - 37.3 and 290.7 ps
+     - 46.1 and 313.5 ps
+   * - clock-pin slew, own (slow) and sign-off (typical)
+     - 47.5 and 24.0 ps
+     - 47.2 and 24.5 ps
+   * - port-register window, func, slow corner
+     - 15.5 of 31.25 ps
+     - 25.3 of 31.25 ps
+   * - static IR drop, VDD and VSS
+     - 1.77 and 1.85 %
+     - 1.83 and 2.05 %
+   * - power at the workload, typical corner
+     - 123.71 mW
+     - 123.65 mW
+   * - placed cells, with and without spares
+     - 52,072
+     - 53,675 and 52,579
+   * - standard-cell area, with and without spares
+     - 8,749 um2
+     - 8,860 and 8,749 um2 (spares 110.4)
+   * - routed utilization, with and without spares
+     - 63.66 %
+     - 63.96 % and 63.66 %
+   * - SLVT share of the cells
+     - 15.9 %
+     - 15.6 %
+   * - gcell edges over capacity, draws 3, 1 and 2
+     - 0, 1 and 1
+     - 0, 0 and 0
+   * - 20 worst setup endpoints, flow less sign-off
+     - up to +13.45 ps (flow better)
+     - -0.65 to -0.80 ps (flow worse)
+   * - 10 worst hold endpoints at the fast corner, flow less sign-off
+     - up to -3.49 ps
+     - -0.02 ps at most
+
+The worst setup endpoint of release 2.2 is
+``gen_slice[3].u_slice.r0_entry[10]`` from ``slice_res_entry[52]``: +4.87
+ps in the flow and +5.58 ps at sign-off. The skew and window grew with
+the new placement, with the clock tree's settings of release 2.1. The
+standard-cell area without spares (8,749.1 against 8,749.3 um2) stays
+release 2.1's, while 507 more cells of the flow's own stand in it.
+
 Global routing at three draws
 -----------------------------
 
