@@ -466,6 +466,17 @@ judged by sign-off, where they keep 472 ps. ``flow/eco_fast.tcl`` takes
 these margins from release 2.2 on, in place of 12 ps of setup and 5 ps of
 hold margin.
 
+On release 2.2
+--------------
+
+Release 2.2 was laid out with the setting and these margins (run
+``fast22``). On its final layout ``make CHANGE=fast timing-correlation``
+(run ``corr22``) passed: the flow read the 20 worst setup endpoints, all
+north and action inputs of the slices, 0.65 to 0.80 ps worse than
+sign-off (+4.87 against +5.58 ps at the worst), and the 10 worst hold
+endpoints at the fast corner within 0.02 ps. Mode shift's setup was again
+listed only, for the reason given under Remaining differences.
+
 Not run
 -------
 
