@@ -19,7 +19,7 @@ Releases 1.1 and 1.2 at 1.47 GHz and releases 2.1 and 2.2 at 1.6 GHz
 have no exit ID, and in them a context that misses with a miss default
 of ``0xFF`` leaves with ``pred = P & ~M``.
 
-The speed grade (release 2.0) has release 1.2's interface without a
+The speed grade (releases 2.1 and 2.2) has release 1.2's interface without a
 change. It runs release 1.2's RTL on a faster clock, and every behaviour
 on this page is counted in cycles of ``clk``, so it holds for both grades
 cycle for cycle. The ``clk`` period is 680 ps in release 1.2 and 625 ps in
