@@ -24,6 +24,18 @@ without timestamps, ``47ea9a213e5e4d1dd76cf60c93f9435e``. Its GDS differs
 from release 2.2's on M2 to M7 and V1 to V6 alone, which ``make
 CHANGE=exit handoff`` lists in ``build/halley_exit/handoff/changed_layers.txt``.
 
+The release run ``rel14``, ``make signoff SIGNOFF_ARGS=--release`` from a
+clean checkout of af210ba in an empty build folder (71 minutes), rebuilt
+releases 1.1, 1.2, 2.2 and 2.3 at their released netlist and GDS MD5s,
+ran every own check of each, and gave ``SIGNOFF PASS`` for ``halley``
+(28 checks), ``halley_stop`` (29), ``halley_fast`` (28) and
+``halley_exit`` (29). Its checkout had no locked limits beside it, so
+the lock check was not applicable there. ``signoff lock`` in the working
+checkout passes with eight locked files. Later commits change documents
+only. The test command (``.ci/run``) passed on a clean clone of 58f58bf
+with an empty ``HOME`` in 28.5 minutes (run ``ci11``), and in 33.3
+minutes on af210ba beside the release run (run ``ci10``).
+
 .. list-table:: Release 2.3 against release 2.2
    :header-rows: 1
    :widths: 40 30 30
@@ -86,6 +98,9 @@ SIGNOFF_ARGS=--record`` on commit 67c7f4b), in which every own check
 passed and sign-off gave ``SIGNOFF PASS`` for ``halley_fast`` with 28
 checks. Its final netlist MD5 is ``1a7580707636235c55c1c49fb9ab477b`` and
 its GDS MD5, without timestamps, ``90c7ee6baa6f6a4c6a48875508583de2``.
+
+Release 2.2 was rebuilt and signed off with ``--release`` in run ``rel14``
+(section Release 2.3).
 
 .. list-table:: Release 2.2 against release 2.1
    :header-rows: 1

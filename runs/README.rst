@@ -512,6 +512,17 @@ standard-cell area without fill, taps or macros.
      - 0
      - 0
      - 8,860
+   * - rel14
+     - af210ba
+     - whole sign-off of releases 1.1, 1.2, 2.2 and 2.3 with
+       ``--release``, SIGNOFF PASS for all four, every final netlist and
+       GDS at its released MD5
+     - +5.58 (2.2), +5.06 (2.3)
+     - 0
+     - +12.04
+     - 0
+     - 0
+     - 8,860 (2.2)
 
 Runs ``lock1`` to ``lock3`` and ``est1`` checked single points of the
 stop-flag change and are described in ``stop_eco.rst``. The rows of
