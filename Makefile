@@ -5,10 +5,12 @@ SLICES ?= 20
 # release 1.1's final layout, and CHANGE=fast the 1.6 GHz speed grade of
 # release 1.2, each in a folder of its own. CHANGE=exit holds the sources,
 # constraints and bench checks of release 2.3, the exit ID at 1.6 GHz.
-# tb/ holds release 1.2's bench.
-# Release 1.2's sources are a copy of rtl/ and model/ with eco/stop.patch
-# applied. Release 1.1 builds from rtl/ in place, and its bench is a copy
-# of tb/ with eco/stop_bench.patch taken back out.
+# tb/ holds release 2.3's bench, release 1.2's with the exit cases of
+# eco/exit_bench.patch. Release 1.2's sources are a copy of rtl/ and
+# model/ with eco/stop.patch applied, and its bench a copy of tb/ with
+# eco/exit_bench.patch taken back out. Release 1.1 builds from rtl/ in
+# place, and its bench is a copy of tb/ with eco/exit_bench.patch and then
+# eco/stop_bench.patch taken back out.
 CHANGE ?=
 RELEASE = build/$(DESIGN)
 
@@ -26,6 +28,7 @@ SRC = $(BUILD)/src
 SOURCE = $(SRC)/
 RTL_SOURCE = $(SOURCE)
 SOURCE_PATCHES = eco/stop.patch
+BENCH_REVERSE = eco/exit_bench.patch
 SCAN_LENGTHS = 524,525
 FINAL_MD5 = b64b74c239c3169d41276f2f93c6a412
 GDS_MD5 = 5554d73348f1cd6bdaf3e3165f19712a
@@ -41,6 +44,7 @@ RTL_SOURCE = $(SOURCE)
 # without a change in the logic (run record Speed grade, Timing study). A
 # restructuring would go into a patch of its own after eco/stop.patch.
 SOURCE_PATCHES = eco/stop.patch
+BENCH_REVERSE = eco/exit_bench.patch
 CONSTRAINTS = $(BUILD)/constraints
 CLK_PERIOD = 625
 SCAN_LENGTHS = 524,525
@@ -94,8 +98,8 @@ BUILD = build/halley_exit
 SRC = $(BUILD)/src
 SOURCE = $(SRC)/
 RTL_SOURCE = $(SOURCE)
-# release 1.2's copy with the exit change and the bench's exit cases on top
-SOURCE_PATCHES = eco/stop.patch eco/exit.patch eco/exit_bench.patch
+# release 1.2's copy with the exit change, and tb/ as it is
+SOURCE_PATCHES = eco/stop.patch eco/exit.patch
 CONSTRAINTS = $(BUILD)/constraints
 CLK_PERIOD = 625
 SCAN_LENGTHS = 524,525
@@ -302,20 +306,22 @@ clean:
 
 # the copies of the sources
 ifeq ($(CHANGE),)
-$(SRC)/applied: $(wildcard tb/*.sv tb/models/*.v tb/netlist/*) model/halley_model_pkg.sv eco/stop_bench.patch
+$(SRC)/applied: $(wildcard tb/*.sv tb/models/*.v tb/netlist/*) model/halley_model_pkg.sv eco/exit_bench.patch eco/stop_bench.patch
 	rm -rf $(SRC)
 	mkdir -p $(SRC)
 	cp -r tb model $(SRC)/
 	rm -f $(SRC)/tb/pending
+	patch -R -s -p1 -d $(SRC) < eco/exit_bench.patch
 	patch -R -s -p1 -d $(SRC) < eco/stop_bench.patch
 	touch $@
 else
-$(SRC)/applied: $(wildcard rtl/*.v tb/*.sv tb/models/*.v tb/netlist/*) model/halley_model_pkg.sv $(SOURCE_PATCHES)
+$(SRC)/applied: $(wildcard rtl/*.v tb/*.sv tb/models/*.v tb/netlist/*) model/halley_model_pkg.sv $(SOURCE_PATCHES) $(BENCH_REVERSE)
 	rm -rf $(SRC)
 	mkdir -p $(SRC)
 	cp -r rtl tb model $(SRC)/
 	rm -f $(SRC)/tb/pending
 	for patch in $(SOURCE_PATCHES); do patch -s -p1 -d $(SRC) < $$patch || exit 1; done
+	for patch in $(BENCH_REVERSE); do patch -R -s -p1 -d $(SRC) < $$patch || exit 1; done
 	touch $@
 endif
 # order only, since the copy is newer than its files
