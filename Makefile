@@ -5,6 +5,8 @@ SLICES ?= 20
 # release 1.1's final layout, and CHANGE=fast the 1.6 GHz speed grade of
 # release 1.2, each in a folder of its own. CHANGE=exit holds the sources,
 # constraints and bench checks of release 2.3, the exit ID at 1.6 GHz.
+# CHANGE=lp builds release 2.4, the speed grade with release 2.3's function
+# and its power recovered, in full from a further copy with eco/lp.patch.
 # tb/ holds release 2.3's bench, release 1.2's with the exit cases of
 # eco/exit_bench.patch. Release 1.2's sources are a copy of rtl/ and
 # model/ with eco/stop.patch applied, and its bench a copy of tb/ with
@@ -34,7 +36,7 @@ FINAL_MD5 = b64b74c239c3169d41276f2f93c6a412
 GDS_MD5 = 5554d73348f1cd6bdaf3e3165f19712a
 HANDOFF_RELEASE = 1.2
 SIGNOFF_INPUTS = $(SRC)/applied signoff/halley_stop_frozen.toml
-else ifeq ($(CHANGE),fast)
+else ifneq ($(filter fast lp,$(CHANGE)),)
 CONFIG = halley_fast
 BUILD = build/halley_fast
 SRC = $(BUILD)/src
@@ -92,6 +94,17 @@ FINAL_MD5 = $(FAST_FINAL_MD5)
 GDS_MD5 = $(FAST_GDS_MD5)
 HANDOFF_RELEASE = 2.2
 SIGNOFF_INPUTS = $(SRC)/applied $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc $(CONSTRAINTS)/mbist.sdc
+# Release 2.4 is laid out by the speed grade's flow with its settings,
+# from release 2.3's sources with the power patch on top and tb/ as it is.
+ifeq ($(CHANGE),lp)
+CONFIG = halley_lp
+BUILD = build/halley_lp
+SOURCE_PATCHES = eco/stop.patch eco/exit.patch eco/lp.patch
+BENCH_REVERSE =
+FINAL_MD5 =
+GDS_MD5 =
+HANDOFF_RELEASE = 2.4
+endif
 else ifeq ($(CHANGE),exit)
 CONFIG = halley_exit
 BUILD = build/halley_exit
@@ -126,7 +139,7 @@ GDS_MD5 = 049b66e33d012864477dd9de05fd0e7d
 HANDOFF_RELEASE = 1.1
 SIGNOFF_INPUTS = $(SRC)/applied
 else
-$(error CHANGE is empty, stop, fast or exit)
+$(error CHANGE is empty, stop, fast, exit or lp)
 endif
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -188,7 +201,7 @@ OWN_CHECKS = flow-check check-clock check-floorplan scan-sim reset-sim bist-netl
 ifeq ($(CHANGE),stop)
 OWN_CHECKS += stop-frozen
 endif
-ifeq ($(CHANGE),fast)
+ifneq ($(filter fast lp,$(CHANGE)),)
 OWN_CHECKS += check-pins
 endif
 ifeq ($(CHANGE),exit)
@@ -220,15 +233,16 @@ build/kit/%.lib: $(PLATFORM)/lib/NLDM/%.lib scripts/macro_liberty.py
 	python3 scripts/macro_liberty.py $< $@
 
 # make signoff signs off release 1.1 (halley), release 1.2 (halley_stop),
-# the speed grade's release 2.2 (halley_fast) and release 2.3 (halley_exit),
-# each with every own check and the sign-off command, and fails where any
-# of them fails.
+# the speed grade's release 2.2 (halley_fast), release 2.3 (halley_exit)
+# and release 2.4 (halley_lp), each with every own check and the sign-off
+# command, and fails where any of them fails.
 signoff:
 	@status=0; \
 	$(MAKE) CHANGE= signoff-config || status=1; \
 	$(MAKE) CHANGE=stop signoff-config || status=1; \
 	$(MAKE) CHANGE=fast signoff-config || status=1; \
 	$(MAKE) CHANGE=exit signoff-config || status=1; \
+	$(MAKE) CHANGE=lp signoff-config || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed"; fi; exit $$status
 
 # Every release is rebuilt bit for bit, so each build compares its final
@@ -273,7 +287,7 @@ ci: $(KIT_LIBS) $(SIGNOFF_INPUTS)
 	signoff run signoff/$(CONFIG).toml --only lock,design,bench,coverage,mutants
 	$(MAKE) stop-frozen
 	$(MAKE) flow-check
-else ifeq ($(CHANGE),fast)
+else ifneq ($(filter fast lp,$(CHANGE)),)
 # the speed grade's flow as far as the landing gate at placement
 ci: $(KIT_LIBS) $(SIGNOFF_INPUTS)
 	signoff run signoff/$(CONFIG).toml --only lock,design,bench,coverage,mutants
@@ -330,7 +344,7 @@ ifneq ($(CHANGE),)
 $(RTL_FILES): | $(SRC)/applied ;
 endif
 
-ifneq ($(filter fast exit,$(CHANGE)),)
+ifneq ($(filter fast exit lp,$(CHANGE)),)
 # The speed grade's constraints are the block's with the core clock's
 # period of func and mbist changed, so that the two never drift apart.
 $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/mbist.sdc: $(CONSTRAINTS)/%.sdc: constraints/%.sdc
@@ -379,7 +393,9 @@ hot-gcells: scripts/congestion_map.tcl scripts/hot_gcells.py
 	python3 scripts/hot_gcells.py $(firstword $(MAP_BUILDS))/floorplan/floorplan.txt flow/hot_gcells.txt \
 	    $(foreach build,$(MAP_BUILDS),$(build)/groute/congestion_map.csv)
 .PHONY: hot-gcells
+endif
 
+ifneq ($(filter fast lp,$(CHANGE)),)
 # The final layout timed as the flow times it, func with shift as the ECO
 # does and mbist alone as the landing gate does, endpoint by endpoint
 # against sign-off's timing of the same layout
@@ -399,12 +415,13 @@ timing-correlation: $(FINAL_DEF) $(SIGNOFF_TIMING)/report.json $(SDC_FILES) scri
 	done; exit $$status
 .PHONY: timing-correlation
 
-# another placer draw of the speed grade, laid out in a folder of its own
-# and judged for the margin table of the run record
+# another placer draw of the speed grade or of release 2.4, laid out in a
+# folder of its own and judged for the margin table of the run record
 DRAW ?= 1
+DRAW_BUILD = build/$(CHANGE)_draw$(DRAW)
 margin:
-	$(MAKE) CHANGE=fast BUILD=build/fast_draw$(DRAW) PLACER_SEED=$(DRAW) final flow-check check-clock
-	signoff run signoff/halley_fast.toml -D build=build/fast_draw$(DRAW) --only clocks --out build/signoff/fast_draw$(DRAW)
+	$(MAKE) CHANGE=$(CHANGE) BUILD=$(DRAW_BUILD) PLACER_SEED=$(DRAW) final flow-check check-clock
+	signoff run signoff/$(CONFIG).toml -D build=$(DRAW_BUILD) --only clocks --out build/signoff/$(CHANGE)_draw$(DRAW)
 .PHONY: margin
 endif
 
@@ -440,6 +457,9 @@ endif
 ifeq ($(CHANGE),fast)
 BUMPS = signoff/bumps_fast.toml
 BUMPS_BUILD = $(BUILD)
+else ifeq ($(CHANGE),lp)
+BUMPS = signoff/bumps_lp.toml
+BUMPS_BUILD = $(BUILD)
 else ifeq ($(CHANGE),exit)
 BUMPS = signoff/bumps_fast.toml
 BUMPS_BUILD = $(BASE)
@@ -460,6 +480,9 @@ doc/layout.png: $(LAYOUT_PICTURE)
 	convert $< -resize 800x -colors 64 $@
 else ifeq ($(CHANGE),stop)
 doc/layout_stop.png: $(LAYOUT_PICTURE)
+	convert $< -resize 800x -colors 64 $@
+else ifeq ($(CHANGE),lp)
+doc/layout_lp.png: $(LAYOUT_PICTURE)
 	convert $< -resize 800x -colors 64 $@
 else
 doc/layout_fast.png: $(LAYOUT_PICTURE)

@@ -31,7 +31,7 @@ endef
 
 ifeq ($(filter stop exit,$(CHANGE)),)
 # the speed grade takes release 1.1's pins from that release's floorplan
-ifeq ($(CHANGE),fast)
+ifneq ($(filter fast lp,$(CHANGE)),)
 PINS_DEF = $(RELEASE)/floorplan/$(DESIGN).def
 $(PINS_DEF): force
 	$(MAKE) CHANGE= $@
@@ -312,7 +312,7 @@ endif
 
 # the speed grade's pins against release 1.1's, shape by shape, on the
 # final layout (on the placed design in CI)
-ifeq ($(CHANGE),fast)
+ifneq ($(filter fast lp,$(CHANGE)),)
 PINS_CHECKED ?= $(FINAL_DEF)
 PIN_SECTION = awk '/^PINS /{found=1} found && !/LAYER M[89] /{print} /^END PINS/{exit}'
 check-pins: $(PINS_CHECKED) $(PINS_DEF)
