@@ -168,7 +168,14 @@ foreach y0 [lsort -integer [dict keys $row_pieces]] {
 
 # The left edge nearest to want at which an island of the given width fits
 # in row index and the count - 1 rows above it, or "" where none fits.
-set site [expr {round(0.054 * $dbu)}]
+set site ""
+foreach row [$block getRows] {
+  set width [[$row getSite] getWidth]
+  if {$site ne "" && $width != $site} {
+    error "spares: rows of site widths $site and $width"
+  }
+  set site $width
+}
 proc free_left {index want count width} {
   lassign [lindex $::rows $index] y0 y1 orient free origin
   for {set part 1} {$part < $count} {incr part} {
