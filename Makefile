@@ -377,21 +377,31 @@ timing-study: $(STUDY_DEF) $(SDC_FILES) scripts/timing_study.tcl $(FLOW_SCRIPTS)
 .PHONY: timing-study
 
 # Gcells over 90% of their horizontal capacity after global routing at
-# placer draws 3, 1 and 2, which the spare islands keep clear of.
-# flow/hot_gcells.txt was written by this target from six builds: release
-# 2.1's (commit dc30110) and the first layouts with islands (commit
-# 0ce61e8), each at the three draws. Islands placed off the first three
-# maps alone touched hot gcells of the second three at 8 places, and draw
-# 2 left 4 edges over capacity.
-MAP_BUILDS ?= build/halley_fast build/fast_draw1 build/fast_draw2
-hot-gcells: scripts/congestion_map.tcl scripts/hot_gcells.py
-	@for build in $(MAP_BUILDS); do \
-	    MAP_DEF=$$build/groute/$(DESIGN).def MAP_OUT=$$build/groute/congestion_map.csv QT_QPA_PLATFORM=offscreen \
-	        $(OPENROAD) -no_splash -gui -exit scripts/congestion_map.tcl > $$build/groute/congestion_map.log 2>&1 \
-	        || { tail -n 20 $$build/groute/congestion_map.log; exit 1; }; \
-	done
-	python3 scripts/hot_gcells.py $(firstword $(MAP_BUILDS))/floorplan/floorplan.txt flow/hot_gcells.txt \
-	    $(foreach build,$(MAP_BUILDS),$(build)/groute/congestion_map.csv)
+# placer draws 3, 1 and 2, which the spare islands keep clear of. The maps
+# come from release 2.1's layouts (commit dc30110) and from the first
+# layouts with islands (commit 0ce61e8), each at the three draws, built
+# from that commit's files in a folder of their own. Islands placed off
+# the first three maps alone touched hot gcells of the second three at 8
+# places, and draw 2 left 4 edges over capacity.
+MAP_COMMITS = dc30110 0ce61e8
+MAP_DRAWS = 3 1 2
+MAPS = $(CURDIR)/build/maps
+MAP_FILES = $(foreach commit,$(MAP_COMMITS),$(foreach draw,$(MAP_DRAWS),$(MAPS)/$(commit)/draw$(draw)/groute/congestion_map.csv))
+$(MAPS)/%/tree/Makefile:
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	git archive $* | tar -x -C $(@D)
+$(MAP_FILES): $(MAPS)/%/groute/congestion_map.csv: scripts/congestion_map.tcl
+	$(MAKE) $(MAPS)/$(word 1,$(subst /, ,$*))/tree/Makefile
+	$(MAKE) -C $(MAPS)/$(word 1,$(subst /, ,$*))/tree CHANGE=fast BUILD=$(MAPS)/$* \
+	    PLACER_SEED=$(patsubst draw%,%,$(word 2,$(subst /, ,$*))) $(MAPS)/$*/groute/$(DESIGN).def
+	MAP_DEF=$(MAPS)/$*/groute/$(DESIGN).def MAP_OUT=$@ QT_QPA_PLATFORM=offscreen \
+	    $(OPENROAD) -no_splash -gui -exit scripts/congestion_map.tcl > $(@D)/congestion_map.log 2>&1 \
+	    || { tail -n 20 $(@D)/congestion_map.log; exit 1; }
+hot-gcells: $(MAP_FILES) scripts/hot_gcells.py
+	python3 scripts/hot_gcells.py $(MAPS)/$(firstword $(MAP_COMMITS))/draw$(firstword $(MAP_DRAWS))/floorplan/floorplan.txt \
+	    flow/hot_gcells.txt $(foreach commit,$(MAP_COMMITS),$(foreach draw,$(MAP_DRAWS), \
+	    $(commit):$(draw):$(MAPS)/$(commit)/draw$(draw)/groute/congestion_map.csv))
 .PHONY: hot-gcells
 endif
 

@@ -1,8 +1,9 @@
 """Gcells over 90% of their horizontal capacity in any of several maps.
 
-python3 scripts/hot_gcells.py FLOORPLAN_TXT OUT MAP.csv...
+python3 scripts/hot_gcells.py FLOORPLAN_TXT OUT COMMIT:DRAW:MAP.csv...
 
-Each map is a heatmap dump of scripts/congestion_map.tcl. Gcells under a
+Each map is a heatmap dump of scripts/congestion_map.tcl, made from the
+global route of the given commit's layout at the given placer draw. Gcells under a
 macro or its 2 um halo hold no cells and are left out. Hot gcells of one
 row that touch are joined into one run.
 """
@@ -12,9 +13,18 @@ import sys
 LIMIT = 90.0
 HALO = 2.0
 
-floorplan, out, maps = sys.argv[1], sys.argv[2], sys.argv[3:]
-if not maps:
+floorplan, out, sources = sys.argv[1], sys.argv[2], sys.argv[3:]
+if not sources:
     sys.exit("no maps given")
+maps = []
+draws = {}
+for source in sources:
+    fields = source.split(":", 2)
+    if len(fields) != 3 or not fields[0] or not fields[1].isdigit():
+        sys.exit(f"{source} is not COMMIT:DRAW:MAP")
+    commit, draw, name = fields
+    draws.setdefault(commit, []).append(draw)
+    maps.append(name)
 
 macros = []
 for line in open(floorplan):
@@ -56,7 +66,11 @@ for (y0, x0), (value, x1, y1) in sorted(usage.items()):
         runs.append([x0, y0, x1, y1, value])
 
 with open(out, "w") as file:
-    file.write(f"# written by scripts/hot_gcells.py from {' '.join(maps)}: x0 y0 x1 y1 (um) and the highest usage (%)\n")
+    inputs = " and ".join(f"commit {commit} at placer draws {', '.join(numbers[:-1])} and {numbers[-1]}"
+                          if len(numbers) > 1 else f"commit {commit} at placer draw {numbers[0]}"
+                          for commit, numbers in draws.items())
+    file.write(f"# written by scripts/hot_gcells.py from the global routes of {inputs}: "
+               "x0 y0 x1 y1 (um) and the highest usage (%)\n")
     for x0, y0, x1, y1, value in runs:
         file.write(f"{x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f} {value:.0f}\n")
 print(f"hot gcells: {len(runs)} runs over {LIMIT:.0f}% of horizontal capacity outside the macros, from {len(maps)} maps")
