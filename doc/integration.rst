@@ -6,7 +6,7 @@ pipes of 20 stages. Chip integration places, connects, clocks and tests
 the copies from the hand-off views and the figures on this page, and does
 not run the block's flow again. Ports and behaviour are given in the
 interface page and the structure in the specification. The notes cover
-release 1.2 and its 1.6 GHz speed grade (releases 2.1, 2.2 and 2.3), and a
+release 1.2 and its 1.6 GHz speed grade (releases 2.2 and 2.3), and a
 chip can take either grade.
 
 The figures are those of release 1.2 (Releases, section Release 1.2).
@@ -17,14 +17,16 @@ netlist MD5 ``b64b74c239c3169d41276f2f93c6a412``). Sign-off figures are
 those of the sign-off report of ``halley_stop`` in ``rel8``, and the clock
 and scan figures come from the project's own checks in ``rel8``. Each
 table names the run beside its figures, and a new whole sign-off run
-replaces them there. The speed grade's figures come from run ``fast20``
-(``make CHANGE=fast signoff-config`` with ``--record`` on commit c4b9c6e,
-final netlist MD5 ``798904b5da8f2743f8fdc2548e113d1f``), whose layout is
-the one handed off as release 2.1. They stand in tables of their own
-under Timing, Clock, Power and Scan. Release 2.2 has the same pins, ports,
-scan chains and budgets, and its figures that differ from release 2.1's
-are given in the release notes (Releases, section Release 2.2), from run
-``fast22``. The release run is named in the release notes.
+replaces them there. The speed grade's figures are those of release 2.2
+from run ``fast22`` (``make CHANGE=fast signoff-config`` with
+``--record`` on commit 67c7f4b, final netlist MD5
+``1a7580707636235c55c1c49fb9ab477b``). Where release 2.3 differs, its
+figures are given beside them from run ``exit22`` (``make CHANGE=exit
+signoff-config`` with ``--record`` on commit 3f444c0, final netlist MD5
+``4cdb868c10c2d915b42fa2dbb2fac497``). They stand in tables of their own
+under Timing, Clock, Power and Scan. Release 2.2 supersedes release 2.1,
+with the same pins, ports and budgets, and release 2.1's figures are no
+longer given here. The release run is named in the release notes.
 
 Release 1.2 differs from release 1.1 in two points that the chip sees.
 Bit 63 of the action word is the stop flag: a context whose winning
@@ -60,8 +62,9 @@ The speed grade runs release 1.2's RTL on a 625 ps ``clk`` in func and
 mbist. At its ports it behaves as release 1.2 cycle for cycle, with the
 same ports, registers, configuration, BIST, IDCODE (``0x24854001``) and
 latency: a context leaves 10 cycles after its issue cycle and 15 after
-its acceptance. Both grades return the same IDCODE, so the TAP does not
-tell them apart. Shift stays at 5 ns and ``tck`` at 20 ns. The speed grade
+its acceptance. Releases 1.2 and 2.2 return the same IDCODE, so the TAP
+does not tell them apart. Release 2.3 adds the exit ID and returns
+``0x34854001``. Shift stays at 5 ns and ``tck`` at 20 ns. The speed grade
 is laid out in full from its own netlist, in release 1.2's outline, with
 release 1.2's pins and bump pattern. A chip can therefore place and
 connect a copy of either grade at the same site. Inside the block its M7
@@ -323,7 +326,7 @@ SYMMETRY, so the chip's placer must be allowed a mirrored orientation
 explicitly. A mirrored copy also moves the M9 straps against the chip's
 bumps, which the IR figures do not cover (see Power).
 
-.. list-table:: Pins of the abstract in R0, layout of run ``rel5``, unchanged in releases 1.2 and 2.1
+.. list-table:: Pins of the abstract in R0, layout of run ``rel5``, unchanged in releases 1.2, 2.2 and 2.3
    :header-rows: 1
    :widths: 10 8 42 12 28
 
@@ -363,8 +366,9 @@ Signals use M1 to M7, and M8 and M9 carry only the block's power grid.
 
 The speed grade's floorplan copies release 1.1's pins, so the table holds
 for both grades. The own check ``make CHANGE=fast check-pins`` found the
-2,012 pins of its final layout equal to release 1.1's, shape by shape,
-in run ``fast20``.
+2,012 pins of release 2.2's final layout equal to release 1.1's, shape by
+shape, in run ``fast22``. In run ``exit22`` sign-off's frozen check found
+no change of ports, pins or pin order in release 2.3 against release 2.2.
 
 The previous stage abuts the west edge, where the context links and
 ``rst_n`` arrive. Two copies must not abut east edge to west edge. The
@@ -440,30 +444,31 @@ hold or removal check.
      - +11.75 ps
      - ``rel8``
 
-.. list-table:: Slack of the speed grade
+.. list-table:: Slack of the speed grade, sign-off runs ``fast22`` and ``exit22``
    :header-rows: 1
    :widths: 50 25 25
 
    * - Check
-     - Slack
-     - Run
+     - Release 2.2 (``fast22``)
+     - Release 2.3 (``exit22``)
    * - setup, func and mbist, slow corner (625 ps), worst at the north
-       input ``slice_res_valid[11]``
-     - +3.87 ps
-     - ``fast20``
-   * - setup at the outputs, worst at the north output
-       ``slice_req_thread[7]``
-     - +66.8 ps
-     - ``fast20``
-   * - setup, shift, slow corner (5 ns)
-     - +472.3 ps
-     - ``fast20``
+       input ``slice_res_entry[52]``
+     - +5.58 ps
+     - +5.06 ps
+   * - setup at the outputs, func and mbist, slow corner, worst at the
+       south output ``out_ptr_action[3]``
+     - +53.7 ps
+     - +54.2 ps
+   * - setup, shift, slow corner (5 ns), worst from ``tdi`` into the TAP
+       data register
+     - +118.8 ps
+     - +118.6 ps
    * - hold, every mode, worst at the fast corner
-     - +12.76 ps
-     - ``fast20``
-   * - hold at the outputs
-     - +38.6 ps
-     - ``fast20``
+     - +12.04 ps
+     - +12.04 ps
+   * - hold at the outputs, worst at ``out_ptr_action[216]``, fast corner
+     - +39.8 ps
+     - +40.8 ps
 
 Clock
 -----
@@ -537,17 +542,25 @@ their group's nearest register.
 
 The speed grade has the same limits on insertion delay, skew and
 clock-pin slew, and its port registers must lie within 31.25 ps of the
-mean arrival, 5% of its period. ``clk`` reaches 12,388 sinks in func and
-mbist, 10 lockup latches among them, and 12,633 in shift, with the TAP
-data-register branch and all 20 lockup latches. In shift the slow corner
-reads 329.5 ps of insertion and 37.5 ps of skew. ``tck`` reaches 260
-sinks in func and mbist, the other 10 lockup latches among them. The
-window figures are those of sign-off for ``clk`` in func. Sign-off's own
-``clock_skew`` reads 37.3 ps, its clock latency 290.7 ps at the slow
-corner and its clock slew 24.0 ps at the typical corner (run
-``fast20``).
+mean arrival, 5% of its period. In release 2.2 ``clk`` reaches 12,387
+sinks in func and mbist, 9 lockup latches among them, and 12,631 in
+shift, with the 244 sinks of the TAP data-register branch and all 18
+lockup latches. In shift the slow corner reads the figures of func. The
+branch's sinks arrive earlier at the other corners, where shift reads
+247.4 to 280.0 ps (late) and 211.3 to 243.6 ps (early) at the typical
+corner, a skew of 32.6 ps, and 205.1 to 241.4 ps and 174.9 to 211.0 ps at
+the fast corner, a skew of 36.3 ps. ``tck`` reaches 259 sinks in func
+and mbist, the other 9 lockup latches among them, and in shift only its
+own 15. The window figures are those of sign-off for each clock in func
+and mbist.
+Sign-off's summary figure ``port_skew_ns`` (25.3 ps) is the window of
+``tck`` at the slow corner, which sign-off holds to 1 ns, 5% of its
+period, and not that of ``clk``. Sign-off's own ``clock_skew`` reads
+46.1 ps, its clock latency 313.5 ps at the slow corner and its clock slew
+24.5 ps at the typical corner, in run ``fast22`` and again in run
+``exit22``.
 
-.. list-table:: Clock arrival of the speed grade, clock check (``make CHANGE=fast check-clock``) and sign-off's port-register window in run ``fast20``
+.. list-table:: Clock arrival of release 2.2, clock check (``make CHANGE=fast check-clock``) and sign-off's port-register window in run ``fast22``
    :header-rows: 1
    :widths: 18 18 18 11 17 18
 
@@ -558,41 +571,49 @@ corner and its clock slew 24.0 ps at the typical corner (run
      - Worst slew at a tree pin
      - Port-register window
    * - ``clk``, slow (func, mbist)
-     - 292.0 to 329.5 ps
-     - 251.0 to 285.7 ps
-     - 37.6 ps
-     - 47.5 ps
-     - 15.5 ps
+     - 313.3 to 361.7 ps
+     - 272.6 to 314.9 ps
+     - 48.4 ps
+     - 47.2 ps
+     - 16.9 ps
    * - ``clk``, typical (func, mbist)
-     - 231.0 to 256.7 ps
-     - 198.7 to 224.0 ps
-     - 25.7 ps
-     - 35.7 ps
-     - 11.9 ps
+     - 247.4 to 280.1 ps
+     - 215.6 to 243.6 ps
+     - 32.7 ps
+     - 40.6 ps
+     - 13.4 ps
    * - ``clk``, fast (func, mbist)
-     - 199.1 to 221.8 ps
-     - 171.6 to 193.7 ps
-     - 22.7 ps
-     - 31.5 ps
-     - 9.9 ps
+     - 212.7 to 241.4 ps
+     - 185.1 to 211.0 ps
+     - 28.7 ps
+     - 40.1 ps
+     - 11.5 ps
    * - ``tck``, slow (func, mbist)
-     - 292.7 to 311.1 ps
-     - 258.9 to 275.1 ps
-     - 18.3 ps
-     - 26.9 ps
-     - 
+     - 273.3 to 289.4 ps
+     - 233.6 to 250.5 ps
+     - 16.9 ps
+     - 27.2 ps
+     - 25.3 ps
    * - ``tck``, typical (func, mbist)
-     - 226.0 to 237.3 ps
-     - 194.1 to 211.7 ps
-     - 17.6 ps
-     - 21.2 ps
-     - 
+     - 204.4 to 222.9 ps
+     - 174.2 to 193.8 ps
+     - 19.5 ps
+     - 21.8 ps
+     - 9.7 ps
    * - ``tck``, fast (func, mbist)
-     - 186.5 to 198.6 ps
-     - 160.1 to 176.5 ps
-     - 16.4 ps
+     - 167.0 to 186.4 ps
+     - 143.1 to 162.6 ps
+     - 19.6 ps
      - 20.5 ps
-     - 
+     - 3.1 ps
+
+Release 2.3 keeps release 2.2's clock tree. Its clock check (``make
+CHANGE=exit check-clock``) and sign-off's windows in run ``exit22`` give
+the figures above but for four, each 0.1 ps apart: the early arrivals of
+``clk`` at the typical corner begin at 215.7 ps, the skew of ``clk`` at
+the fast corner is 28.6 ps, the late arrivals of ``tck`` at the slow
+corner begin at 273.4 ps, and its early arrivals at the fast corner end
+at 162.7 ps.
 
 Power
 -----
@@ -653,40 +674,42 @@ chip's grid, bumps and package up to those points.
 The speed grade's figures below come from the same bench run at 625 ps,
 whose peak workload runs from 479.83 to 1231.03 ns, with the SRAMs
 counted at 2.18 and 1.31 mW, release 1.2's figures scaled with the clock
-frequency. Its drop is 1.77% on VDD and 1.85% on VSS at the peak
-workload, against the block's share of 2.4%, so at 1.25 times the peak
-workload 0.78% of the 3% is left for the chip on VDD and 0.69% on VSS.
-The worst points are at ``rebuffer8281`` (x 172.9, y 52.1 um) on VDD and
-at the tap buffer ``clock_tap_8`` (x 171.5, y 17.8 um) on VSS.
+frequency. Release 2.2's drop is 1.83% on VDD and 2.05% on VSS at the
+peak workload, against the block's share of 2.4%, so at 1.25 times the
+peak workload 0.71% of the 3% is left for the chip on VDD and 0.43% on
+VSS. The worst points are at the cell ``_51701_`` (x 172.10, y 17.55 um)
+on VDD and at the flop ``gen_slice[11].u_slice.word[52]`` (x 172.67,
+y 17.82 um) on VSS, in both releases. Release 2.3's figures differ from
+release 2.2's in the total alone, at the precision given.
 
-.. list-table:: Power and static IR drop of the speed grade, run ``fast20``
+.. list-table:: Power and static IR drop of the speed grade, sign-off runs ``fast22`` and ``exit22``
    :header-rows: 1
-   :widths: 55 25 20
+   :widths: 46 27 27
 
    * - Figure
-     - Value
-     - Run
+     - Release 2.2 (``fast22``)
+     - Release 2.3 (``exit22``)
    * - total, peak workload
-     - 123.71 mW
-     - ``fast20``
+     - 123.65 mW
+     - 123.66 mW
    * - of it, booked to the SRAMs (estimate): 20 x 2.18 and 2 x 1.31 mW,
        and 1.91 mW switching the nets that their read-data outputs drive
      - 48.13 mW
-     - ``fast20``
+     - 48.13 mW
    * - of it, the clock network
-     - 28.22 mW
-     - ``fast20``
+     - 28.29 mW
+     - 28.29 mW
    * - leakage, standard cells
-     - 0.188 mW
-     - ``fast20``
+     - 0.187 mW
+     - 0.187 mW
    * - IR drop on VDD at the peak workload, at 1.25 times, and left for
        the chip
-     - 1.77% (12.4 mV), 2.22%, 0.78% (5.5 mV)
-     - ``fast20``
+     - 1.83% (12.8 mV), 2.29%, 0.71% (5.0 mV)
+     - 1.83% (12.8 mV), 2.29%, 0.71% (5.0 mV)
    * - IR drop on VSS at the peak workload, at 1.25 times, and left for
        the chip
-     - 1.85% (12.9 mV), 2.31%, 0.69% (4.8 mV)
-     - ``fast20``
+     - 2.05% (14.4 mV), 2.57%, 0.43% (3.0 mV)
+     - 2.05% (14.4 mV), 2.57%, 0.43% (3.0 mV)
 
 Each rail's bumps lie on a 50 um grid, the VSS grid offset from the VDD
 grid by half a pitch in both directions, and each bump feeds the M9
@@ -700,7 +723,7 @@ M7 straps at a 5.4 um pitch in place of 10.8 um (specification, Speed
 grade). Its feed points, written from its own final grid to
 ``signoff/bumps_fast.toml``, are the same.
 
-.. list-table:: Bumps over the block in R0, layout of run ``rel5``, unchanged in releases 1.2 and 2.1
+.. list-table:: Bumps over the block in R0, layout of run ``rel5``, unchanged in releases 1.2, 2.2 and 2.3
    :header-rows: 1
    :widths: 12 12 46 30
 
@@ -919,10 +942,13 @@ flops are listed in the specification (Scan).
 
 The speed grade's chains hold the same 12,589 flops, 524 or 525 to a
 chain, but they are stitched in its own placement order, with its own
-lockup latches. Its patterns must be made from its own
-``halley_scan.tsv``, and a pattern set of release 1.2 does not fit it.
+lockup latches. Release 2.2 was placed again for its spare islands, and
+its chain 1 no longer passes through the TAP data-register branch. Its
+patterns must be made from its own ``halley_scan.tsv``, and a pattern set
+of release 1.2 or 2.1 does not fit it. Release 2.3's scan description is
+the same file as release 2.2's, byte for byte.
 
-.. list-table:: Chains of the speed grade, scan description of the final netlist of run ``fast20``
+.. list-table:: Chains of release 2.2, scan description of the final netlist of run ``fast22``
    :header-rows: 1
    :widths: 16 14 36 34
 
@@ -933,13 +959,14 @@ lockup latches. Its patterns must be made from its own
    * - 0 to 12
      - 525
      - inverted
-     - two on each of chains 1, 3, 5, 9 and 11
+     - two on each of chains 3, 5, 9 and 11
    * - 13 to 23
      - 524
      - not inverted
      - two on each of chains 13, 15, 17, 19 and 21
 
-The 20 lockup latches are all ``DLLx1``.
+Of the 18 lockup latches, ``scan_lockup_17_285`` is a ``DLLx2`` and the
+others are ``DLLx1``.
 
 Estimates
 ---------

@@ -52,9 +52,9 @@ minutes on af210ba beside the release run (run ``ci10``).
    * - sign-off skew, latency, clock-pin slew (typical)
      - 46.1, 313.5 and 24.5 ps
      - 46.1, 313.5 and 24.5 ps
-   * - port-register window
-     - 25.3 ps
-     - 25.3 ps
+   * - port-register window, ``clk`` in func, slow corner
+     - 16.9 ps
+     - 16.9 ps
    * - IR drop, VDD and VSS
      - 1.83 and 2.05 %
      - 1.83 and 2.05 %
@@ -129,7 +129,7 @@ Release 2.2 was rebuilt and signed off with ``--release`` in run ``rel14``
      - 47.2 and 24.5 ps
    * - port-register window, func, slow corner
      - 15.5 of 31.25 ps
-     - 25.3 of 31.25 ps
+     - 16.9 of 31.25 ps
    * - static IR drop, VDD and VSS
      - 1.77 and 1.85 %
      - 1.83 and 2.05 % (limit 2.4 %, estimate)
