@@ -393,6 +393,7 @@ $(MAPS)/%/tree/Makefile:
 	git archive $* | tar -x -C $(@D)
 $(MAP_FILES): $(MAPS)/%/groute/congestion_map.csv: scripts/congestion_map.tcl
 	$(MAKE) $(MAPS)/$(word 1,$(subst /, ,$*))/tree/Makefile
+	$(MAKE) -C $(MAPS)/$(word 1,$(subst /, ,$*))/tree CHANGE= build/$(DESIGN)/floorplan/$(DESIGN).def
 	$(MAKE) -C $(MAPS)/$(word 1,$(subst /, ,$*))/tree CHANGE=fast BUILD=$(MAPS)/$* \
 	    PLACER_SEED=$(patsubst draw%,%,$(word 2,$(subst /, ,$*))) $(MAPS)/$*/groute/$(DESIGN).def
 	MAP_DEF=$(MAPS)/$*/groute/$(DESIGN).def MAP_OUT=$@ QT_QPA_PLATFORM=offscreen \
@@ -430,6 +431,7 @@ timing-correlation: $(FINAL_DEF) $(SIGNOFF_TIMING)/report.json $(SDC_FILES) scri
 DRAW ?= 1
 DRAW_BUILD = build/$(CHANGE)_draw$(DRAW)
 margin:
+	$(MAKE) CHANGE= $(RELEASE)/floorplan/$(DESIGN).def
 	$(MAKE) CHANGE=$(CHANGE) BUILD=$(DRAW_BUILD) PLACER_SEED=$(DRAW) final flow-check check-clock
 	signoff run signoff/$(CONFIG).toml -D build=$(DRAW_BUILD) --only clocks --out build/signoff/$(CHANGE)_draw$(DRAW)
 .PHONY: margin
