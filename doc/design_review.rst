@@ -278,7 +278,9 @@ covers the case, and says where the cover is still missing.
        cells, 4.5% under, run ``fast20``
    * - D5
      - The port-register window tightens to 31.25 ps, and release 1.1's
-       runs read 24.1 to 35.5 ps across placer draws.
+       runs read 24.1 to 35.5 ps across placer draws. Only run ``rel4``'s
+       35.5 ps is known to be ``clk``'s own window, and the others may be
+       sign-off's widest window over every clock.
      - medium
      - The port registers' clocking is designed to sit near the mean
        arrival, and a margin record is kept at other placer draws.
@@ -288,7 +290,13 @@ covers the case, and says where the cover is still missing.
        Sign-off's IR drop 2.14% at most over the three draws. Global-route
        overflow misses at draws 1 and 2 with one edge each, and three
        further flow changes did not remove it (run record Speed grade at
-       1.6 GHz, section Margin over placer draws)
+       1.6 GHz, section Margin over placer draws). The clocks reports of
+       the three runs are no longer kept, and each window may be
+       sign-off's summary ``port_skew_ns``, the widest window over every
+       clock, so ``clk``'s own window is at most that figure. Release
+       2.2's ``clk`` window is 16.9, 17.8 and 22.1 ps at the same draws
+       (runs ``fast22``, ``draw1s`` and ``draw2s``, run record Spare cells
+       (release 2.2))
    * - E1
      - A separate ``exit`` bench run makes thirteen, and sign-off allows a
        bench twelve runs, so its design check fails for ``halley_exit``.

@@ -129,7 +129,7 @@ Release 2.2 was rebuilt and signed off with ``--release`` in run ``rel14``
      - 47.2 and 24.5 ps
    * - port-register window, func, slow corner
      - 15.5 of 31.25 ps
-     - 16.9 of 31.25 ps
+     - 16.9 of 31.25 ps (``clk``)
    * - static IR drop, VDD and VSS
      - 1.77 and 1.85 %
      - 1.83 and 2.05 % (limit 2.4 %, estimate)
@@ -156,11 +156,15 @@ Release 2.2 was rebuilt and signed off with ``--release`` in run ``rel14``
      - within 1 ps (run record Timing correlation with sign-off)
 
 Release 2.2's insertion delay, 361.7 ps at the slow corner in the own
-check, is the nearest of its clock figures to its limit (380 ps). The
-figures at placer draws 1 and 2 are in the run record Spare cells
-(release 2.2). Two mutants survive, as in release 2.1: the ingress
-table-word clock gate's enable held at 1, and bit 1 of slice 6's table
-number in ingress skid slot 1.
+check, is the nearest of its clock figures to its limit (380 ps). Its
+port-register window is sign-off's item for ``clk``. Sign-off's summary
+``port_skew_ns``, the widest window over every clock, mode and corner,
+reads 25.3 ps in ``fast22``, the window of ``tck``, whose limit is 1 ns.
+What is known of release 2.1's window is given with its targets
+(section Release 2.1). The figures at placer draws 1 and 2 are in the run
+record Spare cells (release 2.2). Two mutants survive, as in release 2.1:
+the ingress table-word clock gate's enable held at 1, and bit 1 of slice
+6's table number in ingress skid slot 1.
 
 Release 2.1
 -----------
@@ -355,6 +359,12 @@ Every figure is from run ``fast20``.
    * - gate-level simulation
      - every run on both netlists
      - 24 of 24
+
+The report of run ``fast20`` is no longer kept, and no excerpt of it
+shows whether the three window figures are sign-off's items for ``clk``.
+The figure at the slow corner may be sign-off's summary ``port_skew_ns``,
+the widest window over every clock, mode and corner, and ``clk``'s own
+window there is at most 15.5 ps either way.
 
 Open in release 2.1
 ~~~~~~~~~~~~~~~~~~~

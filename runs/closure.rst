@@ -596,6 +596,14 @@ Before and after
      - 29
      - 27, and 1 more for the lock where it can be compared
 
+The sign-off reports of ``full3``, ``full4``, ``rel1`` and ``rel5`` are
+no longer kept, and no excerpt of them shows whether the port skew in the
+tables of this record is sign-off's item for ``clk`` or its summary
+``port_skew_ns``, the widest window over every clock, mode and corner.
+Either way, ``clk``'s own window is at most the figure given. Run
+``rel4``'s 35.5 ps is ``clk``'s item, since the registers over its limit
+are 11 of ``clk``'s 1,986 port registers.
+
 Open after ``rel1``: global routing ends with 1 edge over capacity, and
 the mutant survives with the reason above.
 

@@ -133,9 +133,9 @@ Results
    * - sign-off setup and hold
      - +5.58, +12.04 ps
      - +5.06, +12.04 ps
-   * - sign-off skew, latency, window
-     - 46.1, 313.5, 25.3 ps
-     - 46.1, 313.5, 25.3 ps
+   * - sign-off skew, latency, window of ``clk`` (func, slow corner)
+     - 46.1, 313.5, 16.9 ps
+     - 46.1, 313.5, 16.9 ps
    * - IR drop VDD, VSS
      - 1.83, 2.05 %
      - 1.83, 2.05 %

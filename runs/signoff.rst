@@ -118,6 +118,12 @@ Worst paths::
    * - coverage, lines and branches
      - 100 %, 100 %
 
+The reports of runs ``full1`` and ``full3`` are no longer kept, and no excerpt
+of them shows whether the port skew of either is sign-off's item for
+``clk`` or its summary ``port_skew_ns``, the widest window over every
+clock, mode and corner. Either way, ``clk``'s own window is at most the
+figure given.
+
 The one surviving mutant holds the enable of the ingress table-word clock
 gate at 1, so the word register loads in every cycle. The word is only
 used in the cycle after the read that loads it, so no input sequence is

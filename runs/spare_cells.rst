@@ -85,7 +85,7 @@ timing-correlation`` on its final layout (run ``corr22``, in
      - 47.2 and 24.5 ps
    * - port-register window, func, slow corner
      - 15.5 of 31.25 ps
-     - 25.3 of 31.25 ps
+     - 16.9 of 31.25 ps (``clk``)
    * - static IR drop, VDD and VSS
      - 1.77 and 1.85 %
      - 1.83 and 2.05 %
@@ -120,6 +120,14 @@ ps in the flow and +5.58 ps at sign-off. The skew and window grew with
 the new placement, with the clock tree's settings of release 2.1. The
 standard-cell area without spares (8,749.1 against 8,749.3 um2) stays
 release 2.1's, while 507 more cells of the flow's own stand in it.
+
+Release 2.2's window is sign-off's item for ``clk`` in func at the slow
+corner. Sign-off's summary figure ``port_skew_ns`` is the widest window
+over every clock, mode and corner. In ``fast22`` it reads 25.3 ps, the
+window of ``tck``, whose limit is 1 ns. The report of run ``fast20`` is
+no longer kept, and no excerpt of it shows whether release 2.1's 15.5 ps
+is ``clk``'s item or ``port_skew_ns``. Either way, ``clk``'s own window
+in release 2.1 is at most 15.5 ps.
 
 Global routing at three draws
 -----------------------------
@@ -213,10 +221,10 @@ slack,ir``. Every figure holds at every draw, and the row
      - 44.2
      - 52.5
      - 60
-   * - sign-off's port-register window, func, SS (ps)
-     - 25.3
-     - 21.3
-     - 24.9
+   * - sign-off's port-register window of ``clk``, func, SS (ps)
+     - 16.9
+     - 17.8
+     - 22.1
      - 31.25
    * - sign-off's setup and hold (ps)
      - +5.58, +12.04
@@ -229,7 +237,11 @@ slack,ir``. Every figure holds at every draw, and the row
      - 1.67, 2.15
      - 2.4
 
-The port-register window is wider than release 2.1's (15.5, 16.1 and
-19.5 ps) at every draw, and draw 3's insertion is 18 ps under its limit.
+The port-register window of ``clk`` is wider than release 2.1's (15.5,
+16.1 and 19.5 ps) at every draw, and draw 3's insertion is 18 ps under
+its limit. The reports of release 2.1's draws are no longer kept, so
+each of its figures bounds its ``clk`` window from above, as for
+``fast20`` in the section above. Sign-off's ``port_skew_ns`` reads 25.3,
+21.3 and 24.9 ps at draws 3, 1 and 2, each the window of ``tck``.
 The flow read setup at draw 1 0.29 ps worse than sign-off (+3.30 against
 +3.59 ps), which is the direction that the ECO's 1 ps of margin allows.

@@ -98,8 +98,8 @@ this record. Layout took 5 minutes and sign-off 15.
    * - own skew, insertion, slew at SS (ps)
      - 52.4, 334.1, 53.1
      - 45.4, 337.4, 63.4
-   * - sign-off port-register window (ps)
-     - 25.8 of 34
+   * - sign-off port-register window of ``clk``, func, SS (ps)
+     - 23.9 of 34
      - 25.0 of 31.25
    * - IR drop, VDD and VSS
      - 1.68%, 2.03%
@@ -116,6 +116,13 @@ this record. Layout took 5 minutes and sign-off 15.
    * - router DRC
      - 0
      - 0
+
+Both windows are sign-off's item ``port_skew/func/SS/clk``, that of
+``fast1`` from the excerpt above and release 1.2's from its sign-off
+report, whose recorded figures are those of ``rel8``. Sign-off's summary
+``port_skew_ns`` is the widest window over every clock, mode and corner.
+In release 1.2 it reads 25.8 ps, the window of ``clk`` in shift, whose
+limit is 250 ps.
 
 The worst input and output of each edge, from the flow's extraction of
 the same layout (``timing-study`` on the final DEF), are north input
@@ -356,6 +363,12 @@ Its IR check on the same layouts (``--only ir``, runs ``ir_draw1`` and
 ``ir_draw2``) passed, with the largest drop, 2.14% of VDD, at a clock tap
 buffer of draw 1 in the middle band (172.0, 51.6 um).
 
+The clocks reports of sign-off at the three draws are no longer kept,
+and no excerpt of them shows whether each window in the table is
+sign-off's item for ``clk`` or its summary ``port_skew_ns``, the widest
+window over every clock, mode and corner. Either way, ``clk``'s own
+window is at most the figure given.
+
 The release 2.0 flow (2fa1fea) missed at every draw: global routing
 ended with 1, 3 and 3 edges over capacity at draws 3, 1 and 2, and draw 2
 read 63.7 ps of slew at the root of the TAP data-register branch. The
@@ -485,7 +498,7 @@ e978c4c).
      - 354.9, 44.1
      - 329.5, 47.5
    * - port-register window, func, SS (ps)
-     - 25.8 of 34
+     - 23.9 of 34 (``clk``)
      - 15.6 of 31.25
      - 15.5 of 31.25
    * - IR drop, VDD and VSS
@@ -525,7 +538,11 @@ path of each edge, from the flow's extraction of the same layout (``make
 CHANGE=fast timing-study STUDY_DEF=build/halley_fast/final/halley.def``),
 is north input +11.81 ps, north output +35.12 ps (sign-off +66.8 ps at
 ``slice_req_thread[7]``), west input +75.45 ps, west output +40.62 ps,
-south output +42.47 ps and the south credit inputs +62.75 ps. The 24 chains hold 524 or 525 flops, 13 of them inverting,
+south output +42.47 ps and the south credit inputs +62.75 ps. Release
+1.2's window is sign-off's item for ``clk``. The reports of ``fast16``
+and ``fast20`` are no longer kept, and their window figures may each be
+either that item or sign-off's summary ``port_skew_ns``, so each bounds
+``clk``'s own window from above. The 24 chains hold 524 or 525 flops, 13 of them inverting,
 with 20 lockup latches. Power and IR rest on the SRAMs' abstract views
 and are estimates.
 
