@@ -23,6 +23,14 @@ ports, registers and pipeline are those of release 1.2. Releases 1.1 and
 1.2 at 1.47 GHz and releases 2.1 and 2.2 at 1.6 GHz keep their function
 and have no exit ID.
 
+Release 2.4 (level ``halley_lp``) is release 2.3's RTL with
+``eco/lp.patch`` applied after ``eco/exit.patch``, at 1.6 GHz. It has
+release 2.3's function cycle for cycle, with the same ports, latency,
+configuration, BIST, exit ID and IDCODE (``0x34854001``), and draws less
+power. It gates the clock of further register groups that hold through
+the peak workload (section Clock gating), and each delay line keeps its
+context data in a ring of entries (section Context ring).
+
 Parameters
 ----------
 
@@ -43,7 +51,7 @@ Parameters
    * - ``IDCODE``
      - ``0x24854001``
      - TAP identification code, version 2 (``0x34854001``, version 3, in
-       release 2.3)
+       releases 2.3 and 2.4)
 
 Units
 -----
@@ -63,7 +71,8 @@ Units
      - overlap test of the two request masks, issue, rotating priority and
        grant
    * - ``halley_delay``
-     - one per thread: the context delay line from issue to resolution
+     - one per thread: the context delay line from issue to resolution, a
+       ring of entries in release 2.4
    * - ``halley_slice``
      - one per slice: request and result registers, expected-result
        line, action SRAM, action word, pointers and the lane registers
@@ -159,7 +168,8 @@ are allowed. A context leaves 10 cycles after its issue cycle F4: 4 of
 ``MATCH_LATENCY`` and 6 of the result path. The context itself waits in
 its thread's delay line for those 10 cycles. The delay line's data shift
 every cycle and only its valid bit follows the issue, so the issue
-decision drives few flops besides the grants.
+decision drives few flops besides the grants. In release 2.4 the data
+wait in a ring of entries instead (section Context ring).
 
 The one-cycle arbitration path starts at the two request mask registers
 (F3), compares the two masks over all slices, reduces the overlap to one
@@ -200,6 +210,33 @@ with the miss default of the last word that the ingress thread read, and
 never with a hit. The term is held off packets, because a reply behind a
 context whose default was ``0xFF`` would otherwise leave with its data
 cleared.
+
+Context ring
+~~~~~~~~~~~~
+
+In release 2.4 each delay line keeps the context data (16-bit tag,
+16-bit pred and 8-bit miss default) in a ring of 10 entries in place of
+10 shifting stages. Each of the 800 data registers of the two lines then
+loads once in 10 cycles in place of every cycle. The valid bits and the
+ingress packet flags stay shift registers, because the configuration
+block reads them stage by stage (the action slot and the idle test).
+
+A 4-bit write pointer is cleared by the core reset and advances at every
+edge, from 9 back to 0. At each edge the entry at the pointer takes the
+line's input. Each entry's registers are clocked through a gate of their
+own, whose enable is the decode of the pointer, and the same decode
+selects the input in front of them, so that an entry also holds while
+``test_mode`` opens its gate. The line's output is the entry at the
+pointer, through a 10-to-1 multiplexer. That entry is the oldest one,
+which the next edge overwrites, so a context leaves the ring in the cycle
+and with the data with which it left the last stage of release 2.3.
+
+From a value above 9 the pointer counts on to 15 and wraps to 0, so it
+enters the ring within six cycles from any value. An entry that has not
+been written since the core reset holds an undefined value, as a stage
+of release 2.3's line did, and the valid bits keep it from the outputs.
+The pointer's decode and the multiplexer lie on the path from the delay
+line into the resolved output register (R5).
 
 Clocks and modes
 ----------------
@@ -347,6 +384,75 @@ are used only in the cycle after they load, so a gate held open on one of
 them would change no value at the ports. These gates save power, and
 they are held to the rules above by the equivalence check of each netlist
 against the RTL, not by behaviour at the ports.
+
+Release 2.4 gates six more kinds of group, whose registers hold through
+the peak workload. Releases 1.1 to 2.3 do not have them. The rules above
+apply to them as well.
+
+.. list-table:: Gated register groups of release 2.4
+   :header-rows: 1
+   :widths: 28 12 14 46
+
+   * - Group
+     - Registers
+     - Copies
+     - Loads at the edge ending a cycle in which
+   * - BIST collar
+     - 54 (action SRAM), 50 (table SRAM)
+     - 22, one per SRAM
+     - the BIST engine is active
+   * - BIST controller (sequencer, march position, operation register and
+       counters)
+     - 42
+     - one
+     - the BIST engine is active
+   * - packet registers (configuration): reply, index, word, write flag,
+       targets, table thread and action mask
+     - 63
+     - one
+     - a configuration packet is accepted, or the core reset is asserted
+   * - error register (configuration)
+     - 42
+     - one
+     - a slice flags an unexpected or missing result, a thread's credits
+       overflow, the error register is written, or the core reset is
+       asserted
+   * - read-back registers (configuration): register value and action
+       word on their way to staging
+     - 106
+     - one
+     - its enable register ``readback_due`` is set, one cycle after a
+       packet is accepted, a register is written, an error is flagged,
+       the core reset is asserted or an action word is selected for
+       read-back (``cfg_mask_q`` not 0)
+   * - context ring entry (delay line)
+     - 40
+     - 20, one per entry and thread
+     - the write pointer points at the entry
+
+The BIST engine is active while the core reset is asserted, the
+synchronized run bit is high or the controller holds the threads
+(``hold``), and in the four cycles after the last one in which hold or
+the core reset was high. The march position can move at the edge that
+drops hold, and the collars' check registers follow it four edges later.
+The read-back registers copy their sources at every edge, so their enable
+is registered and opens the gate one cycle after a source can change.
+
+Except in the context ring, each group keeps release 2.3's own load
+conditions behind its gate. The gate removes only edges at which its
+registers hold, and ``test_mode`` adds only such edges, so every register
+that release 2.3 has loads the same value at the same edges in release
+2.4. The ring's write select stands in front of its registers in the
+same way (section Context ring).
+
+In sign-off's power report of release 2.2 (run ``fast22``) a gate copy
+draws about 11.6 uW at the peak workload, and a register that holds draws
+about 1.9 uW when it is clocked and 0.25 uW behind a closed gate. A group therefore pays for its gate from about 7 registers,
+and only groups of about 16 or more are gated, because the clock-tree
+stage can split a gate into copies under the 50 um span rule. Registers
+that load at every edge of the peak workload, such as the expected-result
+lines and ``r3_above``, gain nothing from a gate and stay on the open
+clock.
 
 RTL freeze
 ----------
