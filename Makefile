@@ -101,6 +101,11 @@ CONFIG = halley_lp
 BUILD = build/halley_lp
 SOURCE_PATCHES = eco/stop.patch eco/exit.patch eco/lp.patch
 BENCH_REVERSE =
+# Cells with slack are downsized in the ECO's first round, so that its
+# second round on routed wires times and repairs them. The 5 ps kept in
+# hand leave that round little to mend.
+ECO = flow/eco_lp.tcl
+ECO_SETTINGS = FLOW_ECO_ROUNDS=2 FLOW_ECO_DOWNSIZE_MARGIN=5
 FINAL_MD5 =
 GDS_MD5 =
 HANDOFF_RELEASE = 2.4
