@@ -506,3 +506,35 @@ else
 doc/layout_fast.png: $(LAYOUT_PICTURE)
 	convert $< -resize 800x -colors 64 $@
 endif
+
+ifneq ($(filter fast lp,$(CHANGE)),)
+# Power by part and by unit of a final layout at the peak workload, from
+# sign-off's report and activity. POWER_SIGNOFF and POWER_LAYOUT can name
+# another sign-off run and its layout.
+POWER_SIGNOFF ?= build/signoff/$(CONFIG)
+POWER_LAYOUT ?= $(BUILD)/final
+POWER_OUT ?= $(BUILD)/power
+POWER_RUN ?= $(CONFIG)
+POWER_LIBS = $(subst _SS_,_TT_,$(SLOW_LIBS))
+POWER_CELLS = --liberty $(POWER_LIBS) --macro-liberty $(MACRO_LIBS)
+POWER_TABLE = python3 scripts/power_table.py --netlist $(POWER_LAYOUT)/$(DESIGN).v --def $(POWER_LAYOUT)/$(DESIGN).def \
+    $(POWER_CELLS) --limits signoff/$(CONFIG).limits.toml
+
+power-table:
+	$(POWER_TABLE) --instances $(POWER_SIGNOFF)/power/instances.tsv --activity $(POWER_SIGNOFF)/activity/activity.tcl \
+	    --title "$(POWER_RUN), peak workload" --out $(POWER_OUT)/peak
+
+# the report cut short in the middle of a line, which must fail
+power-table-bad:
+	@mkdir -p $(POWER_OUT)/bad
+	head -c 500000 $(POWER_SIGNOFF)/power/instances.tsv > $(POWER_OUT)/bad/instances.tsv
+	@$(POWER_TABLE) --instances $(POWER_OUT)/bad/instances.tsv --activity $(POWER_SIGNOFF)/activity/activity.tcl \
+	    --out $(POWER_OUT)/bad > $(POWER_OUT)/bad/table.log 2>&1; status=$$?; cat $(POWER_OUT)/bad/table.log; \
+	if [ $$status -ne 0 ] && grep -q "^power table: FAIL$$" $(POWER_OUT)/bad/table.log; then \
+	    echo "power-table-bad: caught, exit $$status"; \
+	else \
+	    echo "power-table-bad: NOT caught, exit $$status"; exit 1; \
+	fi
+
+.PHONY: power-table power-table-bad
+endif
