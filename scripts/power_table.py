@@ -64,6 +64,7 @@ class Cell:
         self.outputs = []
         self.clock_pins = set()
         self.functions = {}
+        self.capacitance = {}
         self.buses = {}
         self.sequential = False
         self.gate = False
@@ -133,6 +134,8 @@ def read_liberty(paths, macro_paths):
                             cell.functions[owner_name] = value
                         elif key == "clock" and value == "true":
                             cell.clock_pins.add(owner_name)
+                        elif key == "capacitance":
+                            cell.capacitance[owner_name] = float(value)
                         elif key == "bus_type":
                             if value not in types:
                                 stop(f"{path}: bus type {value} of {cell.name}/{owner_name} is not defined")
@@ -266,6 +269,74 @@ def read_netlist(path, cells):
     if not instances:
         stop(f"{path}: no instance read")
     return ports, instances
+
+
+
+def connect(instances, cells):
+    drivers = {}
+    loads = collections.defaultdict(list)
+    for name, (master, pins) in instances.items():
+        cell = cells[master]
+        for pin, net in pins.items():
+            base = pin.split("[")[0]
+            if base in cell.outputs:
+                if net in drivers:
+                    stop(f"net {net} has two drivers")
+                drivers[net] = (name, pin)
+            elif base in cell.inputs:
+                loads[net].append((name, pin))
+            else:
+                stop(f"{name}: pin {pin} is not in the Liberty cell {master}")
+    return drivers, loads
+
+
+# the clock network, from the clock ports through buffers, inverters, muxes
+# and gates to the sinks
+def trace_clock(clock_ports, ports, instances, cells, loads):
+    clock_role = {}
+    clock_root = {}
+    sink_gate = {}
+    sink_root = {}
+    clock_nets = {}
+    queue = collections.deque()
+    for port in clock_ports:
+        if port not in ports:
+            stop(f"no clock port {port}")
+        queue.append((port, port, None))
+    while queue:
+        net, root, gate = queue.popleft()
+        if net in clock_nets:
+            continue
+        clock_nets[net] = root
+        for name, pin in loads.get(net, []):
+            master, pins = instances[name]
+            cell = cells[master]
+            onward = None
+            if cell.kind in ("buffer", "inverter", "gate", "logic"):
+                clock_root.setdefault(name, root)
+            if cell.kind in ("buffer", "inverter"):
+                clock_role[name] = cell.kind
+                onward = gate
+            elif cell.kind == "gate":
+                if pin not in cell.clock_pins:
+                    stop(f"the clock reaches {name}.{pin}, which is no clock pin of the gate")
+                clock_role[name] = "gate"
+                onward = name
+            elif cell.kind in ("register", "macro"):
+                if pin not in cell.clock_pins:
+                    stop(f"the clock reaches {name}.{pin}, which is no clock pin")
+                sink_gate[name] = gate
+                sink_root.setdefault(name, root)
+                continue
+            elif cell.kind == "logic":
+                clock_role[name] = "mux"
+                onward = gate
+            else:
+                stop(f"the clock reaches {name}.{pin} of a {cell.kind} cell")
+            for out_pin in cell.outputs:
+                if out_pin in pins:
+                    queue.append((pins[out_pin], root, onward))
+    return clock_role, clock_root, sink_gate, sink_root, clock_nets
 
 
 # sign-off's power report by instance
@@ -469,66 +540,9 @@ def main():
         if cells[master].kind == "physical" and power[name][4] != 0:
             stop(f"{name} ({master}) has no pins but draws {power[name][4]} W")
 
-    # connectivity
-    drivers = {}
-    loads = collections.defaultdict(list)
-    for name, (master, pins) in instances.items():
-        cell = cells[master]
-        for pin, net in pins.items():
-            base = pin.split("[")[0]
-            if base in cell.outputs:
-                if net in drivers:
-                    stop(f"net {net} has two drivers")
-                drivers[net] = (name, pin)
-            elif base in cell.inputs:
-                loads[net].append((name, pin))
-            else:
-                stop(f"{name}: pin {pin} is not in the Liberty cell {master}")
-
-    # the clock network, from the clock ports to the sinks
-    clock_role = {}
-    clock_root = {}
-    sink_gate = {}
-    sink_root = {}
-    clock_nets = {}
-    queue = collections.deque()
-    for port in args.clock_ports.split(","):
-        if port not in ports:
-            stop(f"no clock port {port}")
-        queue.append((port, port, None))
-    while queue:
-        net, root, gate = queue.popleft()
-        if net in clock_nets:
-            continue
-        clock_nets[net] = root
-        for name, pin in loads.get(net, []):
-            master, pins = instances[name]
-            cell = cells[master]
-            onward = None
-            if cell.kind in ("buffer", "inverter", "gate", "logic"):
-                clock_root.setdefault(name, root)
-            if cell.kind in ("buffer", "inverter"):
-                clock_role[name] = cell.kind
-                onward = gate
-            elif cell.kind == "gate":
-                if pin not in cell.clock_pins:
-                    stop(f"the clock reaches {name}.{pin}, which is no clock pin of the gate")
-                clock_role[name] = "gate"
-                onward = name
-            elif cell.kind in ("register", "macro"):
-                if pin not in cell.clock_pins:
-                    stop(f"the clock reaches {name}.{pin}, which is no clock pin")
-                sink_gate[name] = gate
-                sink_root.setdefault(name, root)
-                continue
-            elif cell.kind == "logic":
-                clock_role[name] = "mux"
-                onward = gate
-            else:
-                stop(f"the clock reaches {name}.{pin} of a {cell.kind} cell")
-            for out_pin in cell.outputs:
-                if out_pin in pins:
-                    queue.append((pins[out_pin], root, onward))
+    drivers, loads = connect(instances, cells)
+    clock_role, clock_root, sink_gate, sink_root, clock_nets = trace_clock(
+        args.clock_ports.split(","), ports, instances, cells, loads)
 
     # parts
     hold_name = re.compile(args.hold_pattern + "$")
