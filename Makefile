@@ -508,9 +508,11 @@ doc/layout_fast.png: $(LAYOUT_PICTURE)
 endif
 
 ifneq ($(filter fast lp,$(CHANGE)),)
-# Power by part and by unit of a final layout at the peak workload, from
-# sign-off's report and activity. POWER_SIGNOFF and POWER_LAYOUT can name
-# another sign-off run and its layout.
+# Power by part and by unit of a final layout: at the peak workload from
+# sign-off's report and activity (power-table), and in an idle window of
+# the final netlist (power-idle), whose own power run must first give
+# sign-off's report from sign-off's activity (power-check). POWER_SIGNOFF
+# and POWER_LAYOUT can name another sign-off run and its layout.
 POWER_SIGNOFF ?= build/signoff/$(CONFIG)
 POWER_LAYOUT ?= $(BUILD)/final
 POWER_OUT ?= $(BUILD)/power
@@ -519,6 +521,9 @@ POWER_LIBS = $(subst _SS_,_TT_,$(SLOW_LIBS))
 POWER_CELLS = --liberty $(POWER_LIBS) --macro-liberty $(MACRO_LIBS)
 POWER_TABLE = python3 scripts/power_table.py --netlist $(POWER_LAYOUT)/$(DESIGN).v --def $(POWER_LAYOUT)/$(DESIGN).def \
     $(POWER_CELLS) --limits signoff/$(CONFIG).limits.toml
+POWER_WINDOW = POWER_LEFS="$(LEF_FILES)" POWER_SIGNOFF_TCL=$(POWER_SIGNOFF)/power/power.tcl \
+    POWER_DEF=$(POWER_LAYOUT)/$(DESIGN).def POWER_SPEF=$(POWER_SIGNOFF)/parasitics/TT.spef \
+    $(OPENROAD) -no_splash -threads 2 -exit scripts/power_window.tcl
 
 power-table:
 	$(POWER_TABLE) --instances $(POWER_SIGNOFF)/power/instances.tsv --activity $(POWER_SIGNOFF)/activity/activity.tcl \
@@ -536,5 +541,24 @@ power-table-bad:
 	    echo "power-table-bad: NOT caught, exit $$status"; exit 1; \
 	fi
 
-.PHONY: power-table power-table-bad
+power-check:
+	@mkdir -p $(POWER_OUT)/check
+	env POWER_ACTIVITY_TCL=$(POWER_SIGNOFF)/activity/activity.tcl POWER_OUT=$(POWER_OUT)/check $(POWER_WINDOW) \
+	    > $(POWER_OUT)/check/window.log 2>&1 || { tail -n 20 $(POWER_OUT)/check/window.log; exit 1; }
+	@grep -h "^window:" $(POWER_OUT)/check/window.log
+	$(POWER_TABLE) --instances $(POWER_OUT)/check/instances.tsv --against $(POWER_SIGNOFF)/power/instances.tsv \
+	    --activity $(POWER_OUT)/check/activity.tsv --title "$(POWER_RUN), sign-off's activity" --out $(POWER_OUT)/check/table
+
+include tools/power_sim.mk
+
+power-idle: idle-sim
+	python3 scripts/vcd_activity.py --vcd $(IDLE_DIR)/idle.vcd --scope idle_tb.dut --netlist $(POWER_LAYOUT)/$(DESIGN).v \
+	    $(POWER_CELLS) --out $(IDLE_DIR)/window_activity.tsv
+	env POWER_ACTIVITY=$(IDLE_DIR)/window_activity.tsv POWER_OUT=$(IDLE_DIR) $(POWER_WINDOW) \
+	    > $(IDLE_DIR)/window.log 2>&1 || { tail -n 20 $(IDLE_DIR)/window.log; exit 1; }
+	@grep -h "^window:" $(IDLE_DIR)/window.log
+	$(POWER_TABLE) --instances $(IDLE_DIR)/instances.tsv --activity $(IDLE_DIR)/activity.tsv \
+	    --title "$(POWER_RUN), idle window" --out $(IDLE_DIR)/table
+
+.PHONY: power-table power-table-bad power-check power-idle
 endif
