@@ -510,17 +510,20 @@ endif
 ifneq ($(filter fast lp,$(CHANGE)),)
 # Power by part and by unit of a final layout: at the peak workload from
 # sign-off's report and activity (power-table), and in an idle window of
-# the final netlist (power-idle), whose own power run must first give
-# sign-off's report from sign-off's activity (power-check). POWER_SIGNOFF
-# and POWER_LAYOUT can name another sign-off run and its layout.
+# the final netlist (power-idle). The idle window's power run, given
+# sign-off's activity, must give sign-off's report (power-check).
+# POWER_SIGNOFF and POWER_LAYOUT can name another sign-off run and its
+# layout.
 POWER_SIGNOFF ?= build/signoff/$(CONFIG)
 POWER_LAYOUT ?= $(BUILD)/final
 POWER_OUT ?= $(BUILD)/power
 POWER_RUN ?= $(CONFIG)
 POWER_LIBS = $(subst _SS_,_TT_,$(SLOW_LIBS))
 POWER_CELLS = --liberty $(POWER_LIBS) --macro-liberty $(MACRO_LIBS)
+# the names that the router's hold repair gives its buffers
+POWER_HOLD_PATTERN = hold[0-9]+
 POWER_TABLE = python3 scripts/power_table.py --netlist $(POWER_LAYOUT)/$(DESIGN).v --def $(POWER_LAYOUT)/$(DESIGN).def \
-    $(POWER_CELLS) --limits signoff/$(CONFIG).limits.toml
+    $(POWER_CELLS) --limits signoff/$(CONFIG).limits.toml --hold-pattern '$(POWER_HOLD_PATTERN)'
 POWER_WINDOW = POWER_LEFS="$(LEF_FILES)" POWER_SIGNOFF_TCL=$(POWER_SIGNOFF)/power/power.tcl \
     POWER_DEF=$(POWER_LAYOUT)/$(DESIGN).def POWER_SPEF=$(POWER_SIGNOFF)/parasitics/TT.spef \
     $(OPENROAD) -no_splash -threads 2 -exit scripts/power_window.tcl
@@ -553,12 +556,48 @@ include tools/power_sim.mk
 
 power-idle: idle-sim
 	python3 scripts/vcd_activity.py --vcd $(IDLE_DIR)/idle.vcd --scope idle_tb.dut --netlist $(POWER_LAYOUT)/$(DESIGN).v \
-	    $(POWER_CELLS) --out $(IDLE_DIR)/window_activity.tsv
+	    $(POWER_CELLS) --window-log $(IDLE_DIR)/sim.log --out $(IDLE_DIR)/window_activity.tsv
 	env POWER_ACTIVITY=$(IDLE_DIR)/window_activity.tsv POWER_OUT=$(IDLE_DIR) $(POWER_WINDOW) \
 	    > $(IDLE_DIR)/window.log 2>&1 || { tail -n 20 $(IDLE_DIR)/window.log; exit 1; }
 	@grep -h "^window:" $(IDLE_DIR)/window.log
 	$(POWER_TABLE) --instances $(IDLE_DIR)/instances.tsv --activity $(IDLE_DIR)/activity.tsv \
 	    --title "$(POWER_RUN), idle window" --out $(IDLE_DIR)/table
 
-.PHONY: power-table power-table-bad power-check power-idle
+# the idle window's VCD cut short, which must fail
+power-idle-bad:
+	@mkdir -p $(IDLE_DIR)/bad
+	head -c $$(( $$(stat -c %s $(IDLE_DIR)/idle.vcd) / 2 )) $(IDLE_DIR)/idle.vcd > $(IDLE_DIR)/bad/idle.vcd
+	@python3 scripts/vcd_activity.py --vcd $(IDLE_DIR)/bad/idle.vcd --scope idle_tb.dut --netlist $(POWER_LAYOUT)/$(DESIGN).v \
+	    $(POWER_CELLS) --window-log $(IDLE_DIR)/sim.log --out $(IDLE_DIR)/bad/window_activity.tsv \
+	    > $(IDLE_DIR)/bad/activity.log 2>&1; status=$$?; cat $(IDLE_DIR)/bad/activity.log; \
+	if [ $$status -ne 0 ] && grep -q "^vcd activity: FAIL$$" $(IDLE_DIR)/bad/activity.log; then \
+	    echo "power-idle-bad: caught, exit $$status"; \
+	else \
+	    echo "power-idle-bad: NOT caught, exit $$status"; exit 1; \
+	fi
+
+# Setup slack of every cell at the slow corner, and the worst hold path
+# through each hold buffer at the fast corner, in each mode, for the
+# pricing of smaller cells and of the hold buffers. Setup is taken from
+# func and mbist, hold from all three, since the scan paths need their
+# hold buffers in shift alone.
+power-slack: $(SDC_FILES)
+	@for mode in func mbist shift; do \
+	    mkdir -p $(POWER_OUT)/slack/$$mode; \
+	    env FLOW_IN=$(POWER_LAYOUT)/$(DESIGN).def FLOW_SDC=$(CONSTRAINTS)/$$mode.sdc FLOW_MODE_REPORT=1 \
+	        FLOW_CLOCK_TREE_BUILT=1 $(TIMING_SETTINGS) FLOW_REPORTS=$(POWER_OUT)/slack/$$mode \
+	        SLACK_HOLD_PATTERN='$(POWER_HOLD_PATTERN)' $(PNR) scripts/power_slack.tcl \
+	        > $(POWER_OUT)/slack/$$mode/slack.log 2>&1 || { tail -n 20 $(POWER_OUT)/slack/$$mode/slack.log; exit 1; }; \
+	    grep -h "^power slack:" $(POWER_OUT)/slack/$$mode/slack.log; \
+	done
+
+# the levers of release 2.4 priced on the layout's power table and slack
+power-pricing:
+	python3 scripts/power_pricing.py --table $(POWER_OUT)/peak --report $(POWER_SIGNOFF)/power/instances.tsv \
+	    --activity $(POWER_SIGNOFF)/activity/activity.tcl --netlist $(POWER_LAYOUT)/$(DESIGN).v \
+	    --def $(POWER_LAYOUT)/$(DESIGN).def $(POWER_CELLS) --slack $(POWER_OUT)/slack \
+	    --setup-modes func,mbist --hold-modes func,mbist,shift \
+	    --title "$(POWER_RUN), levers of release 2.4" --out $(POWER_OUT)/pricing
+
+.PHONY: power-table power-table-bad power-check power-idle power-idle-bad power-slack power-pricing
 endif

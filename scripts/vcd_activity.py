@@ -17,7 +17,7 @@ def stop(message):
     sys.exit(1)
 
 
-def read_vcd(path, scope):
+def read_vcd(path, scope, window=None):
     if not os.path.isfile(path):
         stop(f"missing file {path}")
     wanted = scope.split(".")
@@ -112,6 +112,10 @@ def read_vcd(path, scope):
         for key in list(value):
             settle(key, "end")
     span = now - first
+    if window is not None:
+        start, end = (round(value * 1e-9 / timescale) for value in window)
+        if first != start or now != end:
+            stop(f"{path} runs from {first} to {now} in its time unit, the window from {start} to {end}")
     activity = {}
     for key in value:
         rate = toggles[key] / (span * timescale)
@@ -127,12 +131,20 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--macro-liberty", nargs="+", required=True)
+    parser.add_argument("--window-log", help="the simulation log, whose FIGURE lines give the window")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
+    window = None
+    if args.window_log:
+        figures = dict(re.findall(r"^FIGURE (idle_start_ns|idle_end_ns) (\S+)$", read_text(args.window_log), re.M))
+        if len(figures) != 2:
+            stop(f"{args.window_log}: no FIGURE lines of the window")
+        window = (float(figures["idle_start_ns"]), float(figures["idle_end_ns"]))
+
     cells = read_liberty(args.liberty, args.macro_liberty)
     ports, instances = read_netlist(args.netlist, cells)
-    nets, seconds = read_vcd(args.vcd, args.scope)
+    nets, seconds = read_vcd(args.vcd, args.scope, window)
 
     lines = ["pin\trate\tduty"]
     missing = set()
