@@ -136,6 +136,8 @@ def hold_shares(holds, worst, watts, margin):
         kind = "port to register" if "/" not in row["startpoint"] else "register to register"
         if "u_macro" in row["endpoint"]:
             kind = kind.replace("to register", "to SRAM")
+        elif row["endpoint"].endswith("/SI"):
+            kind = kind.replace("to register", "to scan input")
         for part, value in (("surplus", surplus), ("skew", by_skew), ("needed", delay - surplus - by_skew)):
             fraction = value / delay if delay > 0 else 0.0
             share[part] += power * fraction
