@@ -764,7 +764,7 @@ def main():
         toggles = "Q toggles" if register_figures[name][1] > 0 else "Q holds"
         entry = matrix[(clocking(name), toggles)]
         entry[0] += 1
-        entry[1] += power[name][4]
+        entry[1] += dynamic(name)
     lines.append("")
     lines.append(f"{'registers':52s} {'cells':>8s} {'mW':>9s} {'uW each':>9s}")
     for clock_kind in ["free-running clock", "gate open at every edge", "gate open at some edges",
