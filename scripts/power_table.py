@@ -660,7 +660,7 @@ def main():
             unit_of[name] = "ports"
             continue
         unit, count = max(sorted(counts.items()), key=lambda item: item[1])
-        unit_of[name] = unit if count * 2 > sum(counts.values()) else "shared"
+        unit_of[name] = unit if count * 2 > sum(counts.values()) else "several units"
 
     # tables
     macro_cells = collections.Counter(instances[name][0] for name in instances if part_of[name] == "SRAMs")
