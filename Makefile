@@ -105,6 +105,9 @@ BENCH_REVERSE =
 # second round on routed wires times and repairs them. The 5 ps kept in
 # hand leave that round little to mend.
 ECO = flow/eco_lp.tcl
+# hold repaired on the global routes with 5 ps in hand, not 15, and the
+# rest by the ECO on extracted wires
+GROUTE_SETTINGS = FLOW_GROUTE_HOLD_MARGIN=5
 ECO_SETTINGS = FLOW_ECO_ROUNDS=2 FLOW_ECO_DOWNSIZE_MARGIN=5
 SCAN_LENGTHS = 525,526
 FINAL_MD5 =

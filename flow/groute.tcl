@@ -29,7 +29,14 @@ repair_timing -setup -setup_margin 0
 # Extracted routes read hold up to 8 ps worse than these estimates at the
 # west input registers, and sign-off read the BIST done synchronizer 10 ps
 # worse in mode shift, so the margin is wider than in the tree stage.
-repair_timing -hold -hold_margin 15
+# Release 2.4 repairs hold with less in hand here (FLOW_GROUTE_HOLD_MARGIN),
+# since its ECO repairs the rest on extracted wires, and the buffers that
+# padded paths beyond 5 ps of final slack drew 1.34 mW in release 2.2.
+set hold_margin 15
+if {[info exists ::env(FLOW_GROUTE_HOLD_MARGIN)]} {
+  set hold_margin $::env(FLOW_GROUTE_HOLD_MARGIN)
+}
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
 # The router reports the edges left over their adjusted capacity only

@@ -46,7 +46,7 @@ $(call stage_def,cts): $(call stage_def,place) flow/cts.tcl flow/clock.tcl $(FLO
 	$(call run_stage,cts,cts,FLOW_IN=$< $(CTS_SETTINGS))
 
 $(call stage_def,groute) $(GROUTE_GUIDES) &: $(call stage_def,cts) flow/groute.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS)
-	$(call run_stage,groute,groute,FLOW_IN=$< FLOW_CLOCK_TREE_BUILT=1 FLOW_OUT_GUIDES=$(GROUTE_GUIDES))
+	$(call run_stage,groute,groute,FLOW_IN=$< FLOW_CLOCK_TREE_BUILT=1 FLOW_OUT_GUIDES=$(GROUTE_GUIDES) $(GROUTE_SETTINGS))
 
 $(call stage_def,route) $(ROUTE_NETLIST) &: $(call stage_def,groute) $(GROUTE_GUIDES) flow/route.tcl $(FLOW_SCRIPTS) $(FLOW_CONSTRAINTS)
 	$(call run_stage,route,route,FLOW_IN=$< FLOW_IN_GUIDES=$(GROUTE_GUIDES) FLOW_CLOCK_TREE_BUILT=1 FLOW_OUT_NETLIST=$(ROUTE_NETLIST))
@@ -106,7 +106,7 @@ $(FINAL_DEF) $(FINAL_NETLIST) &: $(call stage_def,eco) flow/exit_final.tcl $(FLO
 endif
 
 # the level's layout settings, rewritten only when they change
-LAYOUT_SETTINGS = PLACER_DRAW=$(PLACER_DRAW) $(FLOORPLAN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ECO_SETTINGS)
+LAYOUT_SETTINGS = PLACER_DRAW=$(PLACER_DRAW) $(FLOORPLAN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ECO_SETTINGS)$(if $(GROUTE_SETTINGS), $(GROUTE_SETTINGS))
 $(BUILD)/layout_settings.txt: force
 	@mkdir -p $(@D)
 	@echo "$(LAYOUT_SETTINGS)" | cmp -s - $@ || echo "$(LAYOUT_SETTINGS)" > $@
