@@ -322,6 +322,7 @@ ci: $(KIT_LIBS) $(SRC)/applied
 	$(MAKE) CHANGE=stop ci
 	$(MAKE) CHANGE=fast ci
 	$(MAKE) CHANGE=exit ci
+	$(MAKE) CHANGE=lp ci
 endif
 
 clean:
