@@ -7,21 +7,53 @@ load_extraction eco_input
 repair_timing -hold -hold_margin 0.5
 repair_timing -setup -setup_margin 1 -few_cells -skip_cell_moves
 
-# downsizing
+# Downsizing: a logic cell whose outputs keep FLOW_ECO_DOWNSIZE_SLACK of
+# setup slack takes the next smaller drive of its kind and flavour. The
+# repair's own power recovery was taken back whole in every trial, since
+# a few endpoints came out up to 1.4 ps under its margin (runs lpeco2 to
+# lpeco5), so the cells are swapped here and the next round repairs.
 if {$::round < $::rounds} {
-  set masters {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  repair_timing -recover_power 100 -setup_margin $::env(FLOW_ECO_DOWNSIZE_MARGIN) -skip_cell_moves
-  set resized 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
-      incr resized
+  set threshold $::env(FLOW_ECO_DOWNSIZE_SLACK)
+  set swapped 0
+  foreach inst [get_cells *] {
+    set name [get_full_name $inst]
+    set master [get_property $inst ref_name]
+    if {![regexp {^(.*?)x(\d+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> kind size suffix flavour]} {
+      continue
+    }
+    if {[regexp {^(ICG|DFF|SDF|DLL|DHL|ASYNC|TAP|FILL|DECAP|TIE)} $kind] || [regexp {^(clk|clock_|sram_clock|spare_)} $name]} {
+      continue
+    }
+    if {[[ord::get_db_block] findInst $name] eq "NULL" || [[[ord::get_db_block] findInst $name] isDoNotTouch]} {
+      continue
+    }
+    set worst ""
+    foreach pin [get_pins -quiet -of_objects $inst -filter "direction == output"] {
+      if {[get_property $pin is_clock]} {
+        set worst ""
+        break
+      }
+      set slack [get_property $pin slack_max]
+      if {![string is double -strict $slack]} {
+        continue
+      }
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    if {$worst eq "" || $worst < $threshold} {
+      continue
+    }
+    for {set smaller [expr {$size - 1}]} {$smaller >= 1} {incr smaller -1} {
+      set target [get_lib_cells -quiet */${kind}x${smaller}${suffix}_ASAP7_75t_$flavour]
+      if {[llength $target] > 0} {
+        replace_cell $inst [lindex $target 0]
+        incr swapped
+        break
+      }
     }
   }
-  puts "eco: round $::round downsized $resized cells"
+  puts "eco: round $::round downsized $swapped cells with $threshold ps of setup slack or more"
   report_worst_slack -max
   report_worst_slack -min
 }
