@@ -101,13 +101,16 @@ CONFIG = halley_lp
 BUILD = build/halley_lp
 SOURCE_PATCHES = eco/stop.patch eco/exit.patch eco/lp.patch
 BENCH_REVERSE =
-# Cells with 25 ps of setup slack or more are downsized in the ECO's first
+# Cells with 40 ps of setup slack or more are downsized in the ECO's first
 # round, so that its second round on routed wires times and repairs them.
+# At 25 ps the swap took sign-off setup from +18.7 to +0.6 ps for 0.32 mW
+# (runs lp_first and lpeco6), since a path of ten such cells lost more
+# than its slack.
 ECO = flow/eco_lp.tcl
 # hold repaired on the global routes with 5 ps in hand, not 15, and the
 # rest by the ECO on extracted wires
 GROUTE_SETTINGS = FLOW_GROUTE_HOLD_MARGIN=5
-ECO_SETTINGS = FLOW_ECO_ROUNDS=2 FLOW_ECO_DOWNSIZE_SLACK=25
+ECO_SETTINGS = FLOW_ECO_ROUNDS=2 FLOW_ECO_DOWNSIZE_SLACK=40
 SCAN_LENGTHS = 525,526
 FINAL_MD5 =
 GDS_MD5 =
