@@ -107,6 +107,14 @@ BENCH_REVERSE =
 # (runs lp_first and lpeco6), since a path of ten such cells lost more
 # than its slack.
 ECO = flow/eco_lp.tcl
+# Release 2.4's tree: LVT buffers, a 40 ps slew aim and BUFx12f leaves
+# below the clock gates, and a trunk buffer every 150 um (runs tree2,
+# tree2d1 and tree2d2 on release 2.2's placement: 24.9 mW against 28.6,
+# slow-corner slew at most 52.4 ps and insertion at most 333.4 ps at draws
+# 3, 1 and 2; run record Clock tree power).
+CTS_SETTINGS = FLOW_CLOCK_GATE_SPAN=50 FLOW_CLOCK_ALIGN_TAPS=1 FLOW_CLOCK_TAP_SLEW=30 \
+    FLOW_CLOCK_MUX_DRIVER=BUFx12f_ASAP7_75t_SL FLOW_CLOCK_TAP_EACH=1 FLOW_SRAM_CLOCK_AT_STRAP=1 \
+    FLOW_CLOCK_GATED_SLEW=40 FLOW_CLOCK_FLAVOUR=L FLOW_CLOCK_GATED_LEAF_BUFFER=BUFx12f FLOW_CLOCK_TRUNK_STEP=150
 # hold repaired on the global routes with 5 ps in hand, not 15, and the
 # rest by the ECO on extracted wires
 GROUTE_SETTINGS = FLOW_GROUTE_HOLD_MARGIN=5

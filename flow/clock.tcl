@@ -3,6 +3,21 @@ set clock_htree_master BUFx16f_ASAP7_75t_SL
 set clock_tap_master BUFx24_ASAP7_75t_SL
 set clock_trunk_step 100.0
 set clock_gate_master ICGx8DC_ASAP7_75t_SL
+if {[info exists ::env(FLOW_CLOCK_GATE_CELL)]} {
+  set clock_gate_master $::env(FLOW_CLOCK_GATE_CELL)
+}
+if {[info exists ::env(FLOW_CLOCK_TRUNK_STEP)]} {
+  set clock_trunk_step $::env(FLOW_CLOCK_TRUNK_STEP)
+}
+# H-tree levels left without a buffer, whose node is a plain branch of the
+# wire from the level above (FLOW_CLOCK_HTREE_PLAIN)
+set clock_htree_plain {}
+if {[info exists ::env(FLOW_CLOCK_HTREE_PLAIN)]} {
+  set clock_htree_plain [split $::env(FLOW_CLOCK_HTREE_PLAIN) ,]
+  if {0 in $clock_htree_plain} {
+    error "the H-tree root (level 0) must keep its buffer, since the TAP clock mux takes clk ahead of it"
+  }
+}
 set clock_trunk_layers M6-M7
 set clock_mux_pattern {*u_dr_clock_mux.u_mux}
 set clock_mux_parts {*u_dr_clock_mux.*}
@@ -74,11 +89,15 @@ proc clock_htree {block input x y half_x half_y level levels index} {
     set net [[$inst findITerm Y] getNet]
     return [list [dict create name [$inst getName] net [$net getName] x $x y $y]]
   }
-  set inst [clock_buffer $block $::clock_htree_master clock_htree_${level}_$index $input $x $y]
-  set net [[$inst findITerm Y] getNet]
-  lappend ::clock_nodes [list [$net getName] $x $y $level [$input getName]]
-  lappend ::clock_routed_nets [$net getName]
-  lappend ::clock_fixed_cells [$inst getName]
+  if {$level in $::clock_htree_plain} {
+    set net $input
+  } else {
+    set inst [clock_buffer $block $::clock_htree_master clock_htree_${level}_$index $input $x $y]
+    set net [[$inst findITerm Y] getNet]
+    lappend ::clock_nodes [list [$net getName] $x $y $level [$input getName]]
+    lappend ::clock_routed_nets [$net getName]
+    lappend ::clock_fixed_cells [$inst getName]
+  }
   set taps {}
   foreach side {0 1} {
     set sign [expr {$side ? 1.0 : -1.0}]

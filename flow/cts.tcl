@@ -56,7 +56,32 @@ set tap_nets {}
 foreach tap $taps {
   lappend tap_nets [dict get $tap net]
 }
-set buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# Release 2.4 may build its trees from other buffer sizes and another
+# threshold flavour, and give the tap trees and the trees below the gates
+# their own slew aim, skew, leaf cell and cluster size.
+# Below the gates the builder sizes its clusters for the leaf cell named
+# but then places SLVT BUFx12f whatever the cell. An LVT tree names
+# BUFx12f there, since without it the builder put 424 buffers below the
+# gates in place of 310, 2.1 mW more (runs tree5 and tree2).
+set flavour [setting FLOW_CLOCK_FLAVOUR SL]
+set buffers [lmap size [split [setting FLOW_CLOCK_BUFFERS BUFx4,BUFx8,BUFx12] ,] {string cat $size _ASAP7_75t_ $flavour}]
+proc tree_options {prefix} {
+  set options [list -sink_clustering_size [setting ${prefix}_CLUSTER_SIZE 24] -max_skew [setting ${prefix}_SKEW 30]]
+  if {[setting ${prefix}_SLEW ""] ne ""} {
+    lappend options -max_slew [setting ${prefix}_SLEW ""]
+  }
+  if {[setting ${prefix}_LEAF_BUFFER ""] ne ""} {
+    lappend options -sink_clustering_buffer [setting ${prefix}_LEAF_BUFFER ""]_ASAP7_75t_$::flavour
+  }
+  return $options
+}
 set strong_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 # The speed grade builds each tap's tree in a call of its own
 # (FLOW_CLOCK_TAP_EACH). Built with the other fifteen, one tap's tree came
@@ -79,15 +104,17 @@ foreach {nets distance buffer_list} $tree_calls {
   # The speed grade aims the tap trees at a sharper edge
   # (FLOW_CLOCK_TAP_SLEW, ps), since at the default one draw read 63.8 ps
   # and at 40 ps another 63.1 ps at a clock gate's clock pin.
-  if {[lindex $nets 0] in $tap_nets && [info exists ::env(FLOW_CLOCK_TAP_SLEW)]} {
-    lappend options -max_slew $::env(FLOW_CLOCK_TAP_SLEW)
+  if {[lindex $nets 0] in $tap_nets} {
+    lappend options {*}[tree_options FLOW_CLOCK_TAP]
+  } elseif {$nets eq $gated_nets} {
+    lappend options {*}[tree_options FLOW_CLOCK_GATED]
+  } else {
+    lappend options -sink_clustering_size 24 -max_skew 30
   }
   clock_tree_synthesis \
     -clk_nets $nets \
     -buf_list $buffer_list \
-    -sink_clustering_size 24 \
     -sink_clustering_max_diameter 50 \
-    -max_skew 30 \
     {*}$options
 }
 
@@ -106,6 +133,9 @@ if {[llength $leaves] == 0} {
   error "no free leaf of the clock tree for the SRAMs"
 }
 set sram_clock_master BUFx16f_ASAP7_75t_SL
+if {[info exists ::env(FLOW_CLOCK_SRAM_DRIVER)]} {
+  set sram_clock_master $::env(FLOW_CLOCK_SRAM_DRIVER)
+}
 
 # The rails in a channel end 2 um from the SRAM, short of the M5 strap
 # over the halo, so their ends take current from one side only. At 1.6

@@ -290,6 +290,20 @@ $(BUILD)/final/clock_%.txt: $(FINAL_DEF) scripts/check_clock.tcl $(CONSTRAINTS)/
 	    if [ $$status -ne 0 ]; then tail -n 5 $@.log; exit 1; fi; mv $@.log $@
 check-clock: $(CLOCK_CHECKS)
 
+# Power of the clock tree's buffers and gates at the typical corner, the
+# switching of the nets they drive included, on the wires that the clock
+# check extracted in mode func. Every pin takes its activity from a
+# sign-off run's workload file, and the tree's own pins that of the clock,
+# gate or mux above them, so that trees built differently compare alike.
+CLOCK_ACTIVITY ?= build/signoff/$(CONFIG)/activity/activity.tcl
+$(BUILD)/final/clock_power.txt: $(BUILD)/final/clock_func.txt $(CLOCK_ACTIVITY) $(KIT_LIBS) scripts/clock_power.tcl
+	POWER_DEF=$(FINAL_DEF) POWER_SPEF=$(BUILD)/final/clock_func.spef POWER_ACTIVITY=$(CLOCK_ACTIVITY) \
+	    POWER_MACRO_LIBS="$(KIT_LIBS)" POWER_REPORT=$(@D)/clock_power.tsv \
+	    $(PNR) scripts/clock_power.tcl > $@.log 2>&1; status=$$?; \
+	    grep -h "^power: [a-z]*s \|^power: tree\|^power: block\|^FAIL\|checks," $@.log; \
+	    if [ $$status -ne 0 ]; then tail -n 5 $@.log; exit 1; fi; mv $@.log $@
+clock-power: $(BUILD)/final/clock_power.txt
+
 # the floorplan and scan targets on the placed design, and for release
 # 1.2 on the ECO's final layout, whose chains the ECO stage changed
 ifeq ($(CHANGE),stop)
@@ -327,5 +341,5 @@ check-pins: $(PINS_CHECKED) $(PINS_DEF)
 	fi
 endif
 
-.PHONY: eco timing picture check-floorplan check-pins groute flow-check place-check check-clock views views-bad
+.PHONY: eco timing picture check-floorplan check-pins groute flow-check place-check check-clock clock-power views views-bad
 groute: $(call stage_def,groute)

@@ -95,6 +95,15 @@ if {$parasitics eq "extract"} {
   foreach corner {slow typical fast} {
     read_spef -corner $corner $spef
   }
+} elseif {$parasitics eq "global"} {
+  # the stage's global routes, for a layout not routed yet
+  set guides [setting CLOCK_GUIDES ""]
+  if {$guides eq "" || ![file exists $guides]} {
+    check 0 "CLOCK_GUIDES names the global routes of $::env(CLOCK_DEF)"
+    finish
+  }
+  read_guides $guides
+  estimate_parasitics -global_routing
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
