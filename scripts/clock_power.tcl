@@ -72,12 +72,12 @@ if {[info exists ::env(POWER_SPEF)] && $::env(POWER_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
-# Every pin takes its activity from the workload's file by name. The tree's
-# own cells and nets differ from trial to trial, so their pins are set again
-# by where they stand: below the pin, the activity of clk; below a clock
-# gate or one of its copies, that of the gate's output in the file; below
-# the TAP clock mux, that of the mux output.
-# The file's values are transitions per second; the commands count per ns.
+# Every pin takes its activity from the workload's file by name. The
+# builder names the tree's cells anew in every trial, so the tree's pins
+# take that of the clock, the gate or the TAP clock mux above them, and a
+# gate copy that of the RTL gate it copies.
+
+# the file counts transitions per second, the commands per ns
 set_cmd_units -time ns
 set file [open $::env(POWER_ACTIVITY)]
 set entries 0
@@ -110,7 +110,7 @@ foreach pin [get_pins -hierarchical *] {
     incr annotated
   }
 }
-foreach port [get_ports *] {
+foreach port [all_inputs] {
   set values [activity_of [get_full_name $port]]
   if {$values ne ""} {
     lassign $values density duty
