@@ -107,6 +107,8 @@ BENCH_REVERSE =
 # (runs lp_first and lpeco6), since a path of ten such cells lost more
 # than its slack.
 ECO = flow/eco_lp.tcl
+# the north ports' buffers under their pins during global placement
+PLACE_SETTINGS = FLOW_SPINE_FROM=20 FLOW_ROUTE_AIM=0.9 FLOW_NORTH_BUFFERS_AT_PINS=1
 # Release 2.4's tree: LVT buffers, a 40 ps slew aim and BUFx12f leaves
 # below the clock gates, and a trunk buffer every 150 um (runs tree2,
 # tree2d1 and tree2d2 on release 2.2's placement: 24.9 mW against 28.6,

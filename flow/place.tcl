@@ -68,8 +68,56 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Release 2.4 stands the buffers of the north ports under their pins while
+# the rest is placed (FLOW_NORTH_BUFFERS_AT_PINS). Placed with the rest,
+# the buffers of slices 12 to 16 followed their registers up to 60 um
+# east, and the port nets along the top rows left 9 edges over capacity at
+# x 217 to 221 um (run record Release 2.4 freeze).
+set pinned {}
+if {[info exists ::env(FLOW_NORTH_BUFFERS_AT_PINS)]} {
+  set die [$block getDieArea]
+  set top_row ""
+  foreach row [$block getRows] {
+    if {$top_row eq "" || [lindex [$row getOrigin] 1] > [lindex [$top_row getOrigin] 1]} {
+      set top_row $row
+    }
+  }
+  set row_y [lindex [$top_row getOrigin] 1]
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set box [$bterm getBBox]
+    if {$net eq "NULL" || [$box yMax] < [$die yMax] || [$bterm getName] in {clk tck}} {
+      continue
+    }
+    set buffers {}
+    foreach iterm [$net getITerms] {
+      if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        lappend buffers [$iterm getInst]
+      }
+    }
+    if {[llength $buffers] != 1} {
+      continue
+    }
+    set inst [lindex $buffers 0]
+    $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2 - [[$inst getMaster] getWidth] / 2}] $row_y
+    $inst setPlacementStatus PLACED
+    lappend pinned $inst
+  }
+  odb::dbBlockage_destroy $spine_blockage
+  detailed_placement
+  foreach inst $pinned {
+    $inst setPlacementStatus FIRM
+  }
+  set spine_blockage [create_blockage -region [list $spine_from [expr {$spine_y - 5.0}] 212.0 [expr {$spine_y + 5.0}]] \
+    -max_density 50]
+  puts "place: [llength $pinned] north port buffers under their pins"
+}
+
 # timing-driven placement from the first one, in the tool layer's draw
 global_placement -timing_driven -routability_driven {*}$route_aim -incremental -density $density {*}$draw
+foreach inst $pinned {
+  $inst setPlacementStatus PLACED
+}
 
 # The band is for the global placer alone. The detailed placer takes a
 # blockage over the fixed tap cells for an error.
