@@ -101,11 +101,12 @@ CONFIG = halley_lp
 BUILD = build/halley_lp
 SOURCE_PATCHES = eco/stop.patch eco/exit.patch eco/lp.patch
 BENCH_REVERSE =
-# Cells with 40 ps of setup slack or more are downsized in the ECO's first
+# Cells with 80 ps of setup slack or more are downsized in the ECO's first
 # round, so that its second round on routed wires times and repairs them.
-# At 25 ps the swap took sign-off setup from +18.7 to +0.6 ps for 0.32 mW
-# (runs lp_first and lpeco6), since a path of ten such cells lost more
-# than its slack.
+# At 25 and 40 ps a path of such cells lost more than its slack, and the
+# last round left +0.6 ps at sign-off (run lpeco6) and -2.3 ps in the flow
+# (run lp3). At 80 ps 4,656 cells saved 0.28 mW and sign-off setup read
+# +11.2 ps (runs lpd80 and lpdnone).
 ECO = flow/eco_lp.tcl
 # the north ports' buffers under their pins during global placement
 PLACE_SETTINGS = FLOW_SPINE_FROM=20 FLOW_ROUTE_AIM=0.9 FLOW_NORTH_BUFFERS_AT_PINS=1
@@ -120,7 +121,7 @@ CTS_SETTINGS = FLOW_CLOCK_GATE_SPAN=50 FLOW_CLOCK_ALIGN_TAPS=1 FLOW_CLOCK_TAP_SL
 # hold repaired on the global routes with 5 ps in hand, not 15, and the
 # rest by the ECO on extracted wires
 GROUTE_SETTINGS = FLOW_GROUTE_HOLD_MARGIN=5
-ECO_SETTINGS = FLOW_ECO_ROUNDS=2 FLOW_ECO_DOWNSIZE_SLACK=40
+ECO_SETTINGS = FLOW_ECO_ROUNDS=2 FLOW_ECO_DOWNSIZE_SLACK=80
 SCAN_LENGTHS = 525,526
 FINAL_MD5 =
 GDS_MD5 =
