@@ -21,9 +21,13 @@ SCRIPTS = os.path.dirname(os.path.abspath(__file__))
 TAP_SOURCES = ("halley_tap.v", "halley_sync.v", "halley_clock_mux.v")
 ROUNDS = 8
 LIMIT = int(os.environ.get("SEQ_EQUIV_LIMIT", "2400"))
+PDR_LIMIT = int(os.environ.get("SEQ_EQUIV_PDR_LIMIT", "60"))
 SLICES = os.environ.get("SLICES", "20")
-STAGES = (("seq1", "equiv_simple"), ("seq4", "equiv_simple -seq 4"), ("induct", "equiv_induct -seq 20"))
+# cycles from reset of the bounded run that the induction starts from,
+# which assumes 20 cycles
 BASE_CYCLES = 23
+STAGES = {"seq1": "equiv_simple", "seq4": "equiv_simple -seq 4", "pdr": "reachability (pdr)",
+          "induct": "equiv_induct -seq 20"}
 
 start = time.time()
 
@@ -43,12 +47,6 @@ def time_left(what):
     return left
 
 
-def yosys(commands, log, cwd, wait=True):
-    command = ["yosys", "-q", "-t", "-l", os.path.abspath(log), "-p", commands]
-    job = subprocess.Popen(command, cwd=cwd, stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
-    return finish(job, log) if wait else job
-
-
 def finish(job, log):
     began = time.time()
     try:
@@ -60,58 +58,102 @@ def finish(job, log):
     return code, time.time() - began
 
 
-def unproven(path):
-    """The unproven $equiv bits of an equiv_status report, by matched name
-    and bit."""
-    if not os.path.exists(path):
-        raise CheckError(f"no status report {path}")
-    text = open(path).read()
-    counts = re.search(r"Of those cells (\d+) are proven and (\d+) are unproven", text)
+def yosys(commands, log, cwd):
+    job = subprocess.Popen(["yosys", "-q", "-l", os.path.abspath(log), "-p", commands], cwd=cwd,
+                           stdout=subprocess.DEVNULL, stderr=subprocess.STDOUT)
+    code, seconds = finish(job, log)
+    if code != 0:
+        raise CheckError(f"Yosys failed, see {log}")
+    return seconds
+
+
+def abc(commands, log, cwd):
+    with open(log, "w") as file:
+        job = subprocess.Popen(["yosys-abc", "-c", commands], cwd=cwd, stdout=file, stderr=subprocess.STDOUT)
+        code, seconds = finish(job, log)
+    if code != 0:
+        raise CheckError(f"ABC failed, see {log}")
+    return open(log).read(), seconds
+
+
+def unproven(status, design):
+    """Unproven lemmas of a design in the equiv module's JSON, with their
+    count of bits, checked against the count of the equiv_status report."""
+    if not os.path.exists(status):
+        raise CheckError(f"no status report {status}")
+    counts = re.search(r"Of those cells (\d+) are proven and (\d+) are unproven", open(status).read())
     if not counts:
-        raise CheckError(f"{path} holds no status")
-    bits = set()
-    for line in text.splitlines():
-        line = re.sub(r"^\[\d+\.\d+\] ", "", line)
-        match = re.match(r"\s*Unproven \$equiv \S+: \\(\S+?)_gold(?: \[(\d+)\])? \\", line)
-        if match:
-            bits.add((match.group(1), int(match.group(2) or 0)))
-        elif "Unproven" in line:
-            raise CheckError(f"cannot read a line of {path}: {line.strip()}")
-    if len(bits) != int(counts.group(2)):
-        raise CheckError(f"{path} lists {len(bits)} unproven bits against a count of {counts.group(2)}")
-    return bits
+        raise CheckError(f"{status} holds no status")
+    module = load(design)
+    names = names_of(module)
+    lemmas = {}
+    for cell in module["cells"].values():
+        if cell["type"] == "$equiv" and cell["connections"]["A"] != cell["connections"]["B"]:
+            lemma = lemma_of(cell, names)
+            if lemma is None:
+                raise CheckError(f"an unproven $equiv cell of {design} has no matched name")
+            lemmas[lemma] = lemmas.get(lemma, 0) + 1
+    if sum(lemmas.values()) != int(counts.group(2)):
+        raise CheckError(f"{design} holds {sum(lemmas.values())} unproven bits against {counts.group(2)} in {status}")
+    return lemmas
 
 
-def stage_times(log):
-    stamps = []
-    for line in open(log):
-        match = re.match(r"\[(\d+\.\d+)\] [\d.]+ Executing (EQUIV_SIMPLE|EQUIV_INDUCT|EQUIV_STATUS)", line)
-        if match:
-            stamps.append((match.group(2), float(match.group(1))))
-    if [name for name, _ in stamps] != ["EQUIV_SIMPLE", "EQUIV_STATUS"] * 2 + ["EQUIV_INDUCT", "EQUIV_STATUS"]:
-        raise CheckError(f"cannot read the stages of {log}")
-    return {stage: stamps[2 * index + 1][1] - stamps[2 * index][1] for index, (stage, _) in enumerate(STAGES)}
+def load(path):
+    with open(path) as file:
+        return json.load(file)["modules"]["equiv"]
 
 
-def base_model(work):
+# matched names: the registers and the outputs and cut pins
+KNOWN = set()
+
+
+def names_of(module):
+    """Matched names of each bit, from the wires that equiv_make named after
+    them (a bit can carry other names)."""
+    names = {}
+    for name, net in module["netnames"].items():
+        if name in KNOWN:
+            for bit in net["bits"]:
+                names.setdefault(bit, name)
+    return names
+
+
+def lemma_of(cell, names):
+    return next((names[bit] for bit in cell["connections"]["Y"] if bit in names), None)
+
+
+def cell_of(kind, inputs, output):
+    parameters = {"Y_WIDTH": len(output)}
+    if kind == "$mux":
+        parameters = {"WIDTH": len(output)}
+    else:
+        for port, pins in inputs.items():
+            parameters[f"{port}_SIGNED"] = 0
+            parameters[f"{port}_WIDTH"] = len(pins)
+    directions = dict({port: "input" for port in inputs}, Y="output")
+    return {"hide_name": 1, "type": kind, "attributes": {}, "parameters": parameters,
+            "port_directions": directions, "connections": dict(inputs, Y=output)}
+
+
+def lemma_model(source, work, properties):
     """The equiv module with each $equiv read as its gold side, so that a
-    bounded run compares every matched pair from its first difference. rst_n
+    run from reset meets the first difference of any matched pair. rst_n
     is held low for the first four edges, the specification's shortest
-    reset, and the single output flags a difference from the edge after the
-    core reset on."""
-    with open(os.path.join(work, "equiv.json")) as file:
-        module = json.load(file)["modules"]["equiv"]
+    reset, and each output flags a difference in one set of lemmas from
+    the edge after the core reset on. Writes base.aig."""
+    module = load(source)
     cells, ports = module["cells"], module["ports"]
-    gold, gate = [], []
+    names = names_of(module)
+    pairs = {}
     for name, cell in list(cells.items()):
-        if cell["type"] != "$equiv":
-            continue
-        pins = cell["connections"]
-        gold += pins["A"]
-        gate += pins["B"]
-        cells[name] = cell_of("$pos", {"A": pins["A"]}, pins["Y"])
-    if not gold:
-        raise CheckError("the equiv module holds no $equiv cell")
+        if cell["type"] == "$equiv":
+            pins = cell["connections"]
+            lemma = lemma_of(cell, names)
+            if pins["A"] != pins["B"] and lemma is not None:
+                gold, gate = pairs.setdefault(lemma, ([], []))
+                gold += pins["A"]
+                gate += pins["B"]
+            cells[name] = cell_of("$pos", {"A": pins["A"]}, pins["Y"])
     for name in [name for name, port in ports.items() if port["direction"] == "output"]:
         del ports[name]
     bits = iter(range(1 + max(bit for net in module["netnames"].values() for bit in net["bits"] if isinstance(bit, int)),
@@ -119,7 +161,7 @@ def base_model(work):
 
     def add(kind, inputs, width):
         output = [next(bits) for _ in range(width)]
-        cells[f"$seq_equiv$base{len(cells)}"] = cell_of(kind, inputs, output)
+        cells[f"$seq_equiv${len(cells)}"] = cell_of(kind, inputs, output)
         return output
 
     clock = ports["clk"]["bits"]
@@ -140,89 +182,83 @@ def base_model(work):
                 if cell["port_directions"].get(port) == "input":
                     cell["connections"][port] = [held[0] if bit == rst_n[0] else bit for bit in pins]
     checked = add("$ge", {"A": cycle, "B": ["1", "1", "0"]}, 1)
-    difference = add("$reduce_or", {"A": add("$xor", {"A": gold, "B": gate}, len(gold))}, 1)
-    ports["base_bad"] = {"direction": "output", "bits": add("$and", {"A": checked, "B": difference}, 1)}
+    for index, lemmas in enumerate(properties):
+        gold = [bit for lemma in sorted(lemmas) if lemma in pairs for bit in pairs[lemma][0]]
+        gate = [bit for lemma in sorted(lemmas) if lemma in pairs for bit in pairs[lemma][1]]
+        if not gold:
+            raise CheckError(f"no unproven pair among {sorted(lemmas)[:3]}")
+        difference = add("$reduce_or", {"A": add("$xor", {"A": gold, "B": gate}, len(gold))}, 1)
+        ports[f"bad{index:05d}"] = {"direction": "output", "bits": add("$and", {"A": checked, "B": difference}, 1)}
     with open(os.path.join(work, "base.json"), "w") as file:
         json.dump({"creator": "seq_equiv", "modules": {"base": module}}, file)
-    return len(gold)
+    yosys(f"script {SCRIPTS}/seq_equiv_base.ys", os.path.join(work, "base.log"), work)
 
 
-def cell_of(kind, inputs, output):
-    parameters = {"Y_WIDTH": len(output)}
-    if kind == "$mux":
-        parameters = {"WIDTH": len(output)}
-    else:
-        for port, pins in inputs.items():
-            parameters[f"{port}_SIGNED"] = 0
-            parameters[f"{port}_WIDTH"] = len(pins)
-    directions = dict({port: "input" for port in inputs}, Y="output")
-    return {"hide_name": 1, "type": kind, "attributes": {}, "parameters": parameters,
-            "port_directions": directions, "connections": dict(inputs, Y=output)}
+def asserted(text):
+    return {int(output): int(frame) for output, frame in
+            re.findall(r"Output +(\d+)(?: of miter \S+)? was asserted in frame +(\d+)", text)}
 
 
-def load_module(path):
-    with open(path) as file:
-        module = json.load(file)["modules"]["equiv"]
-    names, drivers, readers = {}, {}, {}
-    for name, net in module["netnames"].items():
-        for index, bit in enumerate(net["bits"]):
-            names.setdefault(bit, []).append((re.sub(r"_(gold|gate)$", "", name.lstrip("$")), index))
-    for cell in module["cells"].values():
+def falsify(source, work, lemmas):
+    """Lemmas that differ in a run from reset, with the cycle of their first
+    difference, as far as reachability finds them within its time limit."""
+    order = sorted(lemmas)
+    lemma_model(source, work, [{lemma} for lemma in order])
+    text, seconds = abc(f"read_aiger base.aig; pdr -a -T {PDR_LIMIT}", os.path.join(work, "falsify.log"), work)
+    if not re.search(r"Properties: +All = \d+", text):
+        raise CheckError(f"the search for differences gave no summary, see {work}/falsify.log")
+    return {order[index]: frame for index, frame in asserted(text).items()}, seconds
+
+
+def lemma_groups(module, left):
+    """Unproven lemmas joined where one reads another, or where both read
+    the same logic that is not proven, back to the proven $equiv cells."""
+    names = names_of(module)
+    drivers = {}
+    for name, cell in module["cells"].items():
         for port, bits in cell["connections"].items():
-            for bit in bits:
-                if cell["port_directions"].get(port) == "output":
-                    drivers[bit] = cell
-                else:
-                    readers.setdefault(bit, []).append(cell)
-    return module, names, drivers, readers
+            if cell["port_directions"].get(port) == "output":
+                for bit in bits:
+                    drivers[bit] = name
+    parent = {}
 
+    def find(item):
+        while parent.setdefault(item, item) != item:
+            parent[item] = parent[parent[item]]
+            item = parent[item]
+        return item
 
-def cone_names(work, failing):
-    """Names met going back from the failing $equiv bits through unproven
-    logic, up to the proven $equiv cells."""
-    module, names, drivers, _ = load_module(os.path.join(work, "proved.json"))
-    todo = []
-    for cell in module["cells"].values():
+    owner = {}
+    for name, cell in module["cells"].items():
         pins = cell["connections"]
-        if cell["type"] == "$equiv" and pins["A"] != pins["B"]:
-            if any(entry in failing for bit in pins["Y"] for entry in names.get(bit, [])):
-                todo += pins["A"] + pins["B"]
-    seen, cone = set(), set()
-    while todo:
-        bit = todo.pop()
-        if bit in seen or not isinstance(bit, int):
+        if cell["type"] != "$equiv" or pins["A"] == pins["B"]:
             continue
-        seen.add(bit)
-        cone.update(name for name, _ in names.get(bit, []))
-        cell = drivers.get(bit)
-        if cell is None or (cell["type"] == "$equiv" and cell["connections"]["A"] == cell["connections"]["B"]):
+        lemma = lemma_of(cell, names)
+        if lemma not in left:
             continue
-        for port, bits in cell["connections"].items():
-            if cell["port_directions"].get(port) == "input":
-                todo += bits
-    return cone
-
-
-def reader_names(equiv, members):
-    """Matched names that release 2.4's side reaches from the given
-    registers through logic that is not matched."""
-    module, names, _, readers = equiv
-    todo = [bit for net_name, net in module["netnames"].items()
-            if net_name.endswith("_gate") and net_name.lstrip("$")[:-5] in members for bit in net["bits"]]
-    seen, found = set(), set()
-    while todo:
-        bit = todo.pop()
-        if bit in seen or not isinstance(bit, int):
-            continue
-        seen.add(bit)
-        for cell in readers.get(bit, []):
-            if cell["type"] == "$equiv":
-                found.update(name for out in cell["connections"]["Y"] for name, _ in names.get(out, []))
+        find(("lemma", lemma))
+        todo, seen = list(pins["A"] + pins["B"]), set()
+        while todo:
+            bit = todo.pop()
+            if bit in seen or not isinstance(bit, int) or bit not in drivers:
                 continue
-            for port, bits in cell["connections"].items():
-                if cell["port_directions"].get(port) == "output":
-                    todo += bits
-    return found
+            seen.add(bit)
+            source = module["cells"][drivers[bit]]
+            if source["type"] == "$equiv":
+                other = lemma_of(source, names)
+                if source["connections"]["A"] != source["connections"]["B"] and other in left:
+                    parent[find(("lemma", other))] = find(("lemma", lemma))
+                continue
+            if drivers[bit] in owner:
+                parent[find(owner[drivers[bit]])] = find(("lemma", lemma))
+                continue
+            owner[drivers[bit]] = ("lemma", lemma)
+            todo += [pin for port, pins_in in source["connections"].items()
+                     if source["port_directions"].get(port) == "input" for pin in pins_in]
+    groups = {}
+    for lemma in left:
+        groups.setdefault(find(("lemma", lemma)), set()).add(lemma)
+    return sorted(groups.values(), key=lambda group: sorted(group)[0])
 
 
 def read_groups(path):
@@ -235,39 +271,6 @@ def read_groups(path):
 
 def kind(name):
     return re.sub(r"\[\d+\]", "[*]", name)
-
-
-def prove(work, dropped):
-    """The proof beside the bounded run from reset that it starts from."""
-    make = f"script {SCRIPTS}/seq_equiv_make.ys"
-    with open(os.path.join(work, "drop.txt"), "w") as file:
-        file.writelines(f"{name}\n" for name in sorted(dropped))
-    final_log = os.path.join(work, "final.log")
-    final = yosys(f"{make}; script {SCRIPTS}/seq_equiv_simple.ys; script {SCRIPTS}/seq_equiv_induct.ys",
-                  final_log, work, wait=False)
-    try:
-        code, _ = yosys(f"{make}; write_json equiv.json", os.path.join(work, "equiv.log"), work)
-        if code != 0:
-            raise CheckError(f"the equiv module was not written, see {work}/equiv.log")
-        width = base_model(work)
-        code, _ = yosys(f"script {SCRIPTS}/seq_equiv_base.ys", os.path.join(work, "base.log"), work)
-        if code != 0:
-            raise CheckError(f"the bounded run's model was not written, see {work}/base.log")
-        bmc = subprocess.Popen(["yosys-abc", "-c", f"read_aiger base.aig; bmc3 -F {BASE_CYCLES}"], cwd=work,
-                               stdout=open(os.path.join(work, "bmc.log"), "w"), stderr=subprocess.STDOUT)
-        base_code, base_seconds = finish(bmc, os.path.join(work, "bmc.log"))
-        final_code, _ = finish(final, final_log)
-    finally:
-        if final.poll() is None:
-            final.kill()
-    if final_code != 0:
-        raise CheckError(f"the proof failed to run, see {final_log}")
-    bmc_text = open(os.path.join(work, "bmc.log")).read()
-    base_held = base_code == 0 and f"No output asserted in {BASE_CYCLES} frames" in bmc_text
-    if not base_held and not re.search(r"Output 0 of miter \S+ was asserted in frame \d+", bmc_text):
-        raise CheckError(f"the bounded run from reset did not finish, see {work}/bmc.log")
-    status = {stage: unproven(os.path.join(work, f"status_{stage}.txt")) for stage, _ in STAGES}
-    return status, stage_times(final_log), base_held, base_seconds, width
 
 
 def main():
@@ -307,88 +310,178 @@ def main():
     report = [prepare.stdout.strip()]
     claims = set(open(os.path.join(work, "claims.txt")).read().split())
     registers = set(open(os.path.join(work, "registers.txt")).read().split())
-    groups = read_groups(os.path.join(work, "groups.tsv"))
+    KNOWN.update(claims | registers)
+    make = f"script {SCRIPTS}/seq_equiv_make.ys"
+    simple = os.path.join(work, "simple.json")
 
-    # Registers that do not prove equal are dropped from the matching and
-    # the rest is proved again without them. A dropped register differs
-    # from release 2.3 in some cycle, and the registers and outputs that
-    # read it must still prove equal.
-    dropped = set()
+    # Registers that differ from release 2.3 in a run from reset are
+    # dropped from the matching, and the rest is proved again without them.
+    # A dropped register differs from release 2.3 in some cycle, and the
+    # registers and outputs that read it must still prove equal. A lemma
+    # left by equiv_simple is proved by reachability from reset in its
+    # group, or else by induction.
+    dropped, differ, pdr_seconds = set(), {}, {}
+    times = {stage: 0.0 for stage in STAGES}
     for round_number in range(1, ROUNDS + 1):
         with open(os.path.join(work, "drop.txt"), "w") as file:
             file.writelines(f"{name}\n" for name in sorted(dropped))
-        log = os.path.join(work, f"round{round_number}.log")
-        code, seconds = yosys(f"script {SCRIPTS}/seq_equiv_make.ys; script {SCRIPTS}/seq_equiv_simple.ys", log, work)
-        if code != 0:
-            raise CheckError(f"round {round_number} failed, see {log}")
-        left = unproven(os.path.join(work, "status_seq4.txt"))
-        new = {name for name, _ in left if name in registers} - dropped
-        say(f"round {round_number}: {len(left)} bits unproven by equiv_simple -seq 4, "
-            f"{len(new)} registers dropped, {seconds:.0f} s")
-        if not new:
+        seconds = yosys(f"{make}; script {SCRIPTS}/seq_equiv_simple.ys", os.path.join(work, f"round{round_number}.log"), work)
+        status = {"seq1": unproven(os.path.join(work, "status_seq1.txt"), os.path.join(work, "simple1.json")),
+                  "seq4": unproven(os.path.join(work, "status_seq4.txt"), simple)}
+        times["seq1"] = times["seq4"] = seconds
+        left = set(status["seq4"])
+        found, search = falsify(simple, work, left) if left else ({}, 0.0)
+        new = {name for name in found if name in registers and name not in claims}
+        differ.update({name: frame for name, frame in found.items() if name in claims})
+        say(f"round {round_number}: {sum(status['seq4'].values())} bits of {len(left)} names unproven by equiv_simple "
+            f"({seconds:.0f} s), {len(found)} differ from reset ({search:.0f} s)")
+        if differ or not left:
+            groups, proved, open_groups = [], set(), []
             break
-        dropped |= new
+        if new:
+            dropped |= new
+            continue
+
+        groups = lemma_groups(load(simple), left)
+        proved, open_groups = set(), []
+        for index, group in enumerate(groups):
+            lemma_model(simple, work, [group])
+            text, seconds = abc(f"read_aiger base.aig; pdr -T {PDR_LIMIT}", os.path.join(work, f"pdr{index}.log"), work)
+            times["pdr"] += seconds
+            if "Property proved" in text:
+                proved |= group
+                pdr_seconds.update({name: seconds for name in group})
+                result = "proved"
+            elif asserted(text):
+                frame = asserted(text)[0]
+                found, _ = falsify(simple, work, group)
+                new |= {name for name in found if name in registers and name not in claims}
+                differ.update({name: cycle for name, cycle in found.items() if name in claims})
+                result = f"a difference in cycle {frame}"
+                if not found:
+                    open_groups.append(group)
+                    result += ", not placed on a name"
+            else:
+                open_groups.append(group)
+                result = "open"
+            say(f"group {index + 1} of {len(groups)}: {len(group)} names ({sorted(group)[0]} ...), {result}, {seconds:.0f} s")
+        if differ:
+            break
+        if new:
+            dropped |= new
+            continue
+        break
     else:
         raise CheckError(f"the matching did not settle in {ROUNDS} rounds")
 
-    # registers that the induction leaves open are dropped in the same way
-    for attempt in range(1, 4):
-        status, times, base_held, base_seconds, base_width = prove(work, dropped)
-        left = status["induct"]
-        open_registers = {name for name, _ in left if name not in claims}
-        if not open_registers or left - {bit for bit in left if bit[0] in open_registers}:
-            break
-        say(f"proof {attempt}: {len(open_registers)} registers left open by the induction are dropped")
-        dropped |= open_registers
+    # the induction on what is left, and the bounded run from reset that
+    # it starts from
+    base_held = False
+    if differ:
+        status["induct"] = status["seq4"]
+        say("the induction and the bounded run from reset were not run, since an output or cut pin differs")
+    else:
+        module = load(simple)
+        names = names_of(module)
+        for cell in module["cells"].values():
+            if cell["type"] == "$equiv" and lemma_of(cell, names) in proved:
+                cell["connections"]["B"] = cell["connections"]["A"]
+        with open(os.path.join(work, "marked.json"), "w") as file:
+            json.dump({"creator": "seq_equiv", "modules": {"equiv": module}}, file)
+        times["induct"] = yosys(f"script {SCRIPTS}/seq_equiv_induct.ys", os.path.join(work, "induct.log"), work)
+        status["induct"] = unproven(os.path.join(work, "status_induct.txt"), os.path.join(work, "proved.json"))
+        yosys(f"{make}; write_json equiv.json", os.path.join(work, "equiv.log"), work)
+        module = load(os.path.join(work, "equiv.json"))
+        names = names_of(module)
+        all_lemmas = {lemma_of(cell, names) for cell in module["cells"].values() if cell["type"] == "$equiv"} - {None}
+        lemma_model(os.path.join(work, "equiv.json"), work, [all_lemmas])
+        text, base_seconds = abc(f"read_aiger base.aig; bmc3 -F {BASE_CYCLES}", os.path.join(work, "bmc.log"), work)
+        base_held = f"No output asserted in {BASE_CYCLES} frames" in text
+        if not base_held and not asserted(text):
+            raise CheckError(f"the bounded run from reset did not finish, see {work}/bmc.log")
+        say(f"equiv_simple left {sum(status['seq1'].values())} bits, and -seq 4 {sum(status['seq4'].values())}, "
+            f"{times['seq1']:.0f} s in the last round")
+        say(f"reachability proved {len(proved)} names in {len(groups) - len(open_groups)} of {len(groups)} groups, "
+            f"{times['pdr']:.0f} s")
+        say(f"after equiv_induct -seq 20: {sum(status['induct'].values())} bits unproven, {times['induct']:.0f} s")
+        say(f"bounded run from reset over {BASE_CYCLES} cycles, {len(all_lemmas)} matched names: "
+            f"{'equal' if base_held else 'a difference found'}, {base_seconds:.0f} s")
 
-    for stage, command in STAGES:
-        say(f"after {command}: {len(status[stage])} bits unproven, {times[stage]:.0f} s")
-    say(f"bounded run from reset over {BASE_CYCLES} cycles, {base_width} matched bits: "
-        f"{'equal' if base_held else 'a difference found'}, {base_seconds:.0f} s")
-
-    failing_claims = sorted({name for name, _ in left if name in claims})
-    failing_registers = sorted({name for name, _ in left if name not in claims})
-    cone = cone_names(work, left) if left else set()
+    left = set(status["induct"]) | set(differ)
+    failing_claims = sorted(name for name in left if name in claims)
+    failing_registers = sorted(name for name in left if name not in claims)
     passed = not left and base_held
 
-    # release 2.4's gated groups, by kind
-    order = [stage for stage, _ in STAGES]
-    proved_at = {}
-    for stage, later in zip(order, order[1:]):
-        for name, _ in status[stage]:
-            proved_at[name] = later
+    # release 2.4's gated groups, by kind, and the stage that decided them
+    decided_at = {}
+    for name in status["seq1"]:
+        decided_at[name] = "seq4"
+    for name in status["seq4"]:
+        decided_at[name] = "pdr" if name in proved else "induct"
+    if not os.path.exists(os.path.join(work, "equiv.json")):
+        yosys(f"{make}; write_json equiv.json", os.path.join(work, "equiv.log"), work)
+    module = load(os.path.join(work, "equiv.json"))
+    names = names_of(module)
+    readers = {}
+    for cell in module["cells"].values():
+        for port, bits in cell["connections"].items():
+            if cell["port_directions"].get(port) != "output":
+                for bit in bits:
+                    readers.setdefault(bit, []).append(cell)
+
+    def reached(members):
+        """Matched names that release 2.4's side reaches from the given
+        registers through logic that is not matched."""
+        todo = [bit for name, net in module["netnames"].items()
+                if name.endswith("_gate") and name.lstrip("$")[:-5] in members for bit in net["bits"]]
+        seen, found = set(), set()
+        while todo:
+            bit = todo.pop()
+            if bit in seen or not isinstance(bit, int):
+                continue
+            seen.add(bit)
+            for cell in readers.get(bit, []):
+                if cell["type"] == "$equiv":
+                    found.update(names[out] for out in cell["connections"]["Y"] if out in names)
+                    continue
+                todo += [out for port, bits in cell["connections"].items()
+                         if cell["port_directions"].get(port) == "output" for out in bits]
+        return found
+
+    order = list(STAGES)
     kinds = {}
-    blamed = set()
-    for (side, group), (width, members) in sorted(groups.items()):
+    for (side, group), (width, members) in sorted(read_groups(os.path.join(work, "groups.tsv")).items()):
         if side != "gate":
             continue
-        entry = kinds.setdefault(kind(group), {"copies": 0, "bits": 0, "equal": set(), "dropped": set(),
-                                               "new": set(), "blamed": 0, "matched": set(), "others": set()})
+        entry = kinds.setdefault(kind(group), {"copies": 0, "bits": 0, "equal": set(), "dropped": set(), "new": set(),
+                                               "matched": set(), "others": set()})
         entry["copies"] += 1
         entry["bits"] += width
         matched = {member for member in members if (member in registers or member in claims) and member not in dropped}
-        if any(member in failing_registers or member in failing_claims or (member not in matched and member in cone)
-               for member in members):
-            entry["blamed"] += 1
-            blamed.add(group)
         entry["matched"] |= matched
         entry["others"] |= set(members) - matched
         entry["equal"].update(kind(member) for member in matched)
         entry["dropped"].update(kind(member) for member in members if member in dropped)
         entry["new"].update(kind(member) for member in set(members) - matched - dropped)
-    equiv = load_module(os.path.join(work, "equiv.json"))
     for entry in kinds.values():
-        deciding = entry["matched"] | (reader_names(equiv, entry["others"]) if entry["others"] else set())
-        entry["stage"] = max((proved_at.get(name, "seq1") for name in deciding), key=order.index, default="seq1")
+        deciding = entry["matched"] | (reached(entry["others"]) if entry["others"] else set())
+        entry["open"] = len(deciding & left)
+        entry["differ"] = len(deciding & set(differ))
+        entry["stage"] = max((decided_at.get(name, "seq1") for name in deciding), key=order.index, default="seq1")
+        entry["seconds"] = times[entry["stage"]]
+        if entry["stage"] == "pdr":
+            entry["seconds"] = max(pdr_seconds.get(name, 0.0) for name in deciding)
 
     lines = [f"{'group (release 2.4 gate)':<58} {'copies':>6} {'bits':>6}  result"]
     for name, entry in sorted(kinds.items()):
-        if entry["blamed"]:
-            result = f"undecided in {entry['blamed']} of {entry['copies']}"
+        if entry["differ"]:
+            result = f"differs, {entry['differ']} names differ from release 2.3"
+        elif entry["open"]:
+            result = f"undecided, {entry['open']} names unproven"
         elif not passed:
             result = "-"
         else:
-            result = f"decided by {dict(STAGES)[entry['stage']]} ({times[entry['stage']]:.0f} s)"
+            result = f"decided by {STAGES[entry['stage']]} ({entry['seconds']:.0f} s)"
         lines.append(f"{name:<58} {entry['copies']:>6} {entry['bits']:>6}  {result}")
         for label, key in (("equal to release 2.3", "equal"), ("differ from release 2.3", "dropped"),
                            ("release 2.4 alone", "new")):
@@ -397,18 +490,23 @@ def main():
     with open(os.path.join(out, "groups.txt"), "w") as file:
         file.write("\n".join(lines) + "\n")
 
+    undecided = sorted(name for name, entry in kinds.items() if entry["open"])
     report += [f"dropped from the matching: {len(dropped)} registers"] + [f"  {name}" for name in sorted(dropped)]
+    report += [f"outputs and cut pins that differ from reset: {len(differ)}"]
+    report += [f"  {name} in cycle {cycle}" for name, cycle in sorted(differ.items())]
     report += [f"unproven outputs and cut pins: {len(failing_claims)}"] + [f"  {name}" for name in failing_claims]
     report += [f"unproven registers: {len(failing_registers)}"] + [f"  {name}" for name in failing_registers]
-    report += [f"undecided groups: {len(blamed)}"] + [f"  {name}" for name in sorted(blamed)]
+    report += [f"undecided groups: {len(undecided)}"] + [f"  {name}" for name in undecided]
     with open(os.path.join(out, "report.txt"), "w") as file:
         file.write("\n".join(report) + "\n")
 
     say(f"{len(dropped)} registers dropped from the matching, {len(failing_claims)} outputs or cut pins "
         f"and {len(failing_registers)} registers unproven")
+    for name, cycle in sorted(differ.items()):
+        say(f"differs: {name}, cycle {cycle} from reset")
     for name in failing_claims:
         say(f"unproven: {name}")
-    for name in sorted({kind(group) for group in blamed}):
+    for name in undecided:
         say(f"undecided group: {name}")
     say(f"groups in {out}/groups.txt, report in {out}/report.txt, {time.time() - start:.0f} s in all")
     say("PASS" if passed else "FAIL")
