@@ -229,6 +229,9 @@ endif
 ifeq ($(CHANGE),exit)
 OWN_CHECKS += exit-frozen exit-guard exit-masks
 endif
+ifeq ($(CHANGE),lp)
+OWN_CHECKS += seq-equiv
+endif
 
 .DELETE_ON_ERROR:
 .PHONY: all synth synth-timing equiv equiv-route sim $(STAGES) signoff signoff-config early ci clean force handoff $(OWN_CHECKS)
@@ -317,6 +320,7 @@ ci: $(KIT_LIBS) $(SIGNOFF_INPUTS)
 	$(MAKE) early EARLY_INPUT=$(call stage_def,place)
 	$(MAKE) check-floorplan
 	$(MAKE) check-pins PINS_CHECKED=$(call stage_def,place)
+	$(if $(filter lp,$(CHANGE)),$(MAKE) seq-equiv seq-equiv-bad)
 else ifeq ($(CHANGE),exit)
 # release 2.3's bench checks, the two stop runs that must fail, and the ECO
 # on release 2.2's final layout through its landing gate
@@ -458,6 +462,38 @@ margin:
 	$(MAKE) CHANGE=$(CHANGE) BUILD=$(DRAW_BUILD) PLACER_SEED=$(DRAW) final flow-check check-clock
 	signoff run signoff/$(CONFIG).toml -D build=$(DRAW_BUILD) --only clocks --out build/signoff/$(CHANGE)_draw$(DRAW)
 .PHONY: margin
+endif
+
+ifeq ($(CHANGE),lp)
+# Release 2.4's RTL against release 2.3's, cycle for cycle, with each clock
+# gate read as a load enable (runs/seq_equiv.rst)
+EXIT_SRC = build/halley_exit/src
+SEQ_EQUIV = $(BUILD)/seq_equiv
+SEQ_EQUIV_SCRIPTS = $(wildcard scripts/seq_equiv*)
+$(EXIT_SRC)/applied: force
+	$(MAKE) CHANGE=exit $@
+seq-equiv: $(SRC)/applied $(EXIT_SRC)/applied $(SEQ_EQUIV_SCRIPTS)
+	SLICES=$(SLICES) python3 scripts/seq_equiv.py $(EXIT_SRC)/rtl $(SRC)/rtl $(SEQ_EQUIV)
+
+# the check on a copy of release 2.3 whose BIST collars gate their check
+# stage from check_valid, one stage late, where it must fail at that gate
+# with the difference on the BIST status
+SEQ_EQUIV_BAD = $(BUILD)/seq_equiv_bad
+seq-equiv-bad: $(EXIT_SRC)/applied $(SEQ_EQUIV_SCRIPTS) tests/cases/seq_equiv_late_check.patch
+	rm -rf $(SEQ_EQUIV_BAD)
+	mkdir -p $(SEQ_EQUIV_BAD)/src
+	cp -r $(EXIT_SRC)/rtl $(SEQ_EQUIV_BAD)/src/
+	patch -s -p1 -d $(SEQ_EQUIV_BAD)/src < tests/cases/seq_equiv_late_check.patch
+	@SLICES=$(SLICES) python3 scripts/seq_equiv.py $(EXIT_SRC)/rtl $(SEQ_EQUIV_BAD)/src/rtl $(SEQ_EQUIV_BAD) \
+	    > $(SEQ_EQUIV_BAD)/check.log 2>&1; status=$$?; \
+	grep -h "differs\|unproven\|undecided\|ERROR\|PASS\|FAIL" $(SEQ_EQUIV_BAD)/check.log | head -n 12; \
+	if [ $$status -eq 1 ] && grep -q "^seq-equiv: undecided group: .*u_check_gate$$" $(SEQ_EQUIV_BAD)/check.log \
+	    && grep -q "^seq-equiv: unproven: cut.u_tap.bist_status$$" $(SEQ_EQUIV_BAD)/check.log; then \
+	    echo "seq-equiv on the late check gate: fails at that gate, exit $$status"; \
+	else \
+	    echo "seq-equiv on the late check gate: did not fail there, exit $$status; see $(SEQ_EQUIV_BAD)/check.log"; exit 1; \
+	fi
+.PHONY: seq-equiv-bad
 endif
 
 # Mask layers that differ between two releases' GDS. A metal-only change
