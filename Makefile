@@ -486,9 +486,9 @@ seq-equiv-bad: $(EXIT_SRC)/applied $(SEQ_EQUIV_SCRIPTS) tests/cases/seq_equiv_la
 	patch -s -p1 -d $(SEQ_EQUIV_BAD)/src < tests/cases/seq_equiv_late_check.patch
 	@SLICES=$(SLICES) python3 scripts/seq_equiv.py $(EXIT_SRC)/rtl $(SEQ_EQUIV_BAD)/src/rtl $(SEQ_EQUIV_BAD) \
 	    > $(SEQ_EQUIV_BAD)/check.log 2>&1; status=$$?; \
-	grep -h "differs\|unproven\|undecided\|ERROR\|PASS\|FAIL" $(SEQ_EQUIV_BAD)/check.log | head -n 12; \
-	if [ $$status -eq 1 ] && grep -q "^seq-equiv: undecided group: .*u_check_gate$$" $(SEQ_EQUIV_BAD)/check.log \
-	    && grep -q "^seq-equiv: unproven: cut.u_tap.bist_status$$" $(SEQ_EQUIV_BAD)/check.log; then \
+	grep -h "differ\|unproven\|undecided\|ERROR\|PASS\|FAIL" $(SEQ_EQUIV_BAD)/check.log | head -n 12; \
+	if [ $$status -eq 1 ] && grep -q "^seq-equiv: differing group: .*u_check_gate$$" $(SEQ_EQUIV_BAD)/check.log \
+	    && grep -q "^seq-equiv: differs: cut.u_tap.bist_status, " $(SEQ_EQUIV_BAD)/check.log; then \
 	    echo "seq-equiv on the late check gate: fails at that gate, exit $$status"; \
 	else \
 	    echo "seq-equiv on the late check gate: did not fail there, exit $$status; see $(SEQ_EQUIV_BAD)/check.log"; exit 1; \

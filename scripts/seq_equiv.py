@@ -507,7 +507,7 @@ def main():
     for name in failing_claims:
         say(f"unproven: {name}")
     for name in undecided:
-        say(f"undecided group: {name}")
+        say(f"{'differing' if kinds[name]['differ'] else 'undecided'} group: {name}")
     say(f"groups in {out}/groups.txt, report in {out}/report.txt, {time.time() - start:.0f} s in all")
     say("PASS" if passed else "FAIL")
     return 0 if passed else 1
