@@ -494,6 +494,27 @@ seq-equiv-bad: $(EXIT_SRC)/applied $(SEQ_EQUIV_SCRIPTS) tests/cases/seq_equiv_la
 	    echo "seq-equiv on the late check gate: did not fail there, exit $$status; see $(SEQ_EQUIV_BAD)/check.log"; exit 1; \
 	fi
 .PHONY: seq-equiv-bad
+
+# the check on release 2.4 with the BIST engine's gate enable falling one
+# cycle early (a tail of 3 cycles after hold in place of 4), where it must
+# fail with a difference
+SEQ_EQUIV_EARLY = $(BUILD)/seq_equiv_early
+seq-equiv-early: $(SRC)/applied $(EXIT_SRC)/applied $(SEQ_EQUIV_SCRIPTS)
+	rm -rf $(SEQ_EQUIV_EARLY)
+	mkdir -p $(SEQ_EQUIV_EARLY)/src
+	cp -r $(SRC)/rtl $(SEQ_EQUIV_EARLY)/src/
+	sed -i "s/TAIL_CYCLES = 3'd4;/TAIL_CYCLES = 3'd3;/" $(SEQ_EQUIV_EARLY)/src/rtl/halley_mbist_ctrl.v
+	@if cmp -s $(SRC)/rtl/halley_mbist_ctrl.v $(SEQ_EQUIV_EARLY)/src/rtl/halley_mbist_ctrl.v; then \
+	    echo "seq-equiv-early: no tail of 4 cycles found in $(SRC)/rtl/halley_mbist_ctrl.v"; exit 1; fi
+	@SLICES=$(SLICES) python3 scripts/seq_equiv.py $(EXIT_SRC)/rtl $(SEQ_EQUIV_EARLY)/src/rtl $(SEQ_EQUIV_EARLY) \
+	    > $(SEQ_EQUIV_EARLY)/check.log 2>&1; status=$$?; \
+	grep -h "differ\|unproven\|undecided\|ERROR\|PASS\|FAIL" $(SEQ_EQUIV_EARLY)/check.log | head -n 12; \
+	if [ $$status -eq 1 ] && grep -q "^seq-equiv: differ" $(SEQ_EQUIV_EARLY)/check.log; then \
+	    echo "seq-equiv on the early engine gate: fails, exit $$status"; \
+	else \
+	    echo "seq-equiv on the early engine gate: did not fail with a difference, exit $$status; see $(SEQ_EQUIV_EARLY)/check.log"; exit 1; \
+	fi
+.PHONY: seq-equiv-early
 endif
 
 # Mask layers that differ between two releases' GDS. A metal-only change
