@@ -462,6 +462,10 @@ The RTL is frozen at commit db62142, the last change to ``rtl/``, with
 RTL needs a reason from a report, a review or a failing test, and is
 recorded in ``runs/``.
 
+Release 2.4's RTL is frozen at commit b79eba7, ``eco/lp.patch`` on release
+2.3's sources, with release 2.2's outline (run record Release 2.4 first
+layout and RTL freeze).
+
 Floorplan
 ---------
 
