@@ -495,15 +495,17 @@ seq-equiv-bad: $(EXIT_SRC)/applied $(SEQ_EQUIV_SCRIPTS) tests/cases/seq_equiv_la
 	fi
 .PHONY: seq-equiv-bad
 
-# the check on release 2.4 with the BIST engine's gate enable falling one
-# cycle early (a tail of 3 cycles after hold in place of 4), where it must
-# fail with a difference
+# the check on release 2.4 with the BIST engine's gate enable falling with
+# the engine's hold, before the pipeline drains (no tail), where it must
+# fail with a difference. With a tail of 3 cycles in place of 4 the
+# enable falls one cycle early, 22 collar registers then differ, and no
+# output or SRAM pin does, so the check passes that copy (run seqeq3).
 SEQ_EQUIV_EARLY = $(BUILD)/seq_equiv_early
 seq-equiv-early: $(SRC)/applied $(EXIT_SRC)/applied $(SEQ_EQUIV_SCRIPTS)
 	rm -rf $(SEQ_EQUIV_EARLY)
 	mkdir -p $(SEQ_EQUIV_EARLY)/src
 	cp -r $(SRC)/rtl $(SEQ_EQUIV_EARLY)/src/
-	sed -i "s/TAIL_CYCLES = 3'd4;/TAIL_CYCLES = 3'd3;/" $(SEQ_EQUIV_EARLY)/src/rtl/halley_mbist_ctrl.v
+	sed -i "s/TAIL_CYCLES = 3'd4;/TAIL_CYCLES = 3'd0;/" $(SEQ_EQUIV_EARLY)/src/rtl/halley_mbist_ctrl.v
 	@if cmp -s $(SRC)/rtl/halley_mbist_ctrl.v $(SEQ_EQUIV_EARLY)/src/rtl/halley_mbist_ctrl.v; then \
 	    echo "seq-equiv-early: no tail of 4 cycles found in $(SRC)/rtl/halley_mbist_ctrl.v"; exit 1; fi
 	@SLICES=$(SLICES) python3 scripts/seq_equiv.py $(EXIT_SRC)/rtl $(SEQ_EQUIV_EARLY)/src/rtl $(SEQ_EQUIV_EARLY) \

@@ -7,8 +7,9 @@ was changed as the table says. A second reading of the plan gave the cases
 S1 to S5, and the reading of the stop-flag change (release 1.2) the cases
 L1 to L4. L5 and L6 were met while the change's ECO stage was built. The
 reading of the 1.6 GHz speed grade (release 2.0) gave the cases D1 to D5,
-and that of the spare cells and the metal-only exit change (releases 2.2
-and 2.3) the cases E1 to E5.
+that of the spare cells and the metal-only exit change (releases 2.2
+and 2.3) the cases E1 to E5, and that of the power recovery (release 2.4)
+the cases P1 to P5.
 The last column names the bench run (``+test=NAME``) or the flow run that
 covers the case, and says where the cover is still missing.
 
@@ -350,3 +351,66 @@ covers the case, and says where the cover is still missing.
      - ``make CHANGE=exit exit-guard`` fails the run on a copy of the
        patched RTL without ``~packet``, at 13 packet-case checks (run
        ``exit22``)
+   * - P1
+     - Merged gate copies, a higher slew aim, LVT buffers and smaller
+       drivers raise slew and insertion at the slow corner, where sign-off
+       reads no slew, so a tree that passes sign-off can break 60 ps.
+     - high
+     - The tap trees keep the 30 ps aim and the 50 um span rule, and a
+       tree change is taken only where the own slow-corner check reads at
+       most 55 ps of clock-pin slew and 340 ps of insertion at draws 3, 1
+       and 2.
+     - trial trees on release 2.2's placement (run record Clock tree
+       power): a 40 ps aim at the taps read 71.5 ps and was dropped (run
+       ``tree1``); the chosen tree read at most 52.4 ps and 333.4 ps at
+       the three draws (runs ``tree2``, ``tree2d1``, ``tree2d2``), 3.60 mW
+       under release 2.2's; release 2.4's first layout 53.0 ps and 330.1
+       ps at draw 3 (run ``lpd80``). Draws 1 and 2 of release 2.4 are
+       open until its closure.
+   * - P2
+     - At a 116 mW goal the priced levers came short: gating saves only
+       where registers stop loading, and the tree measures cost only
+       about 3.2 mW.
+     - high
+     - A goal of 118.0 mW, each lever priced before the first layout, and
+       the delay lines as gated rings.
+     - the levers priced at 9.29 mW against 5.65 needed (runs ``price22``
+       and ``tree2`` to ``tree2d2``); sign-off ``power_mw`` of the first
+       layout 114.26 mW at draw 3 (run ``lpd80``; run record Release 2.4
+       first layout and RTL freeze). Draws 1 and 2 are open until the
+       closure.
+   * - P3
+     - Cells downsized after the last repair are timed on estimates.
+     - medium
+     - Downsizing in the ECO's first round, and the last round repairs on
+       the rerouted wires.
+     - the repair's own power recovery was taken back at every margin
+       (runs ``lpeco2`` to ``lpeco5``); the ECO's swap at 25 and 40 ps
+       left +0.6 ps and -2.3 ps (runs ``lpeco6``, ``lp3``), at 80 ps
+       +11.17 ps at sign-off for 0.28 mW (run ``lpd80``)
+   * - P4
+     - Zero overflow at every draw rested on release 2.2's placement,
+       which the gates, tree and sizing change.
+     - medium
+     - The first placement is taken to global routing at draws 3, 1 and 2
+       before the freeze, and an edge over capacity is removed at its
+       cause.
+     - 1, 9 and 0 edges with release 2.2's tree (run ``lp_first`` and its
+       draws), 0, 6 and 0 with the new tree; the north ports' buffers
+       under their pins removed the port-net edges of draw 1, and 1, 1
+       and 1 edges on internal nets remain (runs ``lpp_draw3``,
+       ``lpp_draw1``, ``lpp_draw2``), open until the closure
+   * - P5
+     - The locked bench cannot see a collar gate whose enable falls one
+       cycle early.
+     - medium
+     - A sequential equivalence check of release 2.4's RTL against release
+       2.3's at every output in every cycle, each gate read as a load
+       enable, in ``make signoff``.
+     - PASS with every group decided (run ``seqeq1``); fails on a collar's
+       check stage gated one stage late (run ``seqeq2``) and on the BIST
+       engine's gate enable falling with the engine's hold, before the
+       pipeline drains (``make CHANGE=lp seq-equiv-early``, run
+       ``seqeq4``). With the enable falling one cycle early (a tail of 3
+       cycles) 22 collar registers differ and no output or SRAM pin does,
+       and the check passes that copy (run ``seqeq3``)

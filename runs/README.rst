@@ -523,6 +523,58 @@ standard-cell area without fill, taps or macros.
      - 0
      - 0
      - 8,860 (2.2)
+   * - price22, tree2 (and tree2d1, tree2d2)
+     - f6ea645, e7084f9, on release 2.2's layout and placement
+     - the power table and the levers priced (``power_pricing.rst``);
+       the chosen tree laid out at draws 3, 1 and 2
+       (``clock_tree_power.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - seqeq1, seqeq2
+     - b79eba7 (patch), 6e0ea95
+     - sequential check of release 2.4's RTL, PASS in 8.6 minutes; on a
+       late collar gate, FAIL as it must (``seq_equiv.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - lp_first
+     - 36bf996 (working copy: the ECO's power recovery, taken back)
+     - release 2.4's first layout, release 2.2's tree, sign-off power,
+       ir and slack: 117.22 mW (``lp_freeze.rst``)
+     - +18.68
+     - 0
+     - +6.96
+     - 1, 9, 0
+     - 0
+     - 
+   * - lp2
+     - f0ba1ff (working copy: downsizing at 40 ps)
+     - the new tree, sign-off power, ir and slack: 113.75 mW
+     - +2.49
+     - 0
+     - +4.93
+     - 0, 6, 0
+     - 0
+     - 
+   * - lpd80
+     - 15795f8
+     - the first layout of the freeze, north port buffers at their pins,
+       downsizing at 80 ps, sign-off power and slack: 114.26 mW
+       (``lp_freeze.rst``; ``lpdnone`` without downsizing 114.54 mW,
+       +7.73 ps)
+     - +11.17
+     - 0
+     - +6.46
+     - 1, 1, 1
+     - 0
+     - 
 
 Runs ``lock1`` to ``lock3`` and ``est1`` checked single points of the
 stop-flag change and are described in ``stop_eco.rst``. The rows of
@@ -540,8 +592,12 @@ netlist), ``checks.rst`` (the own checks on bad input), ``views.rst``
 (the changes after the sign-off reading, the overflow trials and
 placement draws, and the runs of releases 1.0 and 1.1),
 ``timing_correlation.rst`` (the flow's timing brought to sign-off's),
-``spare_cells.rst`` (release 2.2's spare islands) and ``exit_eco.rst``
-(release 2.3's metal-only ECO). The record Mask
+``spare_cells.rst`` (release 2.2's spare islands), ``exit_eco.rst``
+(release 2.3's metal-only ECO), ``power_pricing.rst`` (release 2.2's
+power by part and the levers of release 2.4), ``clock_tree_power.rst``
+(the tree's choices in mW), ``seq_equiv.rst`` (the sequential check of
+release 2.4's RTL) and ``lp_freeze.rst`` (release 2.4's first layouts and
+RTL freeze). The record Mask
 comparison of a metal-only change gives the runs of ``make mask-diff``. Runs marked as a
 working copy ran on scripts that were changed again before they were
 committed; their records give the change. Slack of the routed runs is the
