@@ -534,10 +534,24 @@ standard-cell area without fill, taps or macros.
      - 
      - 
      - 
-   * - seqeq1, seqeq2
+   * - rel15
+     - f0ba1ff
+     - ``make signoff-config`` of releases 1.1, 1.2, 2.2 and 2.3 from a
+       clean checkout, SIGNOFF PASS for all four (28, 29, 28 and 29
+       passed), every own check, each at its released MD5s; release 2.3
+       run again after a full disk stopped its first sign-off
+     - +5.58 (2.2)
+     - 0
+     - +12.04 (2.2)
+     - 
+     - 0
+     - 
+   * - seqeq1, seqeq2, seqeq3, seqeq4
      - b79eba7 (patch), 6e0ea95
      - sequential check of release 2.4's RTL, PASS in 8.6 minutes; on a
-       late collar gate, FAIL as it must (``seq_equiv.rst``)
+       late collar gate and on the BIST engine's gate without its tail,
+       FAIL as it must; with a tail of 3, PASS, no output differing
+       (``seq_equiv.rst``, ``lp_freeze.rst``)
      - 
      - 
      - 

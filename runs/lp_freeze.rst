@@ -69,7 +69,12 @@ The sequential check proves release 2.4's RTL equal to release 2.3's at
 every output and SRAM and TAP pin in every cycle after reset, each gate
 read as a load enable, with every group decided (run ``seqeq1``, 8.6
 minutes; run record Sequential equivalence). It fails on release 2.3 with
-a collar's check stage gated one stage late (run ``seqeq2``).
+a collar's check stage gated one stage late (run ``seqeq2``) and on the
+BIST engine's gate enable falling with the engine's hold, before the
+pipeline drains (run ``seqeq4``, ``make CHANGE=lp seq-equiv-early``).
+With a tail of three cycles in place of four, the enable falls one cycle
+early, 22 collar registers differ from release 2.3's, and no output or
+SRAM pin does, so the check passes that copy (run ``seqeq3``).
 
 First layouts
 -------------
@@ -257,7 +262,14 @@ release 2.3's sources with ``SLICES`` = 20. A later change to it needs a
 reason from a report, a review or a failing test. The outline, pins and
 floorplan are release 2.2's.
 
+The landing gate passes on the first layout in each mode: setup +10.88 ps
+and hold +6.48 ps in func and mbist, +378.41 ps of setup in shift, no
+router DRC violation and every net routed (``make CHANGE=lp
+flow-check``). Sign-off's ir group passed on it (run ``lp_freeze``,
+groups power, ir, slack and clocks), but the run stopped on a full disk
+before it wrote its report, so its IR figure and window are not
+recorded; run ``lp2``, with the same tree, read 2.12%.
+
 Not run for this record: the whole sign-off of ``halley_lp`` and its own
 checks on the final layout (scan, reset and BIST simulations, views), the
-idle window of release 2.4, the final layouts at draws 1 and 2, and the
-sign-off window and IR of run ``lpd80``.
+idle window of release 2.4, and the final layouts at draws 1 and 2.
