@@ -118,9 +118,13 @@ PLACE_SETTINGS = FLOW_SPINE_FROM=20 FLOW_ROUTE_AIM=0.9 FLOW_NORTH_BUFFERS_AT_PIN
 CTS_SETTINGS = FLOW_CLOCK_GATE_SPAN=50 FLOW_CLOCK_ALIGN_TAPS=1 FLOW_CLOCK_TAP_SLEW=30 \
     FLOW_CLOCK_MUX_DRIVER=BUFx12f_ASAP7_75t_SL FLOW_CLOCK_TAP_EACH=1 FLOW_SRAM_CLOCK_AT_STRAP=1 \
     FLOW_CLOCK_GATED_SLEW=40 FLOW_CLOCK_FLAVOUR=L FLOW_CLOCK_GATED_LEAF_BUFFER=BUFx12f FLOW_CLOCK_TRUNK_STEP=150
-# hold repaired on the global routes with 5 ps in hand, not 15, and the
-# rest by the ECO on extracted wires
-GROUTE_SETTINGS = FLOW_GROUTE_HOLD_MARGIN=5
+# Hold is repaired after the tree on placement estimates and in the ECO on
+# extracted wires, not on the global routes. There the 5 ps in hand took
+# 1,715 buffers, 0.45 points of utilization, for paths that the final
+# wires no longer needed, and the routed utilization read 64.11 % against
+# 63 % within one point (run lpd80). Without it the ECO took 906 on the
+# extracted wires and the layout read 63.90 % (run lph1).
+GROUTE_SETTINGS = FLOW_GROUTE_HOLD_MARGIN=off
 ECO_SETTINGS = FLOW_ECO_ROUNDS=2 FLOW_ECO_DOWNSIZE_SLACK=80
 SCAN_LENGTHS = 525,526
 FINAL_MD5 =

@@ -36,7 +36,9 @@ set hold_margin 15
 if {[info exists ::env(FLOW_GROUTE_HOLD_MARGIN)]} {
   set hold_margin $::env(FLOW_GROUTE_HOLD_MARGIN)
 }
-repair_timing -hold -hold_margin $hold_margin
+if {$hold_margin ne "off"} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 detailed_placement
 
 # The router reports the edges left over their adjusted capacity only
