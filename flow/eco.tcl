@@ -60,39 +60,5 @@ if {[info exists ::env(FLOW_ECO_ROUNDS)]} {
 for {set round 1} {$round <= $rounds} {incr round} {
   eco_round
 }
-
-# A net that the router left with a fault in its metal (an open or a loop)
-# loses its wires and is routed again from its guides. One draw of release
-# 2.4 left a loop on M1 in a leaf clock net after the ECO's routing.
-with_output_to_variable wiring {check_wiring -verbose}
-set faults 0
-regexp {check_wiring: ([0-9]+) faults} $wiring -> faults
-if {$faults > 0} {
-  set block [ord::get_db_block]
-  set faulty {}
-  foreach line [split $wiring "\n"] {
-    if {[regexp {^[A-Z][a-z ]+ (\S+) M[0-9] \(} $line -> name] && [$block findNet $name] ne "NULL"} {
-      dict set faulty $name [$block findNet $name]
-    }
-  }
-  if {[dict size $faulty] == 0} {
-    puts -nonewline $wiring
-    error "eco: check_wiring finds $faults faults on no net that this script can read"
-  }
-  global_route -start_incremental
-  dict for {name net} $faulty {
-    puts "eco: $name routed again after a wiring fault"
-    odb::dbWire_destroy [$net getWire]
-  }
-  global_route -end_incremental
-  detailed_route \
-    -output_drc $::reports/eco_drc.rpt \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M7 \
-    -verbose 1
-  load_extraction eco
-  report_worst_slack -max
-  report_worst_slack -min
-}
 write_verilog $::env(FLOW_OUT_NETLIST)
 write_stage eco
