@@ -108,12 +108,8 @@ BENCH_REVERSE =
 # (run lp3). At 80 ps 4,656 cells saved 0.28 mW and sign-off setup read
 # +11.2 ps (runs lpd80 and lpdnone).
 ECO = flow/eco_lp.tcl
-# The north ports' buffers stand under their pins during global
-# placement. The placer aims at 0.85 of the router's capacities, not 0.9,
-# since release 2.4's gates and rings add logic to the same rows: at 0.9
-# global routing left 2, 0 and 0 edges over capacity at draws 3, 1 and 2
-# (runs lph1, lp24d1 and lp24d2), and at 0.85 none (run aim85).
-PLACE_SETTINGS = FLOW_SPINE_FROM=20 FLOW_ROUTE_AIM=0.85 FLOW_NORTH_BUFFERS_AT_PINS=1
+# the north ports' buffers under their pins during global placement
+PLACE_SETTINGS = FLOW_SPINE_FROM=20 FLOW_ROUTE_AIM=0.9 FLOW_NORTH_BUFFERS_AT_PINS=1
 # Release 2.4's tree: LVT buffers, a 40 ps slew aim and BUFx12f leaves
 # below the clock gates, and a trunk buffer every 150 um (runs tree2,
 # tree2d1 and tree2d2 on release 2.2's placement: 24.9 mW against 28.6,
