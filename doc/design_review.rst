@@ -364,9 +364,11 @@ covers the case, and says where the cover is still missing.
        power): a 40 ps aim at the taps read 71.5 ps and was dropped (run
        ``tree1``); the chosen tree read at most 52.4 ps and 333.4 ps at
        the three draws (runs ``tree2``, ``tree2d1``, ``tree2d2``), 3.60 mW
-       under release 2.2's; release 2.4's first layout 53.0 ps and 330.1
-       ps at draw 3 (run ``lpd80``). Draws 1 and 2 of release 2.4 are
-       open until its closure.
+       under release 2.2's; release 2.4's final layouts read 53.1, 51.6
+       and 51.3 ps of slew and 329.7, 332.5 and 333.6 ps of insertion at
+       draws 3, 1 and 2 (runs ``lp24``, ``lp24d1``, ``lp24d2``). With the
+       placer's aim at 0.85 draw 2 read 59.3 ps, and that aim was not
+       taken (run ``aim85d2``).
    * - P2
      - At a 116 mW goal the priced levers came short: gating saves only
        where registers stop loading, and the tree measures cost only
@@ -375,10 +377,10 @@ covers the case, and says where the cover is still missing.
      - A goal of 118.0 mW, each lever priced before the first layout, and
        the delay lines as gated rings.
      - the levers priced at 9.29 mW against 5.65 needed (runs ``price22``
-       and ``tree2`` to ``tree2d2``); sign-off ``power_mw`` of the first
-       layout 114.26 mW at draw 3 (run ``lpd80``; run record Release 2.4
-       first layout and RTL freeze). Draws 1 and 2 are open until the
-       closure.
+       and ``tree2`` to ``tree2d2``); sign-off ``power_mw`` of release
+       2.4 113.99, 112.88 and 111.56 mW at draws 3, 1 and 2 (runs
+       ``lp24``, ``lp24d1``, ``lp24d2``), 9.66 mW under release 2.2 at
+       draw 3 (run record Release 2.4 closure and release)
    * - P3
      - Cells downsized after the last repair are timed on estimates.
      - medium
@@ -387,7 +389,10 @@ covers the case, and says where the cover is still missing.
      - the repair's own power recovery was taken back at every margin
        (runs ``lpeco2`` to ``lpeco5``); the ECO's swap at 25 and 40 ps
        left +0.6 ps and -2.3 ps (runs ``lpeco6``, ``lp3``), at 80 ps
-       +11.17 ps at sign-off for 0.28 mW (run ``lpd80``)
+       +11.17 ps at sign-off for 0.28 mW (run ``lpd80``); with hold
+       repaired in the ECO and not on the global routes, +14.90, +16.07
+       and +16.54 ps at draws 3, 1 and 2 (runs ``lp24``, ``lp24d1``,
+       ``lp24d2``)
    * - P4
      - Zero overflow at every draw rested on release 2.2's placement,
        which the gates, tree and sizing change.
@@ -397,9 +402,15 @@ covers the case, and says where the cover is still missing.
        cause.
      - 1, 9 and 0 edges with release 2.2's tree (run ``lp_first`` and its
        draws), 0, 6 and 0 with the new tree; the north ports' buffers
-       under their pins removed the port-net edges of draw 1, and 1, 1
-       and 1 edges on internal nets remain (runs ``lpp_draw3``,
-       ``lpp_draw1``, ``lpp_draw2``), open until the closure
+       under their pins removed the port-net edges of draw 1 (runs
+       ``lpp_draw3``, ``lpp_draw1``, ``lpp_draw2``: 1, 1 and 1). Without
+       hold repair on the global routes 2, 0 and 0 (runs ``lp24``,
+       ``lp24d1``, ``lp24d2``), each edge one track over the adjusted
+       capacity with free tracks left. Open: the router's extra rounds,
+       a tighter capacity, a full route and the edges' nets routed again
+       did not remove draw 3's two edges (runs ``route1`` to ``route4``),
+       and the placer's aim at 0.85 did, but broke the slew aim at draw 2
+       (run ``aim85``)
    * - P5
      - The locked bench cannot see a collar gate whose enable falls one
        cycle early.

@@ -118,6 +118,60 @@ wires to the match memories do not shrink with this block's clock. The
 block's own share of each port path is therefore 55 ps smaller
 (specification, Speed grade).
 
+Release 2.4
+-----------
+
+Release 2.4 is release 2.3 at 625 ps with its power recovered. Its pins,
+pin order, outline, bumps and function are release 2.3's cycle for
+cycle, with the same IDCODE (``0x34854001``), so the TAP does not tell
+releases 2.3 and 2.4 apart. Inside, more register groups are clocked
+through gates, the context delay lines are gated rings and the clock
+tree is leaner (specification, Clock gating, Context ring and Speed
+grade). Its layout is its own, so its hand-off views, netlist and scan
+description replace release 2.3's. Its 24 scan chains hold 525 or 526
+flops, one more than release 2.3's.
+
+.. list-table:: Release 2.4 against release 2.3 (sign-off runs ``lp24`` and ``exit22``)
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Release 2.3
+     - Release 2.4
+   * - total at the peak workload
+     - 123.66 mW
+     - 113.99 mW
+   * - of it, the clock network
+     - 28.29 mW
+     - 24.19 mW
+   * - block's own cells in an idle window (clock running, links idle)
+     - 24.74 mW (release 2.2, run ``idle22``)
+     - 19.17 mW (run ``idle24``)
+   * - IR drop on VDD and VSS at the peak workload
+     - 1.83% and 2.05%
+     - 1.87% and 1.99%
+   * - the same at 1.25 times the peak workload, and left for the chip
+     - 2.29% and 2.57%; 0.71% and 0.43%
+     - 2.34% and 2.49%; 0.66% and 0.51%
+   * - clock latency and skew (sign-off, typical)
+     - 313.5 and 46.1 ps
+     - 294.8 and 51.0 ps
+   * - insertion delay, own check, slow corner
+     - 361.7 ps
+     - 329.7 ps
+   * - port-register window of ``clk``, func, slow corner
+     - 16.9 ps
+     - 20.5 ps
+   * - scan chains
+     - 24 of 524 or 525 flops
+     - 24 of 525 or 526 flops
+
+Idle, the SRAMs count at sign-off's fixed figures (46.22 mW), which rest
+on the requirements' read power and say nothing of idle SRAMs, so the
+idle figure is given for the block's own cells. The worst IR points of
+release 2.4 lie at x 173.4, y 18.1 um on VDD and at x 172.6, y 17.8 um on
+VSS, beside release 2.2's.
+
 Hand-off views
 --------------
 

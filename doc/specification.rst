@@ -666,6 +666,21 @@ die farthest from the VSS bumps, read 2.42% against 2.4% at 1.6 GHz (run
 ``fast15``). The other layers of the grid and the bumps are release
 1.2's.
 
+Release 2.4 keeps this structure and builds it for less power
+(``CTS_SETTINGS`` of ``CHANGE=lp``). Its clock buffers are LVT
+(``FLOW_CLOCK_FLAVOUR=L``). The trees below the clock gates aim at 40 ps
+of slew and end in ``BUFx12f`` leaves (``FLOW_CLOCK_GATED_SLEW=40``,
+``FLOW_CLOCK_GATED_LEAF_BUFFER=BUFx12f``), while the trees below the taps
+keep the 30 ps aim, and the trunk takes a buffer every 150 um
+(``FLOW_CLOCK_TRUNK_STEP=150``). Hold is repaired after the tree on
+placement estimates and in the ECO on extracted wires, not on the global
+routes, and the ECO's first round takes each logic cell with 80 ps of
+setup slack one drive smaller before its last round repairs on the
+routed wires. At the slow corner the own clock check reads at most
+53.1 ps of clock-pin slew, 333.6 ps of insertion and 52.9 ps of skew at
+draws 3, 1 and 2 (runs ``lp24``, ``lp24d1`` and ``lp24d2``), within the
+55 ps and 340 ps that a change of the tree may take.
+
 Spare cells
 -----------
 
