@@ -6,8 +6,8 @@ pipes of 20 stages. Chip integration places, connects, clocks and tests
 the copies from the hand-off views and the figures on this page, and does
 not run the block's flow again. Ports and behaviour are given in the
 interface page and the structure in the specification. The notes cover
-release 1.2 and its 1.6 GHz speed grade (releases 2.2 and 2.3), and a
-chip can take either grade.
+release 1.2 and its 1.6 GHz speed grade (releases 2.2, 2.3 and 2.4), and
+a chip can take either grade.
 
 The figures are those of release 1.2 (Releases, section Release 1.2).
 They come from run ``rel8``, which built release 1.1 and release 1.2's
@@ -26,7 +26,11 @@ signoff-config`` with ``--record`` on commit 3f444c0, final netlist MD5
 ``4cdb868c10c2d915b42fa2dbb2fac497``). They stand in tables of their own
 under Timing, Clock, Power and Scan. Release 2.2 supersedes release 2.1,
 with the same pins, ports and budgets, and release 2.1's figures are no
-longer given here. The release run is named in the release notes.
+longer given here. Release 2.4's figures come from run ``lp24`` (``make
+CHANGE=lp signoff-config`` with ``--record`` on the flow of commit
+d9ffbe3, final netlist MD5 ``d082325c6c5d6ff278401d8d9e5cc1f5``) and
+stand in section Release 2.4. The release run is named in the release
+notes.
 
 Release 1.2 differs from release 1.1 in two points that the chip sees.
 Bit 63 of the action word is the stop flag: a context whose winning
@@ -202,6 +206,10 @@ the released MD5s (Releases, section Final netlists and GDS).
      - ``make CHANGE=exit views``
      - ``build/halley_exit/views``
      - ``make CHANGE=exit handoff``
+   * - 2.4 (speed grade)
+     - ``make CHANGE=lp views``
+     - ``build/halley_lp/views``
+     - ``make CHANGE=lp handoff``
    * - 1.1
      - ``make views``
      - ``build/halley/views``

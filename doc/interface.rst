@@ -15,6 +15,8 @@ and latency are the same in both.
 
 Release 2.3 adds the exit ID ``0xFF`` (Processing a context) and returns
 IDCODE ``0x34854001`` (version 3), with release 1.2's ports and latency.
+Release 2.4 has release 2.3's interface cycle for cycle, with the same
+IDCODE, and differs inside only (specification, Clock gating).
 Releases 1.1 and 1.2 at 1.47 GHz and releases 2.1 and 2.2 at 1.6 GHz
 have no exit ID, and in them a context that misses with a miss default
 of ``0xFF`` leaves with ``pred = P & ~M``.

@@ -589,6 +589,79 @@ standard-cell area without fill, taps or macros.
      - 1, 1, 1
      - 0
      - 
+   * - route1 to route4
+     - d9ffbe3 (working copies of the global-route stage)
+     - global route on the tree-stage layouts of ``lpd80`` and its draws:
+       more rounds, a tighter capacity, a full route, the edges' nets
+       routed again (``lp_release.rst``)
+     - 
+     - 
+     - 
+     - 1 to 9 an edge
+     - 
+     - 
+   * - lph1
+     - d9ffbe3
+     - draw 3 without hold repair on the global routes, routed, sign-off
+       power and slack: 113.99 mW (``lp_release.rst``)
+     - +14.90
+     - 0
+     - +4.56
+     - 2
+     - 0
+     - 8,950
+   * - lph3
+     - (working copy)
+     - no hold repair after the tree either, stopped after the tree at
+       -270.6 ps of hold
+     - 
+     - 
+     - -270.6
+     - 
+     - 
+     - 
+   * - aim85 (and aim85d2)
+     - f0c0b7a
+     - the placer's aim at 0.85 at draws 3, 1 and 2, routed; draw 2's
+       slow-corner slew 59.3 ps, draw 1's landing gate failed on a loop
+       in a leaf clock net; taken back in 4aaf38d
+     - +7.88, +7.76, +5.45 (flow)
+     - 0
+     - +5.21, +6.19, +5.41
+     - 0, 0, 0
+     - 0
+     - 
+   * - lp24
+     - d9ffbe3 (recorded in 5319fb3)
+     - whole sign-off of release 2.4 with ``--record``, SIGNOFF PASS (28
+       passed), every own check passed
+     - +14.90
+     - 0
+     - +4.56
+     - 2
+     - 0
+     - 8,950
+   * - lp24d1, lp24d2
+     - d9ffbe3, placer seeds 1 and 2
+     - routed, own checks, sign-off clocks, slack, ir and power: 112.88
+       and 111.56 mW (``lp_release.rst``)
+     - +16.07, +16.54
+     - 0
+     - +5.79, +6.13
+     - 0, 0
+     - 0
+     - 
+   * - pw24, pwchk24, idle24
+     - 5319fb3, layout of ``lp24``
+     - ``make CHANGE=lp power-table``, ``power-check`` (every instance
+       equal to sign-off's report) and ``power-idle`` (19.17 mW in the
+       cells)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Runs ``lock1`` to ``lock3`` and ``est1`` checked single points of the
 stop-flag change and are described in ``stop_eco.rst``. The rows of
@@ -610,8 +683,9 @@ placement draws, and the runs of releases 1.0 and 1.1),
 (release 2.3's metal-only ECO), ``power_pricing.rst`` (release 2.2's
 power by part and the levers of release 2.4), ``clock_tree_power.rst``
 (the tree's choices in mW), ``seq_equiv.rst`` (the sequential check of
-release 2.4's RTL) and ``lp_freeze.rst`` (release 2.4's first layouts and
-RTL freeze). The record Mask
+release 2.4's RTL), ``lp_freeze.rst`` (release 2.4's first layouts and
+RTL freeze) and ``lp_release.rst`` (release 2.4's closure, margin, power
+and release). The record Mask
 comparison of a metal-only change gives the runs of ``make mask-diff``. Runs marked as a
 working copy ran on scripts that were changed again before they were
 committed; their records give the change. Slack of the routed runs is the
