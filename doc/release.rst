@@ -1,6 +1,74 @@
 Releases
 ========
 
+Release 2.4
+-----------
+
+Release 2.4 (level ``halley_lp``) is release 2.3's function at 625 ps with
+its power recovered. Its RTL is release 2.3's copy with ``eco/lp.patch``,
+frozen at commit b79eba7, which gates the BIST collars and controller and
+the configuration registers that hold, and turns each context delay line
+into a ring of ten gated entries (specification, Clock gating and Context
+ring). Its layout is made in full by the speed grade's flow on release
+2.2's outline, pins, macro plan, grid and spare islands, with a leaner
+clock tree, hold repaired after the tree and in the ECO, and cells
+downsized in the ECO's first round (specification, Speed grade; run
+records Clock tree power and Release 2.4 closure and release).
+
+Its figures come from run ``lp24`` (``make CHANGE=lp signoff-config
+SIGNOFF_ARGS=--record`` on commit d9ffbe3's flow, recorded in 5319fb3),
+in which every own check passed, the sequential check against release
+2.3's RTL among them, and sign-off gave ``SIGNOFF PASS`` for
+``halley_lp`` with 28 checks. Its final netlist MD5 is
+``d082325c6c5d6ff278401d8d9e5cc1f5`` and its GDS MD5, without
+timestamps, ``49b05df71f7200bd1f54c21d83b6880f``.
+
+The release run ``rel16``, ``make signoff SIGNOFF_ARGS=--release`` from a
+clean checkout of 76a6728 in an empty build folder (110 minutes), rebuilt
+releases 1.1, 1.2, 2.2, 2.3 and 2.4 at their released netlist and GDS
+MD5s, ran every own check of each, and gave ``SIGNOFF PASS`` for
+``halley`` (28 checks), ``halley_stop`` (29), ``halley_fast`` (28),
+``halley_exit`` (29) and ``halley_lp`` (28), each with its figures within
+the record check's 2% of ``runs/signoff.csv``. Its checkout had no locked
+limits beside it, so the lock check was not applicable there. ``signoff
+lock`` in the working checkout passes with nine locked files. Later
+commits change documents only. The test command (``.ci/run``) passed on
+a clean clone of 76a6728 with an empty ``HOME`` in 22.4 minutes beside the
+release run (run ``ci14``).
+
+.. list-table:: Release 2.4 against release 2.2
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.2 (``fast22``)
+     - Release 2.4 (``lp24``)
+   * - sign-off ``power_mw`` at the peak workload (goal 118.0)
+     - 123.65 mW
+     - 113.99 mW
+   * - sign-off setup and hold
+     - +5.58 and +12.04 ps
+     - +14.90 and +4.56 ps
+   * - own skew, insertion and clock-pin slew, slow corner
+     - 48.4, 361.7 and 47.2 ps
+     - 52.9, 329.7 and 53.1 ps
+   * - IR drop, VDD and VSS (estimate)
+     - 1.83 and 2.05 %
+     - 1.87 and 1.99 %
+   * - global-route overflow at draws 3, 1 and 2
+     - 0, 0, 0
+     - 2, 0, 0 (open)
+
+The run record Release 2.4 closure and release gives the full comparison
+(cells, area, utilization, SLVT share, hold buffers, power by part and
+unit) and the margin at draws 1 and 2.
+
+Two mutants survive. The table word's gate enable held at 1 survives as
+in every release, and the BIST engine's new gate enable held at 1 too.
+Both only stop gating and change no value at a port. Draw 3's two gcell
+edges over capacity stay open (run record Release 2.4 closure and
+release, section Global-route overflow).
+
 Release 2.3
 -----------
 
@@ -432,7 +500,7 @@ Final netlists and GDS
 ----------------------
 
 The final netlists and GDS are built, not committed. ``make handoff``
-(with ``CHANGE=stop``, ``fast`` or ``exit``) copies a release's final
+(with ``CHANGE=stop``, ``fast``, ``exit`` or ``lp``) copies a release's final
 netlist to ``build/LEVEL/handoff`` and writes its GDS there again without
 the library and cell timestamps (``scripts/handoff_gds.py``), so that a
 rebuild gives the same bytes. Every build that signs off a release
@@ -467,6 +535,10 @@ and stops where one differs.
      - ``halley_exit``
      - ``4cdb868c10c2d915b42fa2dbb2fac497``
      - ``47ea9a213e5e4d1dd76cf60c93f9435e``
+   * - 2.4
+     - ``halley_lp``
+     - ``d082325c6c5d6ff278401d8d9e5cc1f5``
+     - ``49b05df71f7200bd1f54c21d83b6880f``
 
 Release 1.2
 -----------

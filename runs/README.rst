@@ -662,6 +662,27 @@ standard-cell area without fill, taps or macros.
      - 
      - 
      - 
+   * - ci14
+     - 76a6728
+     - ``.ci/run`` on a clean clone with an empty ``HOME``, beside
+       ``rel16``: passed in 22.4 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - rel16
+     - 76a6728
+     - whole sign-off of releases 1.1, 1.2, 2.2, 2.3 and 2.4 with
+       ``--release`` from a clean checkout, SIGNOFF PASS for all five,
+       every own check, each at its released MD5s (``lp_release.rst``)
+     - +14.90 (2.4)
+     - 0
+     - +4.56 (2.4)
+     - 2 (2.4)
+     - 0
+     - 8,950 (2.4)
 
 Runs ``lock1`` to ``lock3`` and ``est1`` checked single points of the
 stop-flag change and are described in ``stop_eco.rst``. The rows of
