@@ -5,9 +5,10 @@ SLICES ?= 20
 # release 1.1's final layout, and CHANGE=fast the 1.6 GHz speed grade of
 # release 1.2, each in a folder of its own. CHANGE=exit holds the sources,
 # constraints and bench checks of release 2.3, the exit ID at 1.6 GHz.
-# CHANGE=lp builds release 2.4, the speed grade with release 2.3's function
-# and its power recovered, in full from a further copy with eco/lp.patch.
-# tb/ holds release 2.3's bench, release 1.2's with the exit cases of
+# CHANGE=lp builds release 2.5, the speed grade with release 2.3's function,
+# the port fixes of eco/ports.patch and its power recovered, in full from a
+# further copy with eco/lp.patch.
+# tb/ holds release 2.5's bench, release 1.2's with the exit cases of
 # eco/exit_bench.patch. Release 1.2's sources are a copy of rtl/ and
 # model/ with eco/stop.patch applied, and its bench a copy of tb/ with
 # eco/exit_bench.patch taken back out. Release 1.1 builds from rtl/ in
@@ -94,12 +95,13 @@ FINAL_MD5 = $(FAST_FINAL_MD5)
 GDS_MD5 = $(FAST_GDS_MD5)
 HANDOFF_RELEASE = 2.2
 SIGNOFF_INPUTS = $(SRC)/applied $(CONSTRAINTS)/func.sdc $(CONSTRAINTS)/shift.sdc $(CONSTRAINTS)/mbist.sdc
-# Release 2.4 is laid out by the speed grade's flow with its settings,
-# from release 2.3's sources with the power patch on top and tb/ as it is.
+# Release 2.5 is laid out by the speed grade's flow with its settings,
+# from release 2.3's sources with the port fixes and the power patch on
+# top, and tb/ as it is. Release 2.4 was the same without eco/ports.patch.
 ifeq ($(CHANGE),lp)
 CONFIG = halley_lp
 BUILD = build/halley_lp
-SOURCE_PATCHES = eco/stop.patch eco/exit.patch eco/lp.patch
+SOURCE_PATCHES = eco/stop.patch eco/exit.patch eco/ports.patch eco/lp.patch
 BENCH_REVERSE =
 # Cells with 80 ps of setup slack or more are downsized in the ECO's first
 # round, so that its second round on routed wires times and repairs them.
@@ -127,9 +129,9 @@ CTS_SETTINGS = FLOW_CLOCK_GATE_SPAN=50 FLOW_CLOCK_ALIGN_TAPS=1 FLOW_CLOCK_TAP_SL
 GROUTE_SETTINGS = FLOW_GROUTE_HOLD_MARGIN=off
 ECO_SETTINGS = FLOW_ECO_ROUNDS=2 FLOW_ECO_DOWNSIZE_SLACK=80
 SCAN_LENGTHS = 525,526
-FINAL_MD5 = d082325c6c5d6ff278401d8d9e5cc1f5
-GDS_MD5 = 49b05df71f7200bd1f54c21d83b6880f
-HANDOFF_RELEASE = 2.4
+FINAL_MD5 =
+GDS_MD5 =
+HANDOFF_RELEASE = 2.5
 endif
 else ifeq ($(CHANGE),exit)
 CONFIG = halley_exit
@@ -263,7 +265,7 @@ build/kit/%.lib: $(PLATFORM)/lib/NLDM/%.lib scripts/macro_liberty.py
 
 # make signoff signs off release 1.1 (halley), release 1.2 (halley_stop),
 # the speed grade's release 2.2 (halley_fast), release 2.3 (halley_exit)
-# and release 2.4 (halley_lp), each with every own check and the sign-off
+# and release 2.5 (halley_lp), each with every own check and the sign-off
 # command, and fails where any of them fails.
 signoff:
 	@status=0; \
@@ -312,11 +314,11 @@ early: $(EARLY_INPUT) $(KIT_LIBS)
 	signoff run signoff/$(CONFIG).toml --early $(EARLY_INPUT)
 
 # CI runs in three lanes side by side: every level's bench checks, the
-# flows, and release 2.4's sequential check. The source copies and
+# flows, and release 2.5's sequential check. The source copies and
 # constraints are made first, since the lanes share them. Releases 2.2 and
 # 2.3 are cut to their bench checks and release 2.2's placement, so that
 # the whole fits in about 30 minutes, and make signoff lays them out in
-# full. Release 2.4 is taken as far as the landing gate at placement.
+# full. Release 2.5 is taken as far as the landing gate at placement.
 CI_BENCH = signoff run signoff/$(CONFIG).toml --only lock,design,bench,coverage,mutants -j 4
 CI_INPUTS = $(KIT_LIBS) $(filter-out %/released.md5,$(SIGNOFF_INPUTS))
 ci-inputs: $(CI_INPUTS)
@@ -493,15 +495,22 @@ margin:
 endif
 
 ifeq ($(CHANGE),lp)
-# Release 2.4's RTL against release 2.3's, cycle for cycle, with each clock
-# gate read as a load enable (runs/seq_equiv.rst)
+# Release 2.5's RTL against release 2.3's with the port fixes, cycle for
+# cycle, with each clock gate read as a load enable (runs/seq_equiv.rst)
 EXIT_SRC = build/halley_exit/src
+SEQ_REF = $(BUILD)/seq_ref
 SEQ_EQUIV = $(BUILD)/seq_equiv
 SEQ_EQUIV_SCRIPTS = $(wildcard scripts/seq_equiv*)
 $(EXIT_SRC)/applied: force
 	$(MAKE) CHANGE=exit $@
-seq-equiv: $(SRC)/applied $(EXIT_SRC)/applied $(SEQ_EQUIV_SCRIPTS)
-	SLICES=$(SLICES) python3 scripts/seq_equiv.py $(EXIT_SRC)/rtl $(SRC)/rtl $(SEQ_EQUIV)
+$(SEQ_REF)/applied: $(EXIT_SRC)/applied eco/ports.patch
+	rm -rf $(SEQ_REF)
+	mkdir -p $(SEQ_REF)
+	cp -r $(EXIT_SRC)/rtl $(SEQ_REF)/
+	patch -s -p1 -d $(SEQ_REF) < eco/ports.patch
+	touch $@
+seq-equiv: $(SRC)/applied $(SEQ_REF)/applied $(SEQ_EQUIV_SCRIPTS)
+	SLICES=$(SLICES) python3 scripts/seq_equiv.py $(SEQ_REF)/rtl $(SRC)/rtl $(SEQ_EQUIV)
 
 # the check on a copy of release 2.3 whose BIST collars gate their check
 # stage from check_valid, one stage late, where it must fail at that gate
@@ -529,14 +538,14 @@ seq-equiv-bad: $(EXIT_SRC)/applied $(SEQ_EQUIV_SCRIPTS) tests/cases/seq_equiv_la
 # enable falls one cycle early, 22 collar registers then differ, and no
 # output or SRAM pin does, so the check passes that copy (run seqeq3).
 SEQ_EQUIV_EARLY = $(BUILD)/seq_equiv_early
-seq-equiv-early: $(SRC)/applied $(EXIT_SRC)/applied $(SEQ_EQUIV_SCRIPTS)
+seq-equiv-early: $(SRC)/applied $(SEQ_REF)/applied $(SEQ_EQUIV_SCRIPTS)
 	rm -rf $(SEQ_EQUIV_EARLY)
 	mkdir -p $(SEQ_EQUIV_EARLY)/src
 	cp -r $(SRC)/rtl $(SEQ_EQUIV_EARLY)/src/
 	sed -i "s/TAIL_CYCLES = 3'd4;/TAIL_CYCLES = 3'd0;/" $(SEQ_EQUIV_EARLY)/src/rtl/halley_mbist_ctrl.v
 	@if cmp -s $(SRC)/rtl/halley_mbist_ctrl.v $(SEQ_EQUIV_EARLY)/src/rtl/halley_mbist_ctrl.v; then \
 	    echo "seq-equiv-early: no tail of 4 cycles found in $(SRC)/rtl/halley_mbist_ctrl.v"; exit 1; fi
-	@SLICES=$(SLICES) python3 scripts/seq_equiv.py $(EXIT_SRC)/rtl $(SEQ_EQUIV_EARLY)/src/rtl $(SEQ_EQUIV_EARLY) \
+	@SLICES=$(SLICES) python3 scripts/seq_equiv.py $(SEQ_REF)/rtl $(SEQ_EQUIV_EARLY)/src/rtl $(SEQ_EQUIV_EARLY) \
 	    > $(SEQ_EQUIV_EARLY)/check.log 2>&1; status=$$?; \
 	grep -h "differ\|unproven\|undecided\|ERROR\|PASS\|FAIL" $(SEQ_EQUIV_EARLY)/check.log | head -n 12; \
 	if [ $$status -eq 1 ] && grep -q "^seq-equiv: differ" $(SEQ_EQUIV_EARLY)/check.log; then \

@@ -1,11 +1,11 @@
-# Release 2.4, the speed grade with release 2.3's function and its power
-# recovered, built in full from the patched copy of the sources and from
+# Release 2.5, the speed grade with release 2.3's function, the port fixes
+# and its power recovered, built in full from the patched copy of the sources and from
 # the block's constraints with the speed grade's period, which make writes
 # to build/halley_lp.
 include = ["signoff/halley_lp.limits.toml", "signoff/bumps_lp.toml"]
 design = "eco/halley_lp.json"
 
-# another layout of release 2.4, such as a placer draw of the margin
+# another layout of release 2.5, such as a placer draw of the margin
 # runs, is judged with -D build=FOLDER
 [vars]
 build = "build/halley_lp"
