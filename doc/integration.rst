@@ -810,13 +810,14 @@ The outputs have no ready. The action engine downstream is a fixed
 pipeline that takes every output, and the buffer ahead of the next stage
 returns one credit for each context or packet that it passes on, on
 ``out_ing_credit`` or ``out_egr_credit``. After reset the buffer returns
-its whole depth as credits, one a cycle. A thread runs at one context a
-cycle when it holds at least ``17 + d`` credits, where ``d`` is the number
-of cycles from a context on ``out_X_*`` to its credit on the pin. A
-context accepted in cycle ``a`` leaves in cycle ``a + 15`` at the
-earliest, and a credit on the pin in cycle ``c`` allows a transfer in
-cycle ``c + 2``. Fewer credits lower the rate in proportion and lose
-nothing.
+its whole depth as credits, one a cycle, from the fifth rising edge of
+``clk`` after ``rst_n`` rises, since credits returned earlier are lost. A
+thread runs at one context a cycle when it holds at least ``17 + d``
+credits, where ``d`` is the number of cycles from a context on
+``out_X_*`` to its credit on the pin. A context accepted in cycle ``a``
+leaves in cycle ``a + 15`` at the earliest, and a credit on the pin in
+cycle ``c`` allows a transfer in cycle ``c + 2``. Fewer credits lower the
+rate in proportion and lose nothing.
 
 Configuration in a pipe
 -----------------------

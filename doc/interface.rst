@@ -203,10 +203,11 @@ Each thread needs a credit for every transfer. The credit counter of a
 thread is 7 bits wide and is cleared by ``rst_n``. Each cycle with
 ``out_X_credit`` high adds one credit, and each transfer on ``in_X`` takes
 one, configuration packets included. ``in_X_ready`` is low while the thread
-holds no credit. A credit that arrives while the counter holds 127 and no
-transfer takes one is dropped and sets the thread's credit-overflow error
-bit. The buffer ahead of the next stage returns its initial credits after
-reset, then one for every context that it passes on. Full rate needs at
+holds no credit. A credit on the pin in cycle ``c`` is dropped, and sets
+the thread's credit-overflow error bit, when the counter holds 127 and no
+transfer takes place in cycle ``c``. The buffer ahead of the next stage
+returns its initial credits after reset, then one for every context that
+it passes on. Full rate needs at
 least as many credits as the cycles from acceptance to credit return, as
 the integration notes derive.
 
@@ -217,8 +218,10 @@ the integration notes derive.
 * while memory BIST holds the links (see Memory BIST);
 * on the ingress link, from the cycle after a configuration packet is
   accepted until the cycle after its reply has left on ``out_ing_*``;
-* on the egress link, while a configuration access to the egress table
-  SRAM waits for the egress front end to empty and takes its cycle;
+* on the egress link, in cycles ``a + 3`` and ``a + 4`` for an access to
+  the egress table SRAM whose packet is accepted in cycle ``a`` (in cycle
+  ``a + 3`` alone when ``in_egr_ready`` is already low in cycle
+  ``a + 2``);
 * while the thread's input queue is full.
 
 Every accepted context leaves on its own thread's output, in the order in
@@ -251,6 +254,8 @@ A context of thread ``X`` with next-table ID ``N`` and predication vector
    (``MATCH_LATENCY``). A missing result is taken as a miss and sets the
    slice's missing-result error bit. A result in a cycle in which the
    slice expects none is ignored and sets its unexpected-result error bit.
+   ``slice_res_hit``, ``slice_res_action`` and ``slice_res_entry`` are
+   ignored while ``slice_res_valid`` is low.
 6. For each slice that hits, the slice's action SRAM is read at
    ``{thread, action[6:0]}`` and gives the action word below.
 7. Of the slices that hit, the one whose logical table is lowest wins, and
@@ -384,9 +389,10 @@ which ``rst_n`` clears.
      - none, status 1
      - the write data
 
-Stage write and stage read take only ``tag[1:0]`` of the address. A read
-of a target narrower than 64 bits fills the upper staging bits with 0. A
-write to a narrower target uses the low staging bits.
+Stage write and stage read take only ``tag[1:0]`` of the address and
+reply with status 0 at any address. A read of a target narrower than 64
+bits fills the upper staging bits with 0. A write to a narrower target
+uses the low staging bits.
 
 .. list-table:: Status (reply ``next_table[7:3]``)
    :header-rows: 1
@@ -452,15 +458,17 @@ address gives status 2.
      - egress credit overflow
 
 Bits for slices at or above ``SLICES`` read 0. ``rst_n`` clears the
-register. An error that is set in the cycle in which a write clears its
-bit stays set.
+register. A read accepted in cycle ``a`` returns every result error of
+cycle ``a - 1`` and earlier and every overflow of a credit on the pin in
+cycle ``a`` or earlier, and a clearing write accepted in cycle ``a`` acts
+on the same set.
 
 While a packet is in the block, ``in_ing_ready`` stays low, from the
 cycle after its acceptance to the cycle of its reply, so the staging
 register and every configuration access have one user at a time. A reply
-leaves 15 cycles after its packet was accepted, and one cycle later for
-each arbitration that an action SRAM access loses, so packets pass at
-most one every 16 cycles.
+leaves 10 cycles after its packet issues at the arbiter, which is 15
+cycles after its acceptance unless the packet or an ingress context ahead
+of it waits there. Packets therefore pass at most one every 16 cycles.
 
 Meeting cases
 -------------
@@ -471,6 +479,9 @@ Meeting cases
 
    * - Case
      - Outcome
+   * - Ingress context ahead of a configuration packet
+     - It uses the map, table word and action words from before the
+       packet.
    * - Ingress context behind a configuration packet
      - Accepted only after the reply has left, so it sees every effect of
        the packet.
@@ -514,14 +525,16 @@ stay low for at least 4 rising edges of ``clk``, with ``clk`` running.
 * The core logic is reset at the third rising edge of ``clk`` after
   ``rst_n`` falls, and works normally again from the fifth rising edge
   after ``rst_n`` rises.
-* A context or packet accepted before reset may leave, in part or in
-  full, before the core logic enters reset, and is otherwise lost. No
+* A context or packet accepted before reset may leave before the core
+  logic enters reset, each of its outputs (slice requests, pointer lanes,
+  the context or reply) whole or not at all, and is otherwise lost. No
   output is driven while the core logic is in reset, and none for a
   context accepted before reset after it.
 * Reset clears the pipeline, the queues, the map registers, the staging
   register, the error register, the credit counters, the arbiter's
   priority and the memory BIST engine. It leaves the SRAM contents and the
-  TAP alone.
+  TAP alone. A table or action write in a packet that reset loses has
+  taken place whole or not at all, and every other word is kept.
 * Credits are counted from the fifth rising edge of ``clk`` after
   ``rst_n`` rises, and credits returned before it are lost. ``in_X_ready``
   can rise after that edge, once the thread has a credit.
@@ -541,8 +554,9 @@ Test access port
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. The block
 has no device pins, so EXTEST and SAMPLE/PRELOAD select the bypass
-register. ``tdo`` changes on the falling edge of ``tck`` and keeps its last
-value while ``tdo_en`` is low. The instruction register captures ``0001``.
+register. ``tdo`` changes on the falling edge of ``tck`` and keeps the last
+bit shifted out while ``tdo_en`` is low, through ``trst_n`` too. The
+instruction register captures ``0001``.
 The instruction register and the run bit take their new values at the
 rising edge of ``tck`` that leaves Update-IR or Update-DR.
 
@@ -628,17 +642,22 @@ where 0 is the background ``B`` and 1 is its complement, with
 Up is address 0 to 255, and the first and last elements also run up. The
 32-bit macros run the seven backgrounds in step with the 64-bit ones, so
 their background 6 repeats background 0 inverted. For each macro the
-engine keeps a fail bit and the address of the first read that failed. When all backgrounds are done, the
-engine reports done and keeps the links not ready. The SRAM contents are
-then undefined. Clearing the run bit returns the engine to idle, and the
-links are free again within 8 cycles of ``clk``, counted from the rising
-edge of ``tck`` that leaves Update-DR. A run takes 17,920
-operations, one a cycle, and done follows 17,930 cycles after the
-synchronized run bit is first seen. Setting the run bit again starts a new run with clear
-status. If ``rst_n`` resets the engine while the run bit is 1, a new run
-starts after reset. A status captured in the first cycles after such a
-reset may read done with every fail bit clear; it holds the new run's
-result once that run reports done.
+engine keeps a fail bit and the address of the first read that failed.
+When all backgrounds are done, the engine reports done and keeps the links
+not ready. The SRAM contents are then undefined. The map, staging and
+error registers are kept. Both ``in_X_ready`` are low within 5 cycles of
+``clk`` of the ``tck`` edge that sets the run bit. Clearing the run bit
+returns the engine to idle, and the links are free again within 8 cycles
+of ``clk``, counted from the rising edge of ``tck`` that leaves Update-DR.
+A run takes 17,920 operations, one a cycle. If both ``in_X_ready`` are
+high when the run bit is set and no accepted context or packet is left to
+drain, done follows 17,928 cycles after the first cycle in which both are
+low. Setting the run bit again starts a new run with clear status. Writing
+1 to a run bit that is already 1 changes nothing. If ``rst_n`` resets the
+engine while the run bit is 1, the links stay held from the reset on, and
+a new run starts after reset. A status captured in the first cycles after
+such a reset may read done with every fail bit clear; it holds the new
+run's result once that run reports done.
 
 The fault classes that March C- detects are those of the memory fault
 models in Fujiwara, Testing of Digital Systems, section 8.1: cell

@@ -580,8 +580,8 @@ chip can place a copy of either grade at the same site.
      - on the first M5 strap into the channel
    * - ECO on the routed design
      - one round, hold with 10 ps of margin
-     - two rounds on the extracted wires, hold with 5 ps of margin, then
-       setup with 12 ps of margin
+     - two rounds on the extracted wires, hold with 0.5 ps of margin,
+       then setup with 1 ps of margin
 
 The port-register window bounds the clock arrival at every register on a
 port against the mean arrival at the block's registers, from which the
