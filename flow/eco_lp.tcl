@@ -4,6 +4,37 @@
 # changes after it, since cells downsized after the last repair would be
 # timed on estimates (run fast19 lost 8.42 ps that way on new nets).
 load_extraction eco_input
+
+# A lockup latch opens at the falling edge of clk, which crosses the LVT
+# tree about 27 ps later than the rising edge at the slow corner. The
+# buffers of a branch that serves one lockup latch alone take the SLVT
+# flavour of their size, since a latch alone behind a gate copy read
+# 341.8 ps, the latest arrival in the tree, and 60.3 ps of skew (run lp25).
+if {$::round == 1} {
+  set swapped 0
+  foreach latch [get_cells -quiet scan_lockup_*] {
+    set pin [get_pins [get_full_name $latch]/CLK]
+    while {1} {
+      set net [get_nets -of_objects $pin]
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] != 1 || [llength $driver] != 1} {
+        break
+      }
+      set cell [get_cells -of_objects $driver]
+      set master [get_property $cell ref_name]
+      if {[regexp {^(BUF\w+)_ASAP7_75t_(L|R)$} $master -> kind flavour]} {
+        replace_cell $cell [lindex [get_lib_cells */${kind}_ASAP7_75t_SL] 0]
+        incr swapped
+        set pin [get_pins [get_full_name $cell]/A]
+      } elseif {[string match ICG* $master]} {
+        set pin [get_pins [get_full_name $cell]/CLK]
+      } else {
+        break
+      }
+    }
+  }
+  puts "eco: $swapped clock buffers above lone lockup latches take the SLVT flavour"
+}
 repair_timing -hold -hold_margin 0.5
 repair_timing -setup -setup_margin 1 -few_cells -skip_cell_moves
 

@@ -115,24 +115,25 @@ set_propagated_clock [all_clocks]
 
 # early and late arrival at one corner of the edge that a clock pin acts
 # on, from the clock's own edge. The lockup latches (DLL) open on the
-# falling edge, every other sink acts on the rising one.
+# falling edge, every other sink acts on the rising one. Behind an
+# inversion, as at the TAP's falling-edge registers, the pin's edge comes
+# from the clock's other edge, half a period later.
 proc arrival {pin clock corner {edge rise}} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-  set head [expr {$edge eq "fall" ? "([get_name $clock] v) " : "([get_name $clock] ^) "}]
-  set at [string first $head $text]
-  if {$at < 0} {
-    return {}
-  }
-  set line [lindex [split [string range $text [expr {$at + [string length $head]}] end] "\n"] 0]
   set transition [expr {$edge eq "fall" ? "f" : "r"}]
-  if {![regexp "$transition (\[-0-9.\]+):(\[-0-9.\]+)" $line -> early late]} {
-    return {}
+  set name [get_name $clock]
+  set half [expr {[get_property $clock period] / 2.0}]
+  foreach {head offset} [list "($name ^) " 0.0 "($name v) " $half] {
+    set at [string first $head $text]
+    if {$at < 0} {
+      continue
+    }
+    set line [lindex [split [string range $text [expr {$at + [string length $head]}] end] "\n"] 0]
+    if {[regexp "$transition (-?\[0-9.\]+):(-?\[0-9.\]+)" $line -> early late]} {
+      return [list [expr {$early - $offset}] [expr {$late - $offset}]]
+    }
   }
-  if {$edge eq "fall"} {
-    set offset [expr {[get_property $clock period] / 2.0}]
-    return [list [expr {$early - $offset}] [expr {$late - $offset}]]
-  }
-  return [list $early $late]
+  return {}
 }
 
 proc opening_edge {pin} {
