@@ -464,7 +464,7 @@ diff -ruN a/tb/halley_tb.sv b/tb/halley_tb.sv
    // run control
  
    initial begin
-@@ -2418,6 +2802,8 @@
+@@ -2417,6 +2801,8 @@
        force_action[s] = -1;
        drop_count[s] = 0;
        extra_count[s] = 0;
@@ -473,11 +473,11 @@ diff -ruN a/tb/halley_tb.sv b/tb/halley_tb.sv
      end
      clear_faults();
      model = new();
-@@ -2447,6 +2833,7 @@
+@@ -2464,6 +2850,7 @@
        "tap":         test_tap();
        "bist":        test_bist();
        "bist_faults": test_bist_faults();
 +      "stop":        test_stop();
-       default:       fail($sformatf("unknown test %s", test_name));
+       default:       fail($sformatf("unknown test %s", name));
      endcase
-     finish_bench();
+   endtask
