@@ -18,7 +18,7 @@ diff -ruN a/tb/halley_tb.sv b/tb/halley_tb.sv
      if (in_egr_valid === 1'b1 && in_egr_ready === 1'b1)
        accept_seen[watch_key(1, in_egr_tag)] = edge_number;
      for (int t = 0; t < 2; t++) begin
-@@ -2467,6 +2470,12 @@
+@@ -2682,6 +2685,12 @@
    localparam int ACTION_STOP = 9;
    localparam int ACTION_PLAIN = 10;
    localparam int ACTION_REWRITE = 11;
@@ -31,7 +31,7 @@ diff -ruN a/tb/halley_tb.sv b/tb/halley_tb.sv
  
    typedef struct {
      int           thread;
-@@ -2479,6 +2488,7 @@
+@@ -2694,6 +2703,7 @@
    } exit_due_t;
  
    int           lane_table [5] = '{2, 2, 5, 1, 7};
@@ -39,7 +39,7 @@ diff -ruN a/tb/halley_tb.sv b/tb/halley_tb.sv
    int           lane_base [2] = '{0, 10};
    exit_due_t    exits_due [$];
    context_out_t replies_due [$];
-@@ -2486,6 +2496,7 @@
+@@ -2701,6 +2711,7 @@
    bit           stop_replies_flag [$];
    logic [63:0]  rewrite_word [2];
    bit           rewrite_stop [2];
@@ -47,7 +47,7 @@ diff -ruN a/tb/halley_tb.sv b/tb/halley_tb.sv
  
    function automatic void check(bit ok, string message);
      check_count++;
-@@ -2497,6 +2508,7 @@
+@@ -2712,6 +2723,7 @@
  
    function automatic logic [7:0] lane_next_table(int thread, int lane, int action);
      int base;
@@ -55,7 +55,7 @@ diff -ruN a/tb/halley_tb.sv b/tb/halley_tb.sv
      base = (action == ACTION_STOP) ? 'h40 : (action == ACTION_PLAIN) ? 'h60 : 'h50;
      return 8'(base + 16 * thread + lane);
    endfunction
-@@ -2509,16 +2521,33 @@
+@@ -2724,16 +2736,33 @@
      return word;
    endfunction
  
@@ -91,7 +91,7 @@ diff -ruN a/tb/halley_tb.sv b/tb/halley_tb.sv
      byte letter;
      int action;
      bit stop;
-@@ -2531,7 +2560,7 @@
+@@ -2746,7 +2775,7 @@
        if (letter == ".") continue;
        pred[lane_table[k]] = 1'b1;
        result.hit = letter != "m";
@@ -100,7 +100,7 @@ diff -ruN a/tb/halley_tb.sv b/tb/halley_tb.sv
        result.entry = 14'(random_word());
        script_result(lane_base[thread] + k, result);
        if (result.hit) expect_exit.lanes[lane_base[thread] + k] = 1'b1;
-@@ -2541,16 +2570,18 @@
+@@ -2756,16 +2785,18 @@
      expect_exit.tag = tag_counter[thread];
      expect_exit.hit = winner >= 0;
      expect_exit.what = what;
@@ -123,7 +123,7 @@ diff -ruN a/tb/halley_tb.sv b/tb/halley_tb.sv
      exits_due.push_back(expect_exit);
      return expect_exit.tag;
    endfunction
-@@ -2607,12 +2638,12 @@
+@@ -2822,12 +2853,12 @@
                      exit_edge[egress_key]));
    endfunction
  
@@ -138,7 +138,7 @@ diff -ruN a/tb/halley_tb.sv b/tb/halley_tb.sv
      reply.pred = pred;
      reply.hit = 1'b0;
      replies_due.push_back(reply);
-@@ -2670,6 +2701,32 @@
+@@ -2885,6 +2916,32 @@
      stop_replies_flag.push_back(rewrite_stop[thread]);
    endfunction
  
@@ -171,7 +171,7 @@ diff -ruN a/tb/halley_tb.sv b/tb/halley_tb.sv
    task automatic test_stop();
      logic [255:0] captured;
      logic [15:0] tags [2][$];
-@@ -2677,19 +2734,22 @@
+@@ -2892,19 +2949,22 @@
      logic [15:0] egress_tag;
      string plans [$];
      int winners [$];
@@ -199,7 +199,7 @@ diff -ruN a/tb/halley_tb.sv b/tb/halley_tb.sv
                      captured[31:0], captured[31:28], captured[27:12], captured[11:1]));
  
      // tables, action words and maps
-@@ -2697,17 +2757,33 @@
+@@ -2912,17 +2972,33 @@
      fill_tables(1, 16'hFFFF, 16'h0000);
      fill_actions();
      for (int t = 0; t < 2; t++) begin
@@ -235,7 +235,7 @@ diff -ruN a/tb/halley_tb.sv b/tb/halley_tb.sv
      wait_quiet();
      watching = 1;
  
-@@ -2779,6 +2855,125 @@
+@@ -2994,6 +3070,125 @@
        check_replies($sformatf("write %0d and read-back", round));
      end
  

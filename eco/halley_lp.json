@@ -59,7 +59,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=config",
-      "+test=map",
+      "+test=ready,map",
       "+test=reset",
       "+test=trst",
       "+test=tap",
