@@ -18,7 +18,7 @@ diff -ruN a/tb/halley_tb.sv b/tb/halley_tb.sv
      if (in_egr_valid === 1'b1 && in_egr_ready === 1'b1)
        accept_seen[watch_key(1, in_egr_tag)] = edge_number;
      for (int t = 0; t < 2; t++) begin
-@@ -2813,6 +2816,12 @@
+@@ -2892,6 +2895,12 @@
    localparam int ACTION_STOP = 9;
    localparam int ACTION_PLAIN = 10;
    localparam int ACTION_REWRITE = 11;
@@ -31,7 +31,7 @@ diff -ruN a/tb/halley_tb.sv b/tb/halley_tb.sv
  
    typedef struct {
      int           thread;
-@@ -2825,6 +2834,7 @@
+@@ -2904,6 +2913,7 @@
    } exit_due_t;
  
    int           lane_table [5] = '{2, 2, 5, 1, 7};
@@ -39,7 +39,7 @@ diff -ruN a/tb/halley_tb.sv b/tb/halley_tb.sv
    int           lane_base [2] = '{0, 10};
    exit_due_t    exits_due [$];
    context_out_t replies_due [$];
-@@ -2832,6 +2842,7 @@
+@@ -2911,6 +2921,7 @@
    bit           stop_replies_flag [$];
    logic [63:0]  rewrite_word [2];
    bit           rewrite_stop [2];
@@ -47,7 +47,7 @@ diff -ruN a/tb/halley_tb.sv b/tb/halley_tb.sv
  
    function automatic void check(bit ok, string message);
      check_count++;
-@@ -2843,6 +2854,7 @@
+@@ -2922,6 +2933,7 @@
  
    function automatic logic [7:0] lane_next_table(int thread, int lane, int action);
      int base;
@@ -55,7 +55,7 @@ diff -ruN a/tb/halley_tb.sv b/tb/halley_tb.sv
      base = (action == ACTION_STOP) ? 'h40 : (action == ACTION_PLAIN) ? 'h60 : 'h50;
      return 8'(base + 16 * thread + lane);
    endfunction
-@@ -2855,16 +2867,33 @@
+@@ -2934,16 +2946,33 @@
      return word;
    endfunction
  
@@ -91,7 +91,7 @@ diff -ruN a/tb/halley_tb.sv b/tb/halley_tb.sv
      byte letter;
      int action;
      bit stop;
-@@ -2877,7 +2906,7 @@
+@@ -2956,7 +2985,7 @@
        if (letter == ".") continue;
        pred[lane_table[k]] = 1'b1;
        result.hit = letter != "m";
@@ -100,7 +100,7 @@ diff -ruN a/tb/halley_tb.sv b/tb/halley_tb.sv
        result.entry = 14'(random_word());
        script_result(lane_base[thread] + k, result);
        if (result.hit) expect_exit.lanes[lane_base[thread] + k] = 1'b1;
-@@ -2887,16 +2916,18 @@
+@@ -2966,16 +2995,18 @@
      expect_exit.tag = tag_counter[thread];
      expect_exit.hit = winner >= 0;
      expect_exit.what = what;
@@ -123,7 +123,7 @@ diff -ruN a/tb/halley_tb.sv b/tb/halley_tb.sv
      exits_due.push_back(expect_exit);
      return expect_exit.tag;
    endfunction
-@@ -2953,12 +2984,12 @@
+@@ -3032,12 +3063,12 @@
                      exit_edge[egress_key]));
    endfunction
  
@@ -138,7 +138,7 @@ diff -ruN a/tb/halley_tb.sv b/tb/halley_tb.sv
      reply.pred = pred;
      reply.hit = 1'b0;
      replies_due.push_back(reply);
-@@ -3016,6 +3047,32 @@
+@@ -3095,6 +3126,32 @@
      stop_replies_flag.push_back(rewrite_stop[thread]);
    endfunction
  
@@ -171,7 +171,7 @@ diff -ruN a/tb/halley_tb.sv b/tb/halley_tb.sv
    task automatic test_stop();
      logic [255:0] captured;
      logic [15:0] tags [2][$];
-@@ -3023,19 +3080,22 @@
+@@ -3102,19 +3159,22 @@
      logic [15:0] egress_tag;
      string plans [$];
      int winners [$];
@@ -199,7 +199,7 @@ diff -ruN a/tb/halley_tb.sv b/tb/halley_tb.sv
                      captured[31:0], captured[31:28], captured[27:12], captured[11:1]));
  
      // tables, action words and maps
-@@ -3043,17 +3103,33 @@
+@@ -3122,17 +3182,33 @@
      fill_tables(1, 16'hFFFF, 16'h0000);
      fill_actions();
      for (int t = 0; t < 2; t++) begin
@@ -235,7 +235,7 @@ diff -ruN a/tb/halley_tb.sv b/tb/halley_tb.sv
      wait_quiet();
      watching = 1;
  
-@@ -3125,6 +3201,125 @@
+@@ -3204,6 +3280,125 @@
        check_replies($sformatf("write %0d and read-back", round));
      end
  

@@ -59,7 +59,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=config",
-      "+test=ready,tap_edges,map",
+      "+test=ready,tap_edges,slice_reset,map",
       "+test=reset",
       "+test=trst",
       "+test=tap",

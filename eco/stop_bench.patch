@@ -129,7 +129,7 @@ diff -ruN a/tb/halley_tb.sv b/tb/halley_tb.sv
      drive_senders();
      drive_responder();
      drive_credits();
-@@ -2749,6 +2805,334 @@
+@@ -2828,6 +2884,334 @@
      read_errors();
    endtask
  
@@ -464,7 +464,7 @@ diff -ruN a/tb/halley_tb.sv b/tb/halley_tb.sv
    // run control
  
    initial begin
-@@ -2763,6 +3147,8 @@
+@@ -2842,6 +3226,8 @@
        force_action[s] = -1;
        drop_count[s] = 0;
        extra_count[s] = 0;
@@ -473,7 +473,7 @@ diff -ruN a/tb/halley_tb.sv b/tb/halley_tb.sv
      end
      clear_faults();
      model = new();
-@@ -2812,6 +3198,7 @@
+@@ -2892,6 +3278,7 @@
        "tap":         test_tap();
        "bist":        test_bist();
        "bist_faults": test_bist_faults();
