@@ -8,12 +8,14 @@ SLICES ?= 20
 # CHANGE=lp builds release 2.5, the speed grade with release 2.3's function,
 # the port fixes of eco/ports.patch and its power recovered, in full from a
 # further copy with eco/lp.patch.
-# tb/ holds release 2.5's bench, release 1.2's with the exit cases of
-# eco/exit_bench.patch. Release 1.2's sources are a copy of rtl/ and
-# model/ with eco/stop.patch applied, and its bench a copy of tb/ with
-# eco/exit_bench.patch taken back out. Release 1.1 builds from rtl/ in
-# place, and its bench is a copy of tb/ with eco/exit_bench.patch and then
-# eco/stop_bench.patch taken back out.
+# tb/ holds release 2.5's bench: release 1.2's with the exit cases of
+# eco/exit_bench.patch and the run bit's timing of eco/ports_bench.patch.
+# Release 2.3's bench is a copy of tb/ with eco/ports_bench.patch taken
+# back out. Release 1.2's sources are a copy of rtl/ and model/ with
+# eco/stop.patch applied, and its bench a copy of tb/ with
+# eco/ports_bench.patch and eco/exit_bench.patch taken back out. Release
+# 1.1 builds from rtl/ in place, and its bench is a copy of tb/ with those
+# two and then eco/stop_bench.patch taken back out.
 CHANGE ?=
 RELEASE = build/$(DESIGN)
 
@@ -31,7 +33,7 @@ SRC = $(BUILD)/src
 SOURCE = $(SRC)/
 RTL_SOURCE = $(SOURCE)
 SOURCE_PATCHES = eco/stop.patch
-BENCH_REVERSE = eco/exit_bench.patch
+BENCH_REVERSE = eco/ports_bench.patch eco/exit_bench.patch
 SCAN_LENGTHS = 524,525
 FINAL_MD5 = b64b74c239c3169d41276f2f93c6a412
 GDS_MD5 = 5554d73348f1cd6bdaf3e3165f19712a
@@ -47,7 +49,7 @@ RTL_SOURCE = $(SOURCE)
 # without a change in the logic (run record Speed grade, Timing study). A
 # restructuring would go into a patch of its own after eco/stop.patch.
 SOURCE_PATCHES = eco/stop.patch
-BENCH_REVERSE = eco/exit_bench.patch
+BENCH_REVERSE = eco/ports_bench.patch eco/exit_bench.patch
 CONSTRAINTS = $(BUILD)/constraints
 CLK_PERIOD = 625
 SCAN_LENGTHS = 524,525
@@ -139,8 +141,10 @@ BUILD = build/halley_exit
 SRC = $(BUILD)/src
 SOURCE = $(SRC)/
 RTL_SOURCE = $(SOURCE)
-# release 1.2's copy with the exit change, and tb/ as it is
+# release 1.2's copy with the exit change, and tb/ without the port fixes'
+# timing of the run bit
 SOURCE_PATCHES = eco/stop.patch eco/exit.patch
+BENCH_REVERSE = eco/ports_bench.patch
 CONSTRAINTS = $(BUILD)/constraints
 CLK_PERIOD = 625
 SCAN_LENGTHS = 524,525
@@ -377,11 +381,12 @@ clean:
 
 # the copies of the sources
 ifeq ($(CHANGE),)
-$(SRC)/applied: $(wildcard tb/*.sv tb/models/*.v tb/netlist/*) model/halley_model_pkg.sv eco/exit_bench.patch eco/stop_bench.patch
+$(SRC)/applied: $(wildcard tb/*.sv tb/models/*.v tb/netlist/*) model/halley_model_pkg.sv eco/ports_bench.patch eco/exit_bench.patch eco/stop_bench.patch
 	rm -rf $(SRC)
 	mkdir -p $(SRC)
 	cp -r tb model $(SRC)/
 	rm -f $(SRC)/tb/pending
+	patch -R -s -p1 -d $(SRC) < eco/ports_bench.patch
 	patch -R -s -p1 -d $(SRC) < eco/exit_bench.patch
 	patch -R -s -p1 -d $(SRC) < eco/stop_bench.patch
 	touch $@
