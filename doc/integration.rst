@@ -932,14 +932,14 @@ C- over seven data backgrounds (interface page, Memory BIST). It is run
 through the TAP as follows.
 
 1. Load MBIST_CTRL (``1000``) and shift 1 into its data register. The run
-   bit is set at the rising edge of ``tck`` that leaves Update-DR.
+   bit is set at the falling edge of ``tck`` in Update-DR.
 2. The engine lowers both ``in_X_ready``, waits until every accepted
    context and packet has left and then runs.
 3. Load MBIST_STATUS (``1001``) and shift out its 199 bits, again until
    bit 0, the done bit, reads 1.
 4. Load MBIST_CTRL and shift 0. The engine returns to idle, and the links
-   are free again within 8 cycles of ``clk`` from the rising edge of
-   ``tck`` that leaves Update-DR.
+   are free again within 8 cycles of ``clk`` from the falling edge of
+   ``tck`` in Update-DR.
 5. Write the table and action SRAMs again by configuration, because BIST
    leaves their contents undefined. The map registers are kept.
 

@@ -17,6 +17,12 @@ Release 2.3 adds the exit ID ``0xFF`` (Processing a context) and returns
 IDCODE ``0x34854001`` (version 3), with release 1.2's ports and latency.
 Release 2.4 has release 2.3's interface cycle for cycle, with the same
 IDCODE, and differs inside only (specification, Clock gating).
+Release 2.5 is release 2.4 with three fixes at the ports, and the rules
+that they change stand on this page as release 2.5 keeps them: the ready
+rule (Context links), the edges at which the TAP loads its instruction
+register and run bit (Test access port) and a slice result in the last
+cycle of the core reset, which is ignored (Resets). The release notes list
+what releases 1.1 to 2.4 do there.
 Releases 1.1 and 1.2 at 1.47 GHz and releases 2.1 and 2.2 at 1.6 GHz
 have no exit ID, and in them a context that misses with a miss default
 of ``0xFF`` leaves with ``pred = P & ~M``.
@@ -222,7 +228,11 @@ the integration notes derive.
   the egress table SRAM whose packet is accepted in cycle ``a`` (in cycle
   ``a + 3`` alone when ``in_egr_ready`` is already low in cycle
   ``a + 2``);
-* while the thread's input queue is full.
+* while the thread's input queue is full. It holds six accepted contexts
+  and packets that have not issued.
+
+In every other cycle ``in_X_ready`` is high, so that an offer is taken in
+the first cycle in which it is made.
 
 Every accepted context leaves on its own thread's output, in the order in
 which it was accepted. Ingress contexts and configuration packets share
@@ -537,7 +547,8 @@ stay low for at least 4 rising edges of ``clk``, with ``clk`` running.
   taken place whole or not at all, and every other word is kept.
 * Credits are counted from the fifth rising edge of ``clk`` after
   ``rst_n`` rises, and credits returned before it are lost. ``in_X_ready``
-  can rise after that edge, once the thread has a credit.
+  can rise after that edge, once the thread has a credit. A slice result
+  sampled before that edge is ignored and sets no error bit.
 
 ``trst_n`` resets the TAP controller to Test-Logic-Reset, the instruction
 register to IDCODE and the BIST run bit to 0, at once and without
@@ -558,7 +569,8 @@ register. ``tdo`` changes on the falling edge of ``tck`` and keeps the last
 bit shifted out while ``tdo_en`` is low, through ``trst_n`` too. The
 instruction register captures ``0001``.
 The instruction register and the run bit take their new values at the
-rising edge of ``tck`` that leaves Update-IR or Update-DR.
+falling edge of ``tck`` in Update-IR or Update-DR, and are reset at the
+falling edge of ``tck`` in Test-Logic-Reset.
 
 .. list-table:: Instructions
    :header-rows: 1
@@ -648,7 +660,8 @@ not ready. The SRAM contents are then undefined. The map, staging and
 error registers are kept. Both ``in_X_ready`` are low within 5 cycles of
 ``clk`` of the ``tck`` edge that sets the run bit. Clearing the run bit
 returns the engine to idle, and the links are free again within 8 cycles
-of ``clk``, counted from the rising edge of ``tck`` that leaves Update-DR.
+of ``clk``, counted from the falling edge of ``tck`` in Update-DR or
+Test-Logic-Reset that clears it.
 A run takes 17,920 operations, one a cycle. If both ``in_X_ready`` are
 high when the run bit is set and no accepted context or packet is left to
 drain, done follows 17,928 cycles after the first cycle in which both are

@@ -31,6 +31,14 @@ power. It gates the clock of further register groups that hold through
 the peak workload (section Clock gating), and each delay line keeps its
 context data in a ring of entries (section Context ring).
 
+Release 2.5 (level ``halley_lp``) is release 2.4 with ``eco/ports.patch``
+applied before ``eco/lp.patch``. In each front end the registered ready
+counts the cycle's transfer at the pins in place of its own value, each
+slice clears its result valid bit in reset, and the TAP loads its
+instruction register and run bit at the falling edge of ``tck``
+(interface page, Context links and Test access port). Its layout is made
+in full by release 2.4's flow and settings.
+
 Parameters
 ----------
 
@@ -465,6 +473,7 @@ recorded in ``runs/``.
 Release 2.4's RTL is frozen at commit b79eba7, ``eco/lp.patch`` on release
 2.3's sources, with release 2.2's outline (run record Release 2.4 first
 layout and RTL freeze).
+Release 2.5's RTL adds ``eco/ports.patch`` to it (run record Release 2.5).
 
 Floorplan
 ---------
