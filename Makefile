@@ -598,8 +598,10 @@ else
 BUMPS = signoff/bumps.toml
 BUMPS_BUILD = $(RELEASE)
 endif
-$(BUMPS): $(BUMPS_BUILD)/final/$(DESIGN).def scripts/bumps.tcl
-	BUMPS_DEF=$< BUMPS_OUT=$@ $(PNR) scripts/bumps.tcl > $(BUMPS_BUILD)/final/bumps.log 2>&1 \
+# the bump grids' offset from the centred pattern, dx and dy in um
+BUMPS_OFFSET ?= 0 0
+$(BUMPS): $(BUMPS_BUILD)/final/$(DESIGN).def scripts/bumps.tcl scripts/bump_feeds.tcl
+	BUMPS_DEF=$< BUMPS_OUT=$@ BUMPS_OFFSET="$(BUMPS_OFFSET)" $(PNR) scripts/bumps.tcl > $(BUMPS_BUILD)/final/bumps.log 2>&1 \
 	    || { tail -n 20 $(BUMPS_BUILD)/final/bumps.log; exit 1; }
 	@grep -h "^bumps:" $(BUMPS_BUILD)/final/bumps.log
 bumps: $(BUMPS)
