@@ -238,9 +238,14 @@ endif
 ifeq ($(CHANGE),lp)
 OWN_CHECKS += seq-equiv
 endif
+# own checks that read sign-off's run, so they follow it
+LATE_CHECKS =
+ifeq ($(CHANGE),lp)
+LATE_CHECKS += ir-alignments
+endif
 
 .DELETE_ON_ERROR:
-.PHONY: all synth synth-timing equiv equiv-route sim $(STAGES) signoff signoff-config early ci clean force handoff $(OWN_CHECKS)
+.PHONY: all synth synth-timing equiv equiv-route sim $(STAGES) signoff signoff-config early ci clean force handoff $(OWN_CHECKS) $(LATE_CHECKS)
 
 all: final
 
@@ -306,6 +311,7 @@ signoff-config: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(KIT_LIBS) $(BUMPS) 
 	@status=0; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	signoff run signoff/$(CONFIG).toml $(SIGNOFF_ARGS) || status=1; \
+	$(if $(LATE_CHECKS),$(MAKE) -k $(LATE_CHECKS) || status=1;) \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check of $(CONFIG) failed"; fi; exit $$status
 
 # constraints and taps before routing, on the placed design or the netlist
@@ -605,6 +611,41 @@ $(BUMPS): $(BUMPS_BUILD)/final/$(DESIGN).def scripts/bumps.tcl scripts/bump_feed
 	    || { tail -n 20 $(BUMPS_BUILD)/final/bumps.log; exit 1; }
 	@grep -h "^bumps:" $(BUMPS_BUILD)/final/bumps.log
 bumps: $(BUMPS)
+
+ifeq ($(CHANGE),lp)
+# Static drop with the chip's bumps at every alignment over the block: the
+# bump grid moved across one pitch in 10 um steps in x and 5 um in y, then
+# a line in y in 0.1 um steps within 2.5 um of each rail's worst, and a
+# line in x across the pitch in 2 um steps through the worst so far. The
+# feed points snap to the grid's nodes, so the drop moves in steps as
+# narrow as 0.1 um in y and 2 um in x, and a grid of 5 um steps alone read
+# 2.390 % on VDD at dx 45, dy 25 um, where dy 25.4 reads 2.468 % (run
+# irb6). Mirroring about the vertical axis maps the VDD grid onto another
+# 50 um grid and the VSS grid onto one half a pitch from it in both axes,
+# so an MY copy sees one of these alignments. The own solver must read
+# sign-off's figure at the centred alignment within 0.05 points.
+IR_ALIGNMENTS = $(BUILD)/ir_alignments
+IR_SIGNOFF ?= build/signoff/$(CONFIG)
+IR_ALIGN = python3 scripts/ir_alignments.py --def $(FINAL_DEF) --lefs "$(LEF_FILES)" --signoff $(IR_SIGNOFF) \
+    --limits signoff/$(CONFIG).limits.toml --openroad $(OPENROAD) --workers 8 --threads 4 --tolerance 0.05
+ir-alignments:
+	@mkdir -p $(IR_ALIGNMENTS)
+	@$(IR_ALIGN) --out $(IR_ALIGNMENTS) > $(IR_ALIGNMENTS)/check.log 2>&1; status=$$?; \
+	cat $(IR_ALIGNMENTS)/check.log; exit $$status
+
+# the bumps at twice the pitch, which must fail on the limit
+ir-alignments-bad:
+	@mkdir -p $(IR_ALIGNMENTS)/bad
+	@$(IR_ALIGN) --pitch 100 --step-x 50 --step-y 50 --refine-y-span 0 --refine-x-span 0 --out $(IR_ALIGNMENTS)/bad > $(IR_ALIGNMENTS)/bad/check.log 2>&1; status=$$?; \
+	grep -h "^ir alignments: V\|FAIL\|PASS" $(IR_ALIGNMENTS)/bad/check.log; \
+	if [ $$status -ne 0 ] && grep -q "^ir alignments: FAIL$$" $(IR_ALIGNMENTS)/bad/check.log \
+	    && grep -q "^ir alignments: V[DS][DS] is over " $(IR_ALIGNMENTS)/bad/check.log; then \
+	    echo "ir-alignments-bad: caught, exit $$status"; \
+	else \
+	    echo "ir-alignments-bad: NOT caught, exit $$status"; exit 1; \
+	fi
+.PHONY: ir-alignments-bad
+endif
 
 # the README's picture, from the layout's picture after global routing
 # (ImageMagick)
