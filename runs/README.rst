@@ -683,6 +683,18 @@ standard-cell area without fill, taps or macros.
      - 2 (2.4)
      - 0
      - 8,950 (2.4)
+   * - irso, irb0 to irb8, irso2, irso3
+     - (working copy), 69d363e for irb7 and irb8, the level's final
+       layout
+     - ``make CHANGE=lp ir-alignments``: VDD up to 2.468 % at the worst
+       bump alignment found, against 2.4 %, VSS 2.278 %
+       (``ir_alignments.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Runs ``lock1`` to ``lock3`` and ``est1`` checked single points of the
 stop-flag change and are described in ``stop_eco.rst``. The rows of
@@ -696,7 +708,8 @@ first sign-off of the routed design), ``freeze.rst`` (the clock tree, the
 hold ECO and the outline of the RTL freeze), ``signoff.rst`` (the whole
 sign-off runs), ``netlist_sim.rst`` (scan, reset and BIST on the final
 netlist), ``checks.rst`` (the own checks on bad input), ``views.rst``
-(the hand-off views and the check of the models) and ``closure.rst``
+(the hand-off views and the check of the models), ``ir_alignments.rst``
+(the IR drop at every bump alignment) and ``closure.rst``
 (the changes after the sign-off reading, the overflow trials and
 placement draws, and the runs of releases 1.0 and 1.1),
 ``timing_correlation.rst`` (the flow's timing brought to sign-off's),

@@ -28,3 +28,5 @@ those of the make targets with one input changed.
 
 The netlist simulations show their own failures on bad input through
 ``make netlist-sim-bad`` (see ``netlist_sim.rst``).
+The IR drop at every bump alignment shows its failure on bad input
+through ``make CHANGE=lp ir-alignments-bad`` (see ``ir_alignments.rst``).
