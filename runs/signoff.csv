@@ -54,19 +54,19 @@ halley_lp,bench_conflict_throughput,1
 halley_lp,bench_throughput,2
 halley_lp,bench_workload_end_ns,1231.03
 halley_lp,bench_workload_start_ns,479.829
-halley_lp,cell_area_um2,8949.54
+halley_lp,cell_area_um2,8828.19
 halley_lp,core_area_um2,37182.1
 halley_lp,die_area_um2,38071.4
-halley_lp,excepted_endpoints,1400
+halley_lp,excepted_endpoints,1472
 halley_lp,exceptions,12
-halley_lp,hold_slack_ns,0.00456
+halley_lp,hold_slack_ns,0.006145
 halley_lp,max_delays_ns,5.625
 halley_lp,period_ns,0.625
-halley_lp,power_mw,113.989
-halley_lp,setup_slack_ns,0.014897
-halley_lp,synth_cells,41410
-halley_lp,timed_endpoints,99281
-halley_lp,wire_length_um,627067
+halley_lp,power_mw,110.986
+halley_lp,setup_slack_ns,0.00623
+halley_lp,synth_cells,41501
+halley_lp,timed_endpoints,98900
+halley_lp,wire_length_um,582023
 halley_stop,bench_conflict_throughput,1
 halley_stop,bench_throughput,2
 halley_stop,bench_workload_end_ns,1335.18
