@@ -6,7 +6,7 @@ pipes of 20 stages. Chip integration places, connects, clocks and tests
 the copies from the hand-off views and the figures on this page, and does
 not run the block's flow again. Ports and behaviour are given in the
 interface page and the structure in the specification. The notes cover
-release 1.2 and its 1.6 GHz speed grade (releases 2.2, 2.3 and 2.4), and
+release 1.2 and its 1.6 GHz speed grade (releases 2.2, 2.3 and 2.5), and
 a chip can take either grade.
 
 The figures are those of release 1.2 (Releases, section Release 1.2).
@@ -26,11 +26,12 @@ signoff-config`` with ``--record`` on commit 3f444c0, final netlist MD5
 ``4cdb868c10c2d915b42fa2dbb2fac497``). They stand in tables of their own
 under Timing, Clock, Power and Scan. Release 2.2 supersedes release 2.1,
 with the same pins, ports and budgets, and release 2.1's figures are no
-longer given here. Release 2.4's figures come from run ``lp24`` (``make
-CHANGE=lp signoff-config`` with ``--record`` on the flow of commit
-d9ffbe3, final netlist MD5 ``d082325c6c5d6ff278401d8d9e5cc1f5``) and
-stand in section Release 2.4. The release run is named in the release
-notes.
+longer given here. Release 2.5 supersedes release 2.4 in the same way.
+Its figures come from sign-off run ``lp25r`` (``signoff run --record``
+on the layout of run ``lp25b``, commit d48b348's flow, final netlist MD5
+``78cbe7a0e897a7cd30e778f1abc5612c``) and the own checks of ``lp25b``,
+and stand in section Release 2.5. The release run is named in the
+release notes.
 
 Release 1.2 differs from release 1.1 in two points that the chip sees.
 Bit 63 of the action word is the stop flag: a context whose winning
@@ -122,59 +123,73 @@ wires to the match memories do not shrink with this block's clock. The
 block's own share of each port path is therefore 55 ps smaller
 (specification, Speed grade).
 
-Release 2.4
+Release 2.5
 -----------
 
-Release 2.4 is release 2.3 at 625 ps with its power recovered. Its pins,
-pin order, outline, bumps and function are release 2.3's cycle for
-cycle, with the same IDCODE (``0x34854001``), so the TAP does not tell
-releases 2.3 and 2.4 apart. Inside, more register groups are clocked
-through gates, the context delay lines are gated rings and the clock
-tree is leaner (specification, Clock gating, Context ring and Speed
-grade). Its layout is its own, so its hand-off views, netlist and scan
-description replace release 2.3's. Its 24 scan chains hold 525 or 526
+Release 2.5 is release 2.3 at 625 ps with its power recovered and three
+fixes at the ports (interface page, Context links, Test access port and
+Resets). Its pins, pin order, outline and bumps are release 2.3's, with
+the same IDCODE (``0x34854001``), so the TAP does not tell releases 2.3,
+2.4 and 2.5 apart. Inside, more register groups are clocked through
+gates, the context delay lines are gated rings and the clock tree is
+leaner (specification, Clock gating, Context ring and Speed grade). Its
+layout is its own, so its hand-off views, netlist and scan description
+replace release 2.3's and 2.4's. Its 24 scan chains hold 525 or 526
 flops, one more than release 2.3's.
 
-.. list-table:: Release 2.4 against release 2.3 (sign-off runs ``lp24`` and ``exit22``)
+Three behaviours at the ports differ from releases 1.1 to 2.4. With one
+credit or one free place in the input queue, ``in_X_ready`` stays high,
+so a sender may offer in any cycle. A BIST run stops, and its links are
+free within 8 cycles of ``clk``, once the TAP has seen the falling edge
+of ``tck`` in Test-Logic-Reset, also with ``tck`` stopped after it, and a
+run starts at the falling edge in Update-DR. A slice result sampled
+before the fifth rising edge after ``rst_n`` rises sets no error bit.
+
+.. list-table:: Release 2.5 against release 2.3 (sign-off runs ``lp25r`` and ``exit22``)
    :header-rows: 1
    :widths: 46 27 27
 
    * - Figure
      - Release 2.3
-     - Release 2.4
+     - Release 2.5
    * - total at the peak workload
      - 123.66 mW
-     - 113.99 mW
+     - 110.99 mW
    * - of it, the clock network
      - 28.29 mW
-     - 24.19 mW
+     - 21.87 mW (run ``pw25``)
    * - block's own cells in an idle window (clock running, links idle)
      - 24.74 mW (release 2.2, run ``idle22``)
-     - 19.17 mW (run ``idle24``)
-   * - IR drop on VDD and VSS at the peak workload
+     - 16.79 mW (run ``idle25``)
+   * - IR drop on VDD and VSS at the peak workload, bumps as below
      - 1.83% and 2.05%
-     - 1.87% and 1.99%
+     - 1.63% and 1.87%
    * - the same at 1.25 times the peak workload, and left for the chip
      - 2.29% and 2.57%; 0.71% and 0.43%
-     - 2.34% and 2.49%; 0.66% and 0.51%
-   * - clock latency and skew (sign-off, typical)
-     - 313.5 and 46.1 ps
-     - 294.8 and 51.0 ps
+     - 2.03% and 2.34%; 0.97% and 0.66%
+   * - worst IR drop found over every alignment of the bumps, at the
+       peak workload and at 1.25 times (run ``ir25``)
+     - not checked
+     - 2.22% and 2.14%; 2.77% and 2.67%
+   * - sign-off's clock skew and latency figures
+     - 46.1 and 313.5 ps
+     - 52.5 and 313.4 ps
    * - insertion delay, own check, slow corner
      - 361.7 ps
-     - 329.7 ps
+     - 336.1 ps
    * - port-register window of ``clk``, func, slow corner
      - 16.9 ps
-     - 20.5 ps
+     - 22.5 ps
    * - scan chains
      - 24 of 524 or 525 flops
      - 24 of 525 or 526 flops
 
 Idle, the SRAMs count at sign-off's fixed figures (46.22 mW), which rest
 on the requirements' read power and say nothing of idle SRAMs, so the
-idle figure is given for the block's own cells. The worst IR points of
-release 2.4 lie at x 173.4, y 18.1 um on VDD and at x 172.6, y 17.8 um on
-VSS, beside release 2.2's.
+idle figure is given for the block's own cells. With the bumps as below,
+the worst IR points of release 2.5 lie at ``gen_slice[3].u_slice.word[60]``
+(x 67.7, y 25.7 um) on VDD and at ``clock_tap_13`` (x 172.3, y 120.4 um)
+on VSS.
 
 Hand-off views
 --------------
@@ -206,7 +221,7 @@ the released MD5s (Releases, section Final netlists and GDS).
      - ``make CHANGE=exit views``
      - ``build/halley_exit/views``
      - ``make CHANGE=exit handoff``
-   * - 2.4 (speed grade)
+   * - 2.5 (speed grade)
      - ``make CHANGE=lp views``
      - ``build/halley_lp/views``
      - ``make CHANGE=lp handoff``
@@ -386,7 +401,8 @@ south of it. R90 and R270 are not possible, because the kit's rows and
 the directions of its routing layers are fixed. The abstract declares no
 SYMMETRY, so the chip's placer must be allowed a mirrored orientation
 explicitly. A mirrored copy also moves the M9 straps against the chip's
-bumps, which the IR figures do not cover (see Power).
+bumps, which release 2.5's IR check covers for MY and not for MX (see
+Power).
 
 .. list-table:: Pins of the abstract in R0, layout of run ``rel5``, unchanged in releases 1.2, 2.2 and 2.3
    :header-rows: 1
@@ -778,9 +794,15 @@ grid by half a pitch in both directions, and each bump feeds the M9
 straps of its net under a 16 um pad (specification, Floorplan). The M8
 and M9 straps are 1.6 um wide at a 6 um pitch. Sign-off fed the grid at
 the bumps below, which the sign-off configuration lists as feed points on
-the straps. The IR figures hold for this pattern only. A copy whose bumps
-land elsewhere over it, a mirrored copy among them, is not covered by
-them. The speed grade has the same bumps and M8 and M9 straps, with its
+the straps. Release 2.5's drop is also computed with both bump grids
+moved by dx and dy across one pitch (``make CHANGE=lp ir-alignments``, a
+grid of 10 by 5 um and finer lines through each rail's worst, after
+sign-off in ``make signoff``). Mirroring about the vertical axis maps the
+pattern onto one of these alignments, so the check covers copies in R0
+and MY at any spacing. It samples the alignments, so its worst figure is
+the worst found (run ``ir25``: 2.22% on VDD and 2.14% on VSS at the peak
+workload). MX copies are not covered. The figures of releases 1.1 to 2.4
+hold for the pattern below only. The speed grade has the same bumps and M8 and M9 straps, with its
 M7 straps at a 5.4 um pitch in place of 10.8 um (specification, Speed
 grade). Its feed points, written from its own final grid to
 ``signoff/bumps_fast.toml``, are the same.

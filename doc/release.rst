@@ -1,8 +1,109 @@
 Releases
 ========
 
+Release 2.5
+-----------
+
+Release 2.5 (level ``halley_lp``) is release 2.4 with three fixes at the
+ports, in ``eco/ports.patch``, which make applies after ``eco/exit.patch``
+and before ``eco/lp.patch``. The front ends raise ``in_X_ready`` in every
+cycle in which no listed reason holds, the TAP loads its instruction
+register and run bit at the falling edge of ``tck`` in Update-IR,
+Update-DR and Test-Logic-Reset, as IEEE 1149.1 gives, and a slice result
+in the last cycle of the core reset is ignored (interface page, Context
+links, Test access port and Resets). The bench's tests ``ready``,
+``tap_edges`` and ``slice_reset`` fail on release 2.4's RTL and pass on
+release 2.5's. Its function is otherwise release 2.4's, and the sequential
+check proves its RTL equal to release 2.3's with the same fixes. Its
+layout is made in full by release 2.4's flow and settings, and its ECO
+gives the clock buffers above a lockup latch that has a branch of its own
+the SLVT flavour (run record Release 2.5).
+
+Its figures come from sign-off run ``lp25r`` (``signoff run
+signoff/halley_lp.toml --record`` on the layout of run ``lp25b``,
+commit d48b348's flow, recorded in 3795c6a), which gave ``SIGNOFF PASS``
+for ``halley_lp`` with 28 checks, and from the own checks of ``lp25b`` on
+the same layout, every one of which passed. The static IR drop was also
+computed at every alignment of the chip's bumps that the own check
+``ir-alignments`` samples (run ``ir25``, integration notes, Power). Its
+final netlist MD5 is ``78cbe7a0e897a7cd30e778f1abc5612c`` and its GDS
+MD5, without timestamps, ``acbf85086c430a2453e8d21c8131f445``.
+
+.. list-table:: Release 2.5 against release 2.4
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.4 (``lp24``)
+     - Release 2.5 (``lp25r``, ``lp25b``)
+   * - sign-off ``power_mw`` at the peak workload (goal 118.0)
+     - 113.99 mW
+     - 110.99 mW
+   * - sign-off setup and hold
+     - +14.90 and +4.56 ps
+     - +6.23 and +6.15 ps
+   * - own skew, insertion and clock-pin slew, slow corner
+     - 52.9, 329.7 and 53.1 ps
+     - 54.4, 336.1 and 52.2 ps
+   * - IR drop, VDD and VSS, bumps centred (estimate)
+     - 1.87 and 1.99 %
+     - 1.63 and 1.87 %
+   * - IR drop, worst bump alignment found (estimate)
+     - 2.47 and 2.28 % (over the limit on VDD, run ``irb7``)
+     - 2.22 and 2.14 % (run ``ir25``)
+   * - global-route overflow at draw 3
+     - 2
+     - 0
+   * - mutants caught
+     - 29 of 30
+     - 29 of 30
+
+The mutants that survive are release 2.4's two, the table word's gate
+enable and the BIST engine's gate enable held at 1. Both only stop gating
+and change no value at a port. Release 2.5 was laid out at placer draw 3
+alone.
+
+Defects of releases 1.1 to 2.4
+------------------------------
+
+Releases 1.1, 1.2, 2.1, 2.2, 2.3 and 2.4 are not laid out again and keep
+the four defects below, which release 2.5 removes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Defect
+     - What is seen at the ports
+   * - ``in_X_ready`` with one credit or one free queue place
+     - With exactly one credit held, or with one place left in the input
+       queue, and no transfer, ``in_X_ready`` is high and low in
+       alternate cycles. A sender that offers only in the low cycles never
+       transfers, and the thread stops. With two or more credits and
+       places ``ready`` stays high.
+   * - TAP edges
+     - The instruction register and the run bit are loaded at the rising
+       edge of ``tck`` that leaves Update-IR, Update-DR or
+       Test-Logic-Reset, not at the falling edge inside the state. With
+       ``tck`` stopped after the edge into Test-Logic-Reset, a running
+       BIST keeps both links held until ``tck`` runs again, and with
+       ``tck`` stopped after the falling edge in Update-DR the run bit is
+       not set.
+   * - slice result in the last cycle of the core reset
+     - A result with ``slice_res_valid`` high in cycle ``r + 3``, where
+       ``rst_n`` rises in cycle ``r``, sets the slice's unexpected-result
+       error bit.
+   * - static IR drop
+     - The figures are computed for one alignment of the chip's bumps over
+       the block, the VDD grid centred on the die (integration notes,
+       Power). Other alignments are not checked.
+
 Release 2.4
 -----------
+
+Release 2.4 is rebuilt from commit ee9cd6e, since ``make CHANGE=lp`` now
+builds release 2.5. It has the defects listed under Defects of releases
+1.1 to 2.4.
 
 Release 2.4 (level ``halley_lp``) is release 2.3's function at 625 ps with
 its power recovered. Its RTL is release 2.3's copy with ``eco/lp.patch``,
@@ -71,6 +172,8 @@ release, section Global-route overflow).
 
 Release 2.3
 -----------
+
+Release 2.3 has the defects listed under Defects of releases 1.1 to 2.4.
 
 Release 2.3 (level ``halley_exit``) is release 2.2 with the exit ID: a
 context that leaves with no hit and a miss default of ``0xFF`` leaves
@@ -148,6 +251,8 @@ the other that release 2.2's bench leaves.
 
 Release 2.2
 -----------
+
+Release 2.2 has the defects listed under Defects of releases 1.1 to 2.4.
 
 Release 2.2 is the 1.6 GHz speed grade (level ``halley_fast``) laid out
 again with 68 spare islands for metal-only changes (specification,
@@ -238,7 +343,8 @@ Release 2.1
 -----------
 
 Release 2.1 is rebuilt from its own commit, dc30110, since ``make
-CHANGE=fast`` now builds release 2.2.
+CHANGE=fast`` now builds release 2.2. It has the defects listed under
+Defects of releases 1.1 to 2.4.
 
 Release 2.1 of Halley-NTR is the 1.6 GHz speed grade of release 1.2
 (level ``halley_fast``). It runs release 1.2's RTL on a 625 ps core clock
@@ -535,13 +641,19 @@ and stops where one differs.
      - ``halley_exit``
      - ``4cdb868c10c2d915b42fa2dbb2fac497``
      - ``47ea9a213e5e4d1dd76cf60c93f9435e``
-   * - 2.4
+   * - 2.4 (commit ee9cd6e)
      - ``halley_lp``
      - ``d082325c6c5d6ff278401d8d9e5cc1f5``
      - ``49b05df71f7200bd1f54c21d83b6880f``
+   * - 2.5
+     - ``halley_lp``
+     - ``78cbe7a0e897a7cd30e778f1abc5612c``
+     - ``acbf85086c430a2453e8d21c8131f445``
 
 Release 1.2
 -----------
+
+Release 1.2 has the defects listed under Defects of releases 1.1 to 2.4.
 
 Release 1.2 of Halley-NTR is commit 895a5b7. It is release 1.1 with two
 changes of function, made as an ECO on release 1.1's final layout:
@@ -676,6 +788,8 @@ lists what the change's checks do not cover.
 
 Release 1.1
 -----------
+
+Release 1.1 has the defects listed under Defects of releases 1.1 to 2.4.
 
 Release 1.1 of Halley-NTR is commit 741df1d. It was built by ``make
 signoff SIGNOFF_ARGS=--release`` from a clean checkout of that commit in

@@ -690,6 +690,14 @@ routed wires. At the slow corner the own clock check reads at most
 draws 3, 1 and 2 (runs ``lp24``, ``lp24d1`` and ``lp24d2``), within the
 55 ps and 340 ps that a change of the tree may take.
 
+Release 2.5's ECO also gives the clock buffers of a branch that serves one
+lockup latch alone the SLVT flavour of their size, before its first
+repair. A lockup latch opens on the falling edge of ``clk``, which crosses
+the LVT tree about 27 ps later than the rising edge at the slow corner,
+and such a latch was the tree's latest sink. Release 2.5's own clock
+check reads 52.2 ps of clock-pin slew, 336.1 ps of insertion and 54.4 ps
+of skew at the slow corner (run ``lp25b``, draw 3).
+
 Spare cells
 -----------
 

@@ -684,11 +684,53 @@ standard-cell area without fill, taps or macros.
      - 0
      - 8,950 (2.4)
    * - irso, irb0 to irb8, irso2, irso3
-     - (working copy), 69d363e for irb7 and irb8, the level's final
+     - (working copy), 69d363e for irb7 and irb8, release 2.4's final
        layout
      - ``make CHANGE=lp ir-alignments``: VDD up to 2.468 % at the worst
        bump alignment found, against 2.4 %, VSS 2.278 %
        (``ir_alignments.rst``)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - lp25
+     - d399b2c
+     - release 2.5's first layout, through the landing gate; the own
+       clock check failed on 60.3 ps of skew at a lone lockup latch
+       (``ports_release.rst``)
+     - +6.28 (flow)
+     - 0
+     - +6.14 (flow)
+     - 0
+     - 0
+     - 
+   * - lp25b
+     - d48b348
+     - the ECO again with the lone latches' branches in SLVT; every own
+       check passed (skew 54.4 ps), sign-off passed but for the record
+     - +6.23
+     - 0
+     - +6.15
+     - 0
+     - 0
+     - 8,828
+   * - lp25r
+     - e92e4b6 (recorded in 3795c6a)
+     - ``signoff run --record`` on ``lp25b``'s layout with the bench's
+       new tests, SIGNOFF PASS (28 passed)
+     - +6.23
+     - 0
+     - +6.15
+     - 0
+     - 0
+     - 8,828
+   * - pw25, idle25, ir25
+     - d3da98b, layout of ``lp25b``
+     - ``make CHANGE=lp power-table`` (clock network 21.87 mW),
+       ``power-idle`` (16.79 mW in the cells) and ``ir-alignments``
+       (PASS, worst found 2.22 and 2.14 %)
      - 
      - 
      - 
@@ -709,7 +751,8 @@ hold ECO and the outline of the RTL freeze), ``signoff.rst`` (the whole
 sign-off runs), ``netlist_sim.rst`` (scan, reset and BIST on the final
 netlist), ``checks.rst`` (the own checks on bad input), ``views.rst``
 (the hand-off views and the check of the models), ``ir_alignments.rst``
-(the IR drop at every bump alignment) and ``closure.rst``
+(the IR drop at every bump alignment), ``ports_release.rst`` (release
+2.5's port fixes, layout and sign-off) and ``closure.rst``
 (the changes after the sign-off reading, the overflow trials and
 placement draws, and the runs of releases 1.0 and 1.1),
 ``timing_correlation.rst`` (the flow's timing brought to sign-off's),

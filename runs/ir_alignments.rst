@@ -7,9 +7,12 @@ off in both axes. A copy at another pitch of the chip's grid, or a
 mirrored copy, sees the bumps elsewhere. ``make CHANGE=lp
 ir-alignments`` computes the drop with both grids moved by dx and dy
 across one 50 um pitch and runs after sign-off in ``make CHANGE=lp
-signoff-config``. Every run below used the level's final layout, whose
-sign-off power and IR (run ``irso``, ``--only power,ir``) read 113.99 mW,
-1.8687 % on VDD and 1.992 % on VSS.
+signoff-config``. The check was written on release 2.4's final layout,
+rebuilt from commit ee9cd6e at its released MD5s, whose sign-off power and
+IR (run ``irso``, ``--only power,ir``) read 113.99 mW, 1.8687 % on VDD
+and 1.992 % on VSS. Release 2.4 misses the limit at some alignments.
+Release 2.5's layout meets it at every alignment tried (section Release
+2.5).
 
 Method
 ------
@@ -87,10 +90,10 @@ edges. The sign-off runs wrote the feed points at the offset into
 ``signoff/bumps_lp.toml`` for the run alone, with ``--out`` to a folder of
 their own.
 
-Results
--------
+Results on release 2.4
+----------------------
 
-.. list-table:: Run ``irb7``, drop at the peak workload
+.. list-table:: Run ``irb7``, release 2.4, drop at the peak workload
    :header-rows: 1
    :widths: 10 26 34 30
 
@@ -123,3 +126,21 @@ grid alone therefore missed the worst. The check samples the grid and
 two lines, not every alignment, so its worst is a lower bound.
 Sign-off's own figure at the two worst alignments found agreed with the
 check's within 0.005 points.
+
+Release 2.5
+-----------
+
+Run ``ir25`` (``make CHANGE=lp ir-alignments`` on commit d3da98b, release
+2.5's layout of run ``lp25b`` and sign-off run ``lp25r``) passed in 9 min
+45 s::
+
+  ir alignments: VDD  1.625 %, 1.627 %  2.219 % (15.53 mV) at 42, 25.4 (x 257.4, y 7.3 um, clkbuf_leaf_3__14020_, 10 bumps)  1.479 % at 30, 0
+  ir alignments: VSS  1.888 %, 1.868 %  2.137 % (14.96 mV) at 28, 47.5 (x 67.7, y 25.4 um, gen_slice[3].u_slice.word[55]$_DFF_P_, 15 bumps)  1.618 % at 10, 30
+  ir alignments: PASS
+
+Its peak workload draws 110.99 mW against release 2.4's 113.99. The
+worst VDD alignment found is again one with two bump rows over the straps
+(dy 25.4 um), with its worst point at the south edge. The worst found is
+a lower bound for the reason above, 0.18 points under the limit on VDD
+and 0.26 on VSS. MX copies are not covered, because the pattern is not
+symmetric in y.
