@@ -82,8 +82,8 @@ The latest sink is a lockup latch, which opens on the falling edge of
 about 27 ps later. The latch sat alone behind a copy of slice 12's output
 gate, fed by a BUFx8 LVT leaf buffer that served that gate alone. Swapped
 in place to the SLVT flavour, the leaf buffer read 335.8 ps at the latch,
-and to BUFx12f SLVT 327.4 ps; the gate's and the latch's own sizes moved
-it by less than 2 ps. The ECO's first round now gives the clock buffers
+and to BUFx12f SLVT 327.4 ps. Other sizes of the gate moved it by 2.3 ps
+at most, and other sizes of the latch by less than 0.1 ps. The ECO's first round now gives the clock buffers
 of a branch that serves one lockup latch alone the SLVT flavour of their
 size (``flow/eco_lp.tcl``, commit d48b348), which swapped 4 buffers (run
 ``lp25b``). The check then read 54.4 ps of skew and 336.1 ps of
@@ -97,14 +97,15 @@ number. It now reads such a pin from the clock's other edge.
 Sign-off
 --------
 
-``make CHANGE=lp signoff-config`` on ``lp25b`` passed every own check:
+``make CHANGE=lp signoff-config`` on ``lp25b``, with the bench of commit
+d48b348, before the three new tests, passed every own check:
 the landing gate in func, shift and mbist (flow setup +6.57 ps, hold
 +6.15 ps, router DRC 0), the clock check at three corners, the floorplan
 and scan check (24 chains of 525 or 526, 34 lockup latches), scan shift
 and capture, reset from X, both BIST runs on the final netlist, the views
 with their model check, the pins against release 1.1's and the
 sequential check. Sign-off then passed every check but the record, since
-the figures were release 2.4's::
+the recorded figures were release 2.4's::
 
   fail power_mw: 110.99, recorded as 113.99 (within 2.28)
   fail wire_length_um: 5.8202e+05, recorded as 6.2707e+05 (within 1.25e+04)
