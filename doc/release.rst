@@ -29,6 +29,20 @@ computed at every alignment of the chip's bumps that the own check
 final netlist MD5 is ``78cbe7a0e897a7cd30e778f1abc5612c`` and its GDS
 MD5, without timestamps, ``acbf85086c430a2453e8d21c8131f445``.
 
+The release run ``rel17``, ``make signoff SIGNOFF_ARGS=--release`` from a
+clean checkout of 3795c6a in an empty build folder (127 minutes), rebuilt
+releases 1.1, 1.2, 2.2, 2.3 and 2.5 at their released netlist and GDS
+MD5s, ran every own check of each, release 2.5's IR check over the bump
+alignments among them, and gave ``SIGNOFF PASS`` for ``halley`` (28
+checks), ``halley_stop`` (29), ``halley_fast`` (28), ``halley_exit`` (29)
+and ``halley_lp`` (28), each with its figures within the record check's
+2% of ``runs/signoff.csv``. Its checkout had no locked limits beside it,
+so the lock check was not applicable there. ``signoff lock`` in the
+working checkout passes with eight locked files. Later commits change
+documents only. The test command (``.ci/run``) passed on a clean clone of
+3795c6a with an empty ``HOME`` in 29.0 minutes beside the release run
+(run ``ci15``).
+
 .. list-table:: Release 2.5 against release 2.4
    :header-rows: 1
    :widths: 40 30 30

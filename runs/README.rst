@@ -726,6 +726,27 @@ standard-cell area without fill, taps or macros.
      - 0
      - 0
      - 8,828
+   * - rel17
+     - 3795c6a
+     - ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout,
+       SIGNOFF PASS at all five levels at the released MD5s, every own
+       check passed (127 minutes)
+     - +6.23 (2.5)
+     - 0
+     - +6.15 (2.5)
+     - 0 (2.5)
+     - 0
+     - 8,828 (2.5)
+   * - ci15
+     - 3795c6a
+     - ``.ci/run`` on a clean clone with an empty ``HOME``, beside
+       ``rel17``: passed in 29.0 minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - pw25, idle25, ir25
      - d3da98b, layout of ``lp25b``
      - ``make CHANGE=lp power-table`` (clock network 21.87 mW),

@@ -172,3 +172,22 @@ drop at every bump alignment. Release 2.5 was laid out at placer draw 3
 alone. Draws 1 and 2, the power check against sign-off's report and the
 pricing of the levers were not run for it.
 
+Release run
+-----------
+
+Run ``rel17``, ``make signoff SIGNOFF_ARGS=--release`` from a clean
+checkout of 3795c6a in an empty build folder, took 127 minutes. It rebuilt
+releases 1.1, 1.2, 2.2, 2.3 and 2.5 at their released MD5s, ran every own
+check, and gave ``SIGNOFF PASS`` at every level::
+
+  SIGNOFF PASS halley: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS halley_stop: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+  SIGNOFF PASS halley_fast: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS halley_exit: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+  SIGNOFF PASS halley_lp: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  ir alignments: VDD  1.625 %, 1.627 %  2.219 % (15.53 mV) at 42, 25.4 (x 257.4, y 7.3 um, clkbuf_leaf_3__14020_, 10 bumps)  1.479 % at 30, 0
+  ir alignments: VSS  1.888 %, 1.868 %  2.137 % (14.96 mV) at 28, 47.5 (x 67.7, y 25.4 um, gen_slice[3].u_slice.word[55]$_DFF_P_, 15 bumps)  1.618 % at 10, 30
+  ir alignments: PASS
+
+The test command passed on a clean clone of 3795c6a with an empty
+``HOME`` in 29.0 minutes beside it (run ``ci15``).
